@@ -1,6 +1,9 @@
 # Make fragment for the reference model. Include it from the top-level Makefile or run
 # `make -C model`. MODEL_DIR is this folder, MODEL_BUILD the output folder.
-MODEL_DIR ?= $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+# MODEL_DIR is expanded at once, because MAKEFILE_LIST grows with every later include
+ifndef MODEL_DIR
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+endif
 MODEL_BUILD ?= $(MODEL_DIR)/../build/model
 MODEL_CXX ?= g++
 MODEL_CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Wno-pedantic
@@ -25,7 +28,7 @@ model-adapter: $(MODEL_TB_ADAPTER)
 model-lib: $(MODEL_LIBRARY)
 model-driver: $(MODEL_DRIVER)
 
-$(MODEL_BUILD)/%.o: $(MODEL_DIR)/%.cpp $(wildcard $(MODEL_DIR)/*.h)
+$(MODEL_BUILD)/%.o: $(MODEL_DIR)/%.cpp $(wildcard $(MODEL_DIR)/*.h) $(MODEL_TB_DIR)/model_interface.h
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(MODEL_DIR) -I$(MODEL_TB_DIR) -c $< -o $@
 

@@ -73,6 +73,7 @@ class TbChannel : public tbc_model::ChannelModel {
   tbc_ref::CameraSynth synth_;
   double out_period_ps_;
   bool have_decide_ = false;
+  bool reset_inferred_ = false;
   uint64_t last_decide_cycle_ = 0;
   Ps last_decide_ps_ = 0;
   std::vector<Key> keys_;
@@ -141,11 +142,6 @@ TbChannel::TbChannel(int channel, const tbc_model::Config& config)
   sim_->push_mem_reset(0, true);
   sim_->push_mem_reset(MEM_RESET_RELEASE_PS, false);
   out_settings_.guard_lines = config.guard_lines;
-  // TBC_MODEL_GUARD=<lines> replaces the guard of the testbench's Config, for a run whose
-  // registers reset to a different guard than the Config states
-  const char* guard = std::getenv("TBC_MODEL_GUARD");
-  if (guard)
-    out_settings_.guard_lines = std::atoi(guard);
   out_settings_.band_lines = config.band_lines;
   sim_->push_out_settings(0, out_settings_);
   mem_settings_.ln_enable = config.ln_enable;
@@ -268,6 +264,7 @@ void TbChannel::push_raster(const tbc_model::Decide& event) {
     Ps release_ps = decide_ps - static_cast<Ps>(std::llround(event.out_cycle * out_period_ps_));
     sim_->push_out_reset(release_ps - 1300000, true);
     sim_->push_out_reset(release_ps, false);
+    reset_inferred_ = true;
   }
   have_decide_ = true;
   last_decide_cycle_ = event.out_cycle;
@@ -376,6 +373,7 @@ bool TbChannel::forecast(const ChannelSim& base, uint16_t out_frame, Ps until, b
 
 tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
   const tbc_ref::Raster& r = config_.raster;
+  reset_inferred_ = false;
   push_raster(event);
   synth_.note_time(event.time_ps);
   synth_.fill_blank(event.time_ps, sink(*sim_));
@@ -412,6 +410,9 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
   prediction.valid = false;
   prediction.edge_dependent = false;
   keys_.clear();
+  // The reset's start is only estimated, so the first frame after it is not predicted
+  if (reset_inferred_)
+    return prediction;
   bool edge = false;
   bool took_writer = false;
   if (!forecast(*sim_, event.next_out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))

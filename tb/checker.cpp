@@ -28,6 +28,17 @@ constexpr int LATENCY_REPORT_HIGH = 150;
 // finished sending it.
 constexpr double GAP_LIMIT_LINES = 5.0;
 
+// CH_CONTROL reset values that the model starts from
+constexpr int GUARD_LINES_RESET = 10;
+constexpr int BAND_LINES_RESET = 16;
+
+// A soft reset is reported before its SPI write and a settings change after it, so the
+// event covers the whole write
+constexpr int64_t CONTROL_BEFORE_PS = 1000000;
+constexpr int64_t CONTROL_AFTER_PS = 7000000;
+
+constexpr int MODEL_LINES_PRINTED = 6;
+
 }  // namespace
 
 Checker& checker() {
@@ -49,18 +60,18 @@ void Checker::init(int active_words, int active_lines, int out_line_clocks, int 
   for (const char* name : {"port format", "segment payload", "complete frames", "frame order",
                            "latency bound", "line delay bound", "latency report", "quiet channels",
                            "settle", "hyperram protocol", "read gate", "input queue", "late lines",
-                           "rtl assertions"})
+                           "rtl assertions", "model agreement"})
     check(name);
 
+  // Without a model the agreement check stays unexercised and fails
   if (tbc_create_channel_model) {
-    tbc_model::Config config{active_words, active_lines, first_active_ln, out_line_clocks,
-                             out_total_lines, 8, 16, true, out_clock_ps};
+    tbc_model::Config config{active_words,    active_lines,      first_active_ln, out_line_clocks, out_total_lines,
+                             GUARD_LINES_RESET, BAND_LINES_RESET, true,            out_clock_ps};
     for (int c = 0; c < CHANNELS; c++)
       channels_[c].model.reset(tbc_create_channel_model(c, config));
-    check("model agreement");
     info("reference model linked");
   } else {
-    info("no reference model linked, the checker runs alone");
+    info("no reference model linked, model agreement cannot run");
   }
 }
 
@@ -104,7 +115,10 @@ void Checker::camera_frame_start(int camera, uint32_t frame, int first_line, boo
   entry.first_line = first_line;
   entry.mid_frame = mid_frame;
   entry.lines.assign(active_lines_, CameraLine());
+  if (ch.current_frame < 0)
+    camera_event(camera, t, t, "first frame start");
   ch.current_frame = frame;
+  ch.long_frame = false;
   if (ch.loss.return_ps >= 0 && ch.loss.first_frame_after < 0)
     ch.loss.first_frame_after = frame;
   while (ch.frames.size() > FRAMES_KEPT)
@@ -117,6 +131,10 @@ void Checker::camera_line(int camera, uint32_t frame, int line, bool good, int64
                           int64_t end) {
   now_ps_ = end;
   Channel& ch = channels_[camera];
+  if (line >= active_lines_)
+    ch.long_frame = true;
+  if (!good)
+    camera_event(camera, sav, end, "bad line");
   auto found = ch.frames.find(frame);
   if (found == ch.frames.end() || line < 0 || line >= active_lines_)
     return;
@@ -141,6 +159,12 @@ void Checker::camera_frame_end(int camera, uint32_t frame, int how, int64_t t) {
   int sent = 0;
   for (const CameraLine& line : found->second.lines)
     sent += line.sent;
+  if (how == 1)
+    camera_event(camera, t, t, "restart");
+  else if (how == 2)
+    camera_event(camera, t, t, "frame end at a clock stop");
+  else if (sent < active_lines_ || ch.long_frame)
+    camera_event(camera, t, t, sent < active_lines_ ? "short frame end" : "long frame end");
   if (ch.model)
     ch.model->camera_frame_end({t, frame, sent, how});
 }
@@ -157,14 +181,25 @@ void Checker::camera_clock(int camera, bool running, int64_t t) {
   }
   if (running && ch.loss.stop_ps >= 0 && ch.loss.return_ps < 0)
     ch.loss.return_ps = t;
+  camera_event(camera, t, t, running ? "clock return" : "clock stop");
   if (ch.model)
     ch.model->camera_clock({t, running});
 }
 
 void Checker::control(int channel, bool soft_reset, bool ln_enable, int guard, int band, int64_t t) {
   now_ps_ = t;
+  camera_event(channel, t - CONTROL_BEFORE_PS, t + CONTROL_AFTER_PS, soft_reset ? "soft reset" : "control change");
   if (channels_[channel].model)
     channels_[channel].model->control({t, soft_reset, ln_enable, guard, band});
+}
+
+void Checker::camera_event(int channel, int64_t start_ps, int64_t end_ps, const char* what) {
+  std::vector<CameraEvent>& events = channels_[channel].camera_events;
+  events.push_back({start_ps, end_ps, what});
+  int64_t horizon = end_ps - static_cast<int64_t>(4 * frame_ps());
+  events.erase(std::remove_if(events.begin(), events.end(),
+                              [horizon](const CameraEvent& event) { return event.end_ps < horizon; }),
+               events.end());
 }
 
 // Expected content of stored line `line` of a camera frame. A line lost inside the frame
@@ -268,13 +303,24 @@ void Checker::out_resync(int port, int64_t t) {
     channels_[2 * port + slot].frame = OutputFrame();
 }
 
+// Predictions are kept by the output frame they are for. A decide whose cycle does not
+// follow the previous one comes after an output reset, which restarts the frame numbers,
+// so every older prediction is dropped then.
 void Checker::out_decide(int64_t t, uint64_t cycle, int next_out_frame) {
   now_ps_ = t;
+  bool after_reset = have_decide_ && cycle != last_decide_cycle_ + static_cast<uint64_t>(out_total_lines_) *
+                                                                       static_cast<uint64_t>(out_line_clocks_);
+  have_decide_ = true;
+  last_decide_cycle_ = cycle;
   for (Channel& ch : channels_) {
     if (!ch.model)
       continue;
-    ch.prediction = ch.model->output_decide({t, cycle, static_cast<uint16_t>(next_out_frame)});
-    ch.prediction_pending = ch.prediction.valid;
+    if (after_reset)
+      ch.predictions.clear();
+    PendingPrediction& entry = ch.predictions[next_out_frame & 0xFFFF];
+    entry.prediction = ch.model->output_decide({t, cycle, static_cast<uint16_t>(next_out_frame)});
+    entry.decide_ps = t;
+    entry.after_output_reset = after_reset;
   }
 }
 
@@ -306,6 +352,11 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
   OutputFrame& frame = ch.frame;
   bool tracked = frame.valid;
   if (tracked) {
+    if (frame.line_source.empty()) {
+      frame.line_source.assign(active_lines_, -3);
+      frame.line_substituted.assign(active_lines_, false);
+    }
+    frame.last_line_ps = sav_ps;
     if (frame.out_frame < 0)
       frame.out_frame = out_frame;
     else if (frame.out_frame != out_frame)
@@ -325,9 +376,17 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
   }
 
   // LATE lines carry black and are never expected outside a memory reset
+  bool substituted = (flags & FLAG_SUBSTITUTED) != 0;
+  if (tracked) {
+    record_line(frame, line, -2, substituted);
+    if (!substituted && frame.header_seq < 0)
+      frame.header_seq = src_seq;
+  }
   if (flags & FLAG_LATE) {
-    if (tracked)
+    if (tracked) {
       frame.late++;
+      record_line(frame, line, -1, substituted);
+    }
     if (!is_black(payload) || !(flags & FLAG_SUBSTITUTED)) {
       std::snprintf(text, sizeof text, "channel %d line %d: LATE segment not black with SUBSTITUTED", c, line);
       error("segment payload", text);
@@ -341,7 +400,6 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
 
   pass("late lines");
   bool black = is_black(payload);
-  bool substituted = (flags & FLAG_SUBSTITUTED) != 0;
   if (tracked && substituted && line == active_lines_ - 1)
     frame.last_line_substituted = true;
   if (tracked && substituted) {
@@ -349,8 +407,10 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     if (frame.substituted_lines.size() < 60)
       frame.substituted_lines += (frame.substituted_lines.empty() ? "" : " ") + std::to_string(line);
   }
-  if (tracked && black)
+  if (tracked && black) {
     frame.black++;
+    record_line(frame, line, -1, substituted);
+  }
 
   if (black) {
     if (substituted) {
@@ -425,6 +485,8 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     return;
   }
   pass("segment payload");
+  if (tracked)
+    record_line(frame, line, source, substituted);
 
   // Substituted lines come from an older frame than the one shown
   if (substituted) {
@@ -462,6 +524,13 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
       frame.last_line_gap_valid = true;
     }
   }
+}
+
+void Checker::record_line(OutputFrame& frame, int line, int64_t source, bool substituted) {
+  if (line < 0 || line >= static_cast<int>(frame.line_source.size()))
+    return;
+  frame.line_source[line] = source;
+  frame.line_substituted[line] = substituted;
 }
 
 void Checker::close_output_frame(int c) {
@@ -602,30 +671,8 @@ void Checker::close_output_frame(int c) {
   if (ch.loss.enabled)
     judge_loss(c, frame);
 
-  // Reference model
-  if (ch.model && ch.prediction_pending) {
-    ch.prediction_pending = false;
-    int taken = -1;
-    for (size_t i = 0; i < ch.prediction.outcomes.size() && taken < 0; i++) {
-      const tbc_model::Outcome& outcome = ch.prediction.outcomes[i];
-      bool same = outcome.hold == bool(flags & FLAG_HOLD) && outcome.drop == bool(flags & FLAG_DROP) &&
-                  outcome.repeat == bool(flags & FLAG_REPEAT) && outcome.lost == bool(flags & FLAG_LOST) &&
-                  outcome.latency_cycles == frame.latency;
-      if (same && frame.shown >= 0)
-        same = map_seq(c, outcome.seq) == frame.shown;
-      if (same)
-        taken = static_cast<int>(i);
-    }
-    if (taken < 0) {
-      std::snprintf(text, sizeof text, "channel %d out frame %d: no predicted outcome matches", c, frame.out_frame);
-      error("model agreement", text);
-    } else {
-      pass("model agreement");
-      if (ch.prediction.edge_dependent)
-        ch.edge_dependent++;
-      ch.model->follow(taken);
-    }
-  }
+  if (ch.model)
+    judge_model(c, frame);
 
   if (frame.shown >= 0 && !frame.shown_mixed) {
     ch.previous_shown = frame.shown;
@@ -634,6 +681,149 @@ void Checker::close_output_frame(int c) {
   } else {
     ch.previous_shown = -1;
   }
+}
+
+namespace {
+
+std::string describe_line(int64_t source, bool substituted) {
+  std::string text;
+  if (source >= 0)
+    text = "frame " + std::to_string(source);
+  else if (source == -1)
+    text = "black";
+  else if (source == -2)
+    text = "unidentified";
+  else
+    text = "missing";
+  return substituted ? text + " subst" : text;
+}
+
+std::string describe_flags(bool hold, bool drop, bool repeat, bool lost) {
+  std::string text = "----";
+  if (hold) text[0] = 'H';
+  if (drop) text[1] = 'D';
+  if (repeat) text[2] = 'R';
+  if (lost) text[3] = 'L';
+  return text;
+}
+
+}  // namespace
+
+// The frame's seq (as the headers carry it), flags and latency must match one listed outcome. Its lines must match
+// that outcome's line sources too, unless the camera did something after decide that the
+// forecast behind those sources could not know.
+void Checker::judge_model(int c, const OutputFrame& frame) {
+  Channel& ch = channels_[c];
+  char text[512];
+  int key = frame.out_frame & 0xFFFF;
+  auto found = ch.predictions.find(key);
+  PendingPrediction entry;
+  bool decided = found != ch.predictions.end();
+  if (decided)
+    entry = found->second;
+  for (auto it = ch.predictions.begin(); it != ch.predictions.end();)
+    it = ((key - it->first) & 0xFFFF) < 0x8000 ? ch.predictions.erase(it) : std::next(it);
+
+  if (!decided || !entry.prediction.valid || entry.prediction.outcomes.empty()) {
+    if (decided && entry.after_output_reset) {
+      ch.tally.reset_exceptions++;
+      std::snprintf(text, sizeof text, "channel %d out frame %d: no prediction, first decide after an output reset",
+                    c, frame.out_frame);
+      info(text);
+    } else if (ch.settled && !ch.disturbed) {
+      std::snprintf(text, sizeof text, "channel %d out frame %d: no prediction%s", c, frame.out_frame,
+                    decided ? "" : " (no decide seen)");
+      error("model agreement", text);
+    } else {
+      ch.tally.settling_unpredicted++;
+    }
+    return;
+  }
+  const tbc_model::Prediction& prediction = entry.prediction;
+  int flags = frame.frame_flags;
+
+  std::vector<int> candidates;
+  for (size_t i = 0; i < prediction.outcomes.size(); i++) {
+    const tbc_model::Outcome& outcome = prediction.outcomes[i];
+    bool same = outcome.hold == bool(flags & FLAG_HOLD) && outcome.drop == bool(flags & FLAG_DROP) &&
+                outcome.repeat == bool(flags & FLAG_REPEAT) && outcome.lost == bool(flags & FLAG_LOST) &&
+                outcome.latency_cycles == frame.latency;
+    if (same && frame.header_seq >= 0)
+      same = outcome.seq == frame.header_seq;
+    if (same)
+      candidates.push_back(static_cast<int>(i));
+  }
+  ch.tally.frames++;
+  if (candidates.empty()) {
+    const tbc_model::Outcome& first = prediction.outcomes[0];
+    std::snprintf(text, sizeof text,
+                  "channel %d out frame %d: shows seq %d (camera frame %" PRId64 ") flags %s latency %u, predicted "
+                  "seq %u (camera frame %" PRId64 ") flags %s latency %u%s",
+                  c, frame.out_frame, frame.header_seq, frame.shown,
+                  describe_flags(flags & FLAG_HOLD, flags & FLAG_DROP, flags & FLAG_REPEAT, flags & FLAG_LOST).c_str(),
+                  frame.latency, first.seq, map_seq(c, first.seq),
+                  describe_flags(first.hold, first.drop, first.repeat, first.lost).c_str(), first.latency_cycles,
+                  prediction.outcomes.size() > 1 ? " and other outcomes" : "");
+    error("model agreement", text);
+    return;
+  }
+
+  const CameraEvent* unforeseen = nullptr;
+  for (const CameraEvent& event : ch.camera_events)
+    if (event.end_ps > entry.decide_ps && event.start_ps <= frame.last_line_ps)
+      unforeseen = &event;
+
+  int taken = candidates[0];
+  if (unforeseen) {
+    ch.tally.skipped++;
+    if (verbose_) {
+      std::snprintf(text, sizeof text, "channel %d out frame %d: lines not compared, %s at %.3f us after decide", c,
+                    frame.out_frame, unforeseen->what, unforeseen->start_ps / 1e6);
+      info(text);
+    }
+    pass("model agreement");
+  } else {
+    int agreeing = -1;
+    for (int i : candidates) {
+      const tbc_model::Outcome& outcome = prediction.outcomes[i];
+      bool same = outcome.line_source.size() == frame.line_source.size() &&
+                  outcome.line_substituted.size() == frame.line_substituted.size();
+      for (size_t n = 0; same && n < frame.line_source.size(); n++)
+        same = outcome.line_source[n] == frame.line_source[n] &&
+               outcome.line_substituted[n] == frame.line_substituted[n];
+      if (same) {
+        agreeing = i;
+        break;
+      }
+    }
+    ch.tally.line_frames++;
+    ch.tally.lines += frame.line_source.size();
+    if (agreeing >= 0) {
+      taken = agreeing;
+      pass("model agreement");
+    } else {
+      const tbc_model::Outcome& outcome = prediction.outcomes[taken];
+      std::string lines;
+      int shown = 0;
+      int differing = 0;
+      for (size_t n = 0; n < frame.line_source.size(); n++) {
+        int64_t predicted = n < outcome.line_source.size() ? outcome.line_source[n] : -3;
+        bool predicted_substituted = n < outcome.line_substituted.size() && outcome.line_substituted[n];
+        if (predicted == frame.line_source[n] && predicted_substituted == frame.line_substituted[n])
+          continue;
+        differing++;
+        if (shown++ < MODEL_LINES_PRINTED)
+          lines += " line " + std::to_string(n) + " " + describe_line(frame.line_source[n], frame.line_substituted[n]) +
+                   " (predicted " + describe_line(predicted, predicted_substituted) + ")";
+      }
+      std::snprintf(text, sizeof text, "channel %d out frame %d: %d lines differ from the prediction:%s%s", c,
+                    frame.out_frame, differing, lines.c_str(), shown > MODEL_LINES_PRINTED ? " ..." : "");
+      error("model agreement", text);
+    }
+  }
+  if (prediction.edge_dependent)
+    ch.tally.edge_dependent++;
+  ch.model->follow(taken);
 }
 
 void Checker::judge_loss(int c, const OutputFrame& frame) {
@@ -740,7 +930,14 @@ int Checker::finish(int64_t t) {
       info(text);
     }
     if (ch.model) {
-      std::snprintf(text, sizeof text, "channel %d: %" PRIu64 " edge-dependent decisions", c, ch.edge_dependent);
+      const ModelTally& tally = ch.tally;
+      std::snprintf(text, sizeof text,
+                    "channel %d: model compared %" PRIu64 " frames, %" PRIu64 " of them line by line (%" PRIu64
+                    " lines), %" PRIu64 " with lines skipped after a camera event, %" PRIu64
+                    " unpredicted after an output reset, %" PRIu64 " unpredicted while settling, %" PRIu64
+                    " edge-dependent decisions",
+                    c, tally.frames, tally.line_frames, tally.lines, tally.skipped, tally.reset_exceptions,
+                    tally.settling_unpredicted, tally.edge_dependent);
       info(text);
     }
   }

@@ -59,11 +59,42 @@ struct OutputFrame {
   int late = 0;
   int black = 0;
   int64_t shown = -1;  // camera frame index of the non-substituted lines, -1 none
+  int header_seq = -1;  // src_seq of the first line without SUBSTITUTED
   bool shown_mixed = false;
   double last_line_gap_lines = 1e9;
   bool last_line_gap_valid = false;
   bool last_line_substituted = false;
   int64_t max_delay_ps = 0;
+  int64_t last_line_ps = 0;
+  // Per line as derived from the payload: camera frame index, -1 black, -2 unidentified,
+  // -3 not received
+  std::vector<int64_t> line_source;
+  std::vector<bool> line_substituted;
+};
+
+// A model prediction kept until the output frame it is for has closed
+struct PendingPrediction {
+  tbc_model::Prediction prediction;
+  int64_t decide_ps = 0;
+  bool after_output_reset = false;
+};
+
+// A camera event that the model's forecast at decide cannot know, with the time span in
+// which it acts on the channel
+struct CameraEvent {
+  int64_t start_ps;
+  int64_t end_ps;
+  const char* what;
+};
+
+struct ModelTally {
+  uint64_t frames = 0;
+  uint64_t line_frames = 0;
+  uint64_t lines = 0;
+  uint64_t skipped = 0;
+  uint64_t reset_exceptions = 0;
+  uint64_t settling_unpredicted = 0;
+  uint64_t edge_dependent = 0;
 };
 
 struct Check {
@@ -110,9 +141,10 @@ struct Channel {
   uint32_t max_latency = 0;
   LossWatch loss;
   std::unique_ptr<tbc_model::ChannelModel> model;
-  tbc_model::Prediction prediction;
-  bool prediction_pending = false;
-  uint64_t edge_dependent = 0;
+  std::map<int, PendingPrediction> predictions;  // by output frame number
+  std::vector<CameraEvent> camera_events;
+  bool long_frame = false;
+  ModelTally tally;
 };
 
 class Checker {
@@ -166,6 +198,9 @@ class Checker {
   int64_t map_seq(int channel, int seq) const;
   void close_output_frame(int channel);
   void judge_loss(int channel, const OutputFrame& frame);
+  void judge_model(int channel, const OutputFrame& frame);
+  void camera_event(int channel, int64_t start_ps, int64_t end_ps, const char* what);
+  void record_line(OutputFrame& frame, int line, int64_t source, bool substituted);
   double frame_ps() const { return out_total_lines_ * out_line_clocks_ * out_clock_ps_; }
   double line_ps() const { return out_line_clocks_ * out_clock_ps_; }
 
@@ -178,6 +213,8 @@ class Checker {
   int first_active_ln_ = 0;
   double out_clock_ps_ = 0;
   int64_t now_ps_ = 0;
+  bool have_decide_ = false;
+  uint64_t last_decide_cycle_ = 0;
   Channel channels_[CHANNELS];
   std::vector<uint8_t> payload_[PORTS][2];
   std::map<std::string, Check> checks_;

@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "checker.h"
+#include "model_interface.h"
 #include "pattern.h"
 
 extern "C" int tb_rtl_error_count() { return 0; }
@@ -32,6 +33,68 @@ struct Shown {
   int black_line = -1;          // a black line without SUBSTITUTED
 };
 
+int64_t frame_start_ps(size_t index, const Shown& shown) {
+  return static_cast<int64_t>(index) * FRAME_PS + DELAY_PS + shown.extra_delay_ps;
+}
+
+uint32_t frame_latency(size_t index, const Shown& shown) {
+  return static_cast<uint32_t>((frame_start_ps(index, shown) - shown.frame * FRAME_PS) / CLOCK_PS) - 5 +
+         shown.latency_error;
+}
+
+// Scripted reference model for channel 0: it predicts the frames of `frames`, which a case
+// can change to plant a disagreement
+struct Script {
+  std::vector<Shown> frames;
+  int missing_frame = -1;       // no prediction for this output frame
+  int decide_jump_frame = -1;   // `now` jumps at this frame's decide, as after an output reset
+} script;
+
+class ScriptedModel : public tbc_model::ChannelModel {
+ public:
+  explicit ScriptedModel(int channel) : channel_(channel) {}
+  void camera_frame_start(const tbc_model::CameraFrameStart&) override {}
+  void camera_line(const tbc_model::CameraLine&) override {}
+  void camera_frame_end(const tbc_model::CameraFrameEnd&) override {}
+  void camera_clock(const tbc_model::ClockEvent&) override {}
+  void control(const tbc_model::ControlEvent&) override {}
+  void follow(int) override {}
+
+  tbc_model::Prediction output_decide(const tbc_model::Decide& event) override {
+    tbc_model::Prediction prediction{false, false, {}};
+    size_t index = event.next_out_frame;
+    if (channel_ != 0 || index >= script.frames.size() || static_cast<int>(index) == script.missing_frame ||
+        static_cast<int>(index) == script.decide_jump_frame)
+      return prediction;
+    const Shown& shown = script.frames[index];
+    tbc_model::Outcome outcome;
+    outcome.seq = static_cast<uint8_t>(shown.frame < 0 ? 0 : shown.frame);
+    outcome.hold = shown.flags & tb::FLAG_HOLD;
+    outcome.drop = shown.flags & tb::FLAG_DROP;
+    outcome.repeat = shown.flags & tb::FLAG_REPEAT;
+    outcome.lost = shown.flags & tb::FLAG_LOST;
+    outcome.latency_cycles = frame_latency(index, shown);
+    for (int n = 0; n < LINES; n++) {
+      int64_t source = shown.frame;
+      bool substituted = shown.flags & tb::FLAG_SUBSTITUTED;
+      if (n == shown.substituted_line) {
+        source = shown.substitute_from;
+        substituted = true;
+      }
+      if (n == shown.black_line || (shown.flags & tb::FLAG_LATE))
+        source = -1;
+      outcome.line_source.push_back(source < 0 ? -1 : source);
+      outcome.line_substituted.push_back(substituted);
+    }
+    prediction.valid = true;
+    prediction.outcomes.push_back(outcome);
+    return prediction;
+  }
+
+ private:
+  int channel_;
+};
+
 struct Run {
   tb::Checker checker;
   int64_t end_ps = 0;
@@ -54,12 +117,21 @@ struct Run {
     }
   }
 
+  // Each output frame is decided at its predecessor's line LINES, two lines before it starts
   void output(const std::vector<Shown>& frames) {
     for (size_t j = 0; j < frames.size(); j++) {
       const Shown& shown = frames[j];
-      int64_t start = static_cast<int64_t>(j) * FRAME_PS + DELAY_PS + shown.extra_delay_ps;
+      int64_t start = frame_start_ps(j, shown);
+      int64_t decide = start - (TOTAL_LINES - LINES) * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS);
+      uint64_t cycle = static_cast<uint64_t>(decide / CLOCK_PS);
+      // An output reset drops the port's lock, so the frame it cut is never closed
+      if (static_cast<int>(j) == script.decide_jump_frame)
+        checker.out_resync(0, decide);
+      if (script.decide_jump_frame >= 0 && static_cast<int>(j) >= script.decide_jump_frame)
+        cycle += 7;
+      checker.out_decide(decide, cycle, static_cast<int>(j));
       checker.out_frame_start(0, start);
-      uint32_t latency = static_cast<uint32_t>((start - shown.frame * FRAME_PS) / CLOCK_PS) - 5 + shown.latency_error;
+      uint32_t latency = frame_latency(j, shown);
       for (int n = 0; n < LINES; n++) {
         if (n == shown.drop_line)
           continue;
@@ -90,12 +162,18 @@ std::vector<Shown> good_frames() {
 
 int failures = 0;
 
+// A stream edit that must fail `check`; `model` then plants the fault in the prediction
+// instead, with the stream left as edited
 void expect(const std::string& what, const std::function<void(std::vector<Shown>&, Run&)>& edit,
-            const std::string& check) {
+            const std::string& check, const std::function<void(Script&)>& model = nullptr) {
   Run run;
   run.camera_frames(8);
   std::vector<Shown> frames = good_frames();
   edit(frames, run);
+  script = Script();
+  script.frames = frames;
+  if (model)
+    model(script);
   run.output(frames);
   std::printf("--- %s\n", what.c_str());
   run.checker.finish(run.end_ps);
@@ -105,17 +183,42 @@ void expect(const std::string& what, const std::function<void(std::vector<Shown>
     failures++;
 }
 
+// A departure that `check` must accept
+void allow(const std::string& what, const std::function<void(Run&)>& edit, const std::string& check,
+           const std::function<void(Script&)>& model) {
+  Run run;
+  run.camera_frames(8);
+  script = Script();
+  script.frames = good_frames();
+  model(script);
+  edit(run);
+  run.output(good_frames());
+  std::printf("--- %s\n", what.c_str());
+  run.checker.finish(run.end_ps);
+  bool accepted = run.checker.failures(check) == 0 && run.checker.passes(check) > 0;
+  std::printf("%s: %s %s\n", what.c_str(), check.c_str(), accepted ? "accepted" : "MISSED (failed)");
+  if (!accepted)
+    failures++;
+}
+
 }  // namespace
+
+tbc_model::ChannelModel* tbc_create_channel_model(int channel, const tbc_model::Config&) {
+  return new ScriptedModel(channel);
+}
 
 int main() {
   {
     Run run;
     run.camera_frames(8);
+    script = Script();
+    script.frames = good_frames();
     run.output(good_frames());
     std::printf("--- good stream\n");
     run.checker.finish(run.end_ps);
     for (const char* name : {"segment payload", "complete frames", "frame order", "latency bound", "line delay bound",
-                             "latency report", "quiet channels", "settle", "late lines", "repeat and drop flags"}) {
+                             "latency report", "quiet channels", "settle", "late lines", "repeat and drop flags",
+                             "model agreement"}) {
       if (run.checker.failures(name) > 0) {
         std::printf("good stream: %s failed\n", name);
         failures++;
@@ -169,6 +272,25 @@ int main() {
     run.checker.watch_gap(0x01);
     for (Shown& s : f) s.extra_delay_ps = -FRAME_PS / 2;
   }, "chase gap");
+
+  // Model agreement
+  auto unchanged = [](std::vector<Shown>&, Run&) {};
+  expect("frame flag against the prediction", unchanged, "model agreement",
+         [](Script& s) { s.frames[3].flags = tb::FLAG_REPEAT; });
+  expect("line from another camera frame than predicted", unchanged, "model agreement", [](Script& s) {
+    s.frames[3].substituted_line = 1;
+    s.frames[3].substitute_from = 2;
+  });
+  expect("missing prediction", unchanged, "model agreement", [](Script& s) { s.missing_frame = 4; });
+  allow("no prediction after an output reset", [](Run&) {}, "model agreement",
+        [](Script& s) { s.decide_jump_frame = 4; });
+  allow("line forecast broken by a clock stop", [](Run& run) {
+    run.checker.camera_clock(0, false, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4);
+    run.checker.camera_clock(0, true, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4 + 1000);
+  }, "model agreement", [](Script& s) {
+    s.frames[3].substituted_line = 1;
+    s.frames[3].substitute_from = 2;
+  });
 
   std::printf("%d passed, %d failed\n", failures == 0 ? 1 : 0, failures);
   return failures == 0 ? 0 : 1;

@@ -6,6 +6,16 @@ TB_PLUSARGS ?=
 TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv tb/tb_top.sv
 TB_CPP := tb/checker.cpp tb/pattern.cpp tb/verilator_glue.cpp
 TB_RTL := $(wildcard sim/ecp5/*.v) $(wildcard rtl/*/*.sv)
+
+# Reference model, built for the testbench into its own folder. Verilator runs the C++
+# link from its --Mdir, so the objects are handed over with absolute paths. Its link rule
+# does not depend on them either, so every build removes the old executable to force the link.
+MODEL_BUILD := $(TB_DIR)/model
+include model/model.mk
+TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
+TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
+TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
+  tb/tb.mk model/model.mk
 TB_VERILATOR := verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb"
@@ -18,19 +28,22 @@ TB_FULL_PARAMETERS := -GACTIVE_WORDS=1280 -GACTIVE_LINES=720 -GFIRST_ACTIVE_LN=2
 .PHONY: tb-build tb-build-full tb-build-trace tb-coverage tb-selftest sim sim-full
 
 tb-build: $(TB_DIR)/ci/Vtb
-$(TB_DIR)/ci/Vtb: $(TB_SOURCES) $(TB_CPP) $(TB_RTL) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
+$(TB_DIR)/ci/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/ci
-	$(TB_VERILATOR) --Mdir $(TB_DIR)/ci -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP)
+	rm -f $(TB_DIR)/ci/Vtb
+	$(TB_VERILATOR) --Mdir $(TB_DIR)/ci -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
 
 tb-build-full: $(TB_DIR)/full/Vtb
-$(TB_DIR)/full/Vtb: $(TB_SOURCES) $(TB_CPP) $(TB_RTL) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
+$(TB_DIR)/full/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/full
-	$(TB_VERILATOR) $(TB_FULL_PARAMETERS) --Mdir $(TB_DIR)/full -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP)
+	rm -f $(TB_DIR)/full/Vtb
+	$(TB_VERILATOR) $(TB_FULL_PARAMETERS) --Mdir $(TB_DIR)/full -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
 
 tb-coverage: $(TB_DIR)/coverage/Vtb
-$(TB_DIR)/coverage/Vtb: $(TB_SOURCES) $(TB_CPP) $(TB_RTL) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
+$(TB_DIR)/coverage/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/coverage
-	$(TB_VERILATOR) --coverage-line --Mdir $(TB_DIR)/coverage -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP)
+	rm -f $(TB_DIR)/coverage/Vtb
+	$(TB_VERILATOR) --coverage-line --Mdir $(TB_DIR)/coverage -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
 
 sim: tb-build
 	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \
@@ -42,9 +55,10 @@ sim-full: tb-build-full
 
 # Waveform build for debugging (+trace writes tb.vcd)
 tb-build-trace: $(TB_DIR)/trace/Vtb
-$(TB_DIR)/trace/Vtb: $(TB_SOURCES) $(TB_CPP) $(TB_RTL) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
+$(TB_DIR)/trace/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/trace
-	$(TB_VERILATOR) --trace +define+TB_TRACE --Mdir $(TB_DIR)/trace -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP)
+	rm -f $(TB_DIR)/trace/Vtb
+	$(TB_VERILATOR) --trace +define+TB_TRACE --Mdir $(TB_DIR)/trace -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
 
 # Self-test of the checks: the checker against synthetic good and bad streams, then short
 # runs with one planted fault each, every one of which must add failures to its own check
@@ -52,6 +66,6 @@ tb-selftest: tb-build
 	mkdir -p $(TB_DIR)/selftest
 	g++ -O1 -std=c++17 -Itb tb/checker_selftest.cpp tb/checker.cpp tb/pattern.cpp -o $(TB_DIR)/selftest/checker_selftest
 	$(TB_DIR)/selftest/checker_selftest > $(TB_DIR)/selftest/checker.log
-	grep -E "caught|MISSED" $(TB_DIR)/selftest/checker.log
+	grep -E "caught|accepted|MISSED" $(TB_DIR)/selftest/checker.log
 	tail -1 $(TB_DIR)/selftest/checker.log
 	python3 tb/selftest.py --binary $(TB_DIR)/ci/Vtb --logs $(TB_DIR)/selftest

@@ -23,7 +23,7 @@ module tb #(
   localparam real LINE_NS = OUT_LINE_CLOCKS * OUT_PERIOD_NS;
   localparam real FRAME_NS = OUT_TOTAL_LINES * LINE_NS;
   localparam int  SETTLE_FRAMES = 4;
-  localparam int  GUARD_LINES = 8;
+  localparam int  GUARD_LINES = 10;
 
   // Self-test faults widen the gate's quiet window past a CK period and report any second
   // queued line as an overrun
@@ -374,7 +374,7 @@ module tb #(
     expect_register(16'h0000, 32'h5442_4331, "ID after the control reset");
     expect_register(16'h0014, 32'h0000_0000, "IRQ_ENABLE after the control reset");
     expect_register(16'h0008, 32'h0000_0100, "CONTROL after the control reset");
-    expect_register(channel_base(3), 32'h0010_0803, "CH_CONTROL after the control reset");
+    expect_register(channel_base(3), 32'h0010_0A03, "CH_CONTROL after the control reset");
     run_frames = 6;
   endtask
 
@@ -419,7 +419,7 @@ module tb #(
     endcase
     checker_watch_loss(1);
     if (!line_numbers) begin
-      host.write_register(16'(channel_base(1)), 32'h0010_0801);
+      host.write_register(16'(channel_base(1)), 32'h0010_0A01);
       checker_control(1, 0, 0, GUARD_LINES, 16, now_ps());
     end
     wait_output_frames(4);
