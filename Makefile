@@ -25,9 +25,10 @@ pins:
 	python3 scripts/check_pins.py
 	bash scripts/test_check_pins.sh
 
-# Device, package, speed grade and waivers in the flow itself
+# Device, package, speed grade and waivers in the flow itself, and the listed-miss gate's planted runs
 flowcheck:
 	python3 flow/check_flow.py
+	bash scripts/test_known_misses.sh
 
 # Whole-design synthesis and per-unit budget
 synth: $(BUILD)/synth/.stamp

@@ -4,7 +4,8 @@
 Reads the verdict lines of a run ("<name> pass|FAIL ...") from a file and the
 list tests/known_misses.txt ("<suite>:<name>  reason"). A failure passes the
 gate only if it is listed; every listed miss is printed with its reason. A run
-with no verdict lines, or a listed miss that names no case of the run, fails.
+with no verdict lines, a listed miss that names no case of the run, or a listed
+miss that now passes (the list must then be brought up to date) fails.
 """
 import argparse
 import re
@@ -44,15 +45,18 @@ def main():
     unexpected = [name for name, ok in verdicts.items() if not ok and name not in known]
     listed = [name for name, ok in verdicts.items() if not ok and name in known]
     stale = [name for name in known if name not in verdicts]
+    mended = [name for name in known if verdicts.get(name)]
     for name in listed:
         print(f"known miss {args.suite}:{name}: {known[name]}")
     for name in unexpected:
         print(f"known_misses: FAIL {args.suite}:{name} failed and is not a listed miss")
     for name in stale:
         print(f"known_misses: FAIL listed miss {args.suite}:{name} is not a case of this run")
+    for name in mended:
+        print(f"known_misses: FAIL listed miss {args.suite}:{name} passes; take it off the list")
     passed = sum(1 for ok in verdicts.values() if ok)
     print(f"{passed} passed, {len(verdicts) - passed} failed")
-    return 1 if unexpected or stale else 0
+    return 1 if unexpected or stale or mended else 0
 
 
 if __name__ == "__main__":
