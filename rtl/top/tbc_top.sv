@@ -9,7 +9,12 @@ module tbc_top #(
   parameter int OUT_TOTAL_LINES = 750,
   parameter int LOSS_TIMEOUT = 256,
   parameter int HYPERRAM_RESET_CLOCKS = 200,
-  parameter int HYPERRAM_WAIT_CLOCKS = 15000
+  parameter int HYPERRAM_WAIT_CLOCKS = 15000,
+  // DQ input delays, 7 bits a pin in 25 ps steps, HyperRAM 0 in the lowest 56 bits.
+  // HyperRAM 1's DQ0 (ball C8) lies across the unbonded columns from its strobe, which
+  // reaches it 0.1 to 0.7 ns later than its other bits in the four routes of run 5, so
+  // 20 steps (0.5 ns) move its sample point away from its hold edge.
+  parameter logic [8*56-1:0] HR_DQ_DELAY = 448'd20 << 56
 ) (
   input  logic        osc_50m,
   input  logic        rst_n,
@@ -207,7 +212,8 @@ module tbc_top #(
       .ACTIVE_WORDS(ACTIVE_WORDS), .ACTIVE_LINES(ACTIVE_LINES),
       .FIRST_ACTIVE_LN(FIRST_ACTIVE_LN), .BURST_WORDS(BURST_WORDS),
       .BUFFER_STRIDE_WORDS(BUFFER_STRIDE_WORDS), .OUT_LINE_CLOCKS(OUT_LINE_CLOCKS),
-      .OUT_TOTAL_LINES(OUT_TOTAL_LINES), .LOSS_TIMEOUT(LOSS_TIMEOUT)
+      .OUT_TOTAL_LINES(OUT_TOTAL_LINES), .LOSS_TIMEOUT(LOSS_TIMEOUT),
+      .DQ_DELAY(HR_DQ_DELAY[56*c +: 56])
     ) path (
       .cam_clk(cam_clk[c]), .cam_data(cam_data[8*c +: 8]),
       .hr_dq(hr_dq[8*c +: 8]), .hr_rwds(hr_rwds[c]), .hr_cs_n(hr_cs_n[c]), .hr_ck(hr_ck[c]),
