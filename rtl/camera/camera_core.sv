@@ -2,9 +2,9 @@
 // Words from the capture FIFO are realigned to the byte phase of the timing
 // codes, the codes are checked and corrected, and lines are numbered from the
 // line-number words or counted from a seen frame start. An active line whose
-// SAV does not come is declared missing in its own time slot. The heartbeat
-// decides loss and holds the pin side in reset, and every camera frame leaves
-// one record for the timing log.
+// SAV does not come is declared missing in its own time slot. A stopped
+// heartbeat or a soft reset declares loss and holds the pin side in reset, and
+// every camera frame leaves one record for the timing log.
 module camera_core #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -92,7 +92,10 @@ module camera_core #(
 
   assign heartbeat_toggle = (heartbeat_sync != heartbeat_last);
   assign stopped = (idle_count > IDLE_BITS'(LOSS_TIMEOUT));
-  assign loss_event = stopped && !lost;
+
+  // A soft reset is a loss: the writer closes its frame as partial, the aligner
+  // holds, and the release rejoins as a clock return does
+  assign loss_event = (stopped || soft_reset) && !lost;
 
   always_ff @(posedge mem_clk) begin
     heartbeat_last <= heartbeat_sync;
@@ -112,7 +115,7 @@ module camera_core #(
         holding <= 1'b0;
     end
 
-    if (mem_rst || stopped)
+    if (mem_rst || stopped || soft_reset)
       lost <= 1'b1;
     else if (!holding)
       lost <= 1'b0;
@@ -268,6 +271,7 @@ module camera_core #(
   logic        stamp_pending;
   logic [10:0] counted_index;
   logic        count_known;
+  logic        provisional;
   logic [10:0] lines_in_frame;
   logic [15:0] crc;
   logic        crc_armed;
@@ -276,6 +280,7 @@ module camera_core #(
   logic [31:0] frame_time;
   logic [12:0] frame_errors;
   logic        finish_pending;
+  logic        finish_deferred;
   logic        close_pending;
   logic        holding_last;
   logic        missing_armed;
@@ -304,6 +309,8 @@ module camera_core #(
   logic frame_begin;
   logic frame_finish;
   logic frame_rejoin;
+  logic frame_restart;
+  logic provisional_begin;
   logic line_known;
   logic complete_now;
   logic crc_fail_now;
@@ -333,6 +340,20 @@ module camera_core #(
   assign frame_finish = good_code && in_frame && token_v;
   assign frame_rejoin = good_code && !v_known && !token_v;
 
+  // A decoder that restarts its raster without blanking numbers a line as the
+  // first active line after active lines of the open frame. Only a line-number
+  // word can bring the count back to 0 there, so the SAV of that line ends the
+  // open frame and starts the next one.
+  assign frame_restart = seen_sav && !token_v && in_frame && count_known && !missed_eav
+                         && counted_index == '0 && lines_in_frame != '0;
+
+  // Without line-number words a frame joined after a release is counted from
+  // the first active line that follows a good EAV, as provisional line 0. The
+  // frame start sent alone, without a line start, tells the input line queue
+  // that the count is provisional and is to be placed at the frame end.
+  assign provisional_begin = seen_eav && !token_v && !ln_enable && !count_known
+                             && (frame_rejoin || (in_frame && !frame_seen_start));
+
   // A line whose EAV went missing gets no number, because its place is uncertain
   assign line_known   = frame_begin || (count_known && !missed_eav);
 
@@ -340,10 +361,10 @@ module camera_core #(
   // been measured since the release, because the writer status carries that
   // period for the frame's start time
   assign period_now   = seen_sav && ((sav_distance == 2'd1 && !boundary) || (sav_distance == 2'd0 && boundary));
-  assign line_usable  = line_known && (frame_begin || period_known || period_now);
+  assign line_usable  = line_known && (frame_begin || frame_restart || provisional || period_known || period_now);
   assign complete_now = seen_eav && (sample_count == 12'(ACTIVE_WORDS));
   assign crc_fail_now = crc_word && ln_enable && crc_armed && (token != crc_expected);
-  assign record_now   = finish_pending || close_pending;
+  assign record_now   = finish_pending || close_pending || frame_restart;
   assign errors_kept  = record_now ? '0 : frame_errors;
 
   // Missing line slot
@@ -417,6 +438,8 @@ module camera_core #(
       stamp_pending    <= 1'b0;
       counted_index    <= '1;
       count_known      <= 1'b0;
+      provisional      <= 1'b0;
+      finish_deferred  <= 1'b0;
       crc_armed        <= 1'b0;
       sav_distance     <= 2'd2;
       missing_armed    <= 1'b0;
@@ -477,9 +500,9 @@ module camera_core #(
         v_known <= 1'b1;
       end
 
-      if (frame_begin || frame_rejoin) begin
+      if (frame_begin || frame_rejoin || frame_restart) begin
         in_frame         <= 1'b1;
-        frame_seen_start <= frame_begin;
+        frame_seen_start <= frame_begin || frame_restart;
         frame_pending    <= frame_begin;
         stamp_pending    <= 1'b1;
         lines_in_frame   <= '0;
@@ -488,14 +511,35 @@ module camera_core #(
       if (frame_begin) begin
         counted_index <= '0;
         count_known   <= 1'b1;
+        provisional   <= 1'b0;
+      end
+
+      if (provisional_begin) begin
+        frame_start    <= 1'b1;
+        stamp_pending  <= 1'b1;
+        lines_in_frame <= '0;
+        counted_index  <= '0;
+        count_known    <= 1'b1;
+        provisional    <= 1'b1;
+      end
+
+      // A provisional frame ends at the next code, normally the SAV of its first
+      // blanking line. That SAV comes exactly ACTIVE_LINES line periods after
+      // the SAV of the frame's line 0, so the status sent at the close gives
+      // the aligner the right start time.
+      if (finish_deferred && is_code) begin
+        finish_pending  <= 1'b1;
+        finish_deferred <= 1'b0;
       end
 
       if (frame_finish) begin
-        finish_pending <= 1'b1;
-        in_frame       <= 1'b0;
-        frame_pending  <= 1'b0;
-        stamp_pending  <= 1'b0;
-        missing_armed  <= 1'b0;
+        finish_pending  <= !provisional;
+        finish_deferred <= provisional;
+        provisional     <= 1'b0;
+        in_frame        <= 1'b0;
+        frame_pending   <= 1'b0;
+        stamp_pending   <= 1'b0;
+        missing_armed   <= 1'b0;
       end
 
       // Start of active video
@@ -521,10 +565,10 @@ module camera_core #(
           start_deferred    <= missed_eav && active_line;
           line_number       <= frame_begin ? '0 : (counted_index[10] ? '1 : counted_index[9:0]);
           line_number_known <= line_usable;
-          frame_start       <= frame_pending || frame_begin;
+          frame_start       <= frame_pending || frame_begin || frame_restart;
           frame_pending     <= 1'b0;
           missing_armed     <= line_usable;
-          if (stamp_pending || frame_begin || frame_rejoin) begin
+          if (stamp_pending || frame_begin || frame_rejoin || frame_restart) begin
             frame_time    <= mem_time;
             stamp_pending <= 1'b0;
           end
@@ -568,20 +612,25 @@ module camera_core #(
 
   // Frame record
   // frame_end comes with the line_end of the last active line, and the record
-  // is written one cycle later from the settled line count of the frame.
+  // is written one cycle later from the settled line count of the frame. A
+  // restarted frame is recorded in the cycle of the restart, before its count
+  // and start time are taken over by the next frame.
   logic short_event;
   logic long_event;
   logic short_frame;
   logic long_frame;
+  logic frame_closing;
   logic [12:0] record_flags;
+
+  assign frame_closing = finish_pending || frame_restart;
 
   assign short_frame = frame_seen_start && (lines_in_frame < 11'(ACTIVE_LINES));
   assign long_frame  = frame_seen_start && (lines_in_frame > 11'(ACTIVE_LINES));
   always_comb begin
     record_flags = '0;
     record_flags[ERROR_LOSS]  = close_pending;
-    record_flags[ERROR_SHORT] = finish_pending && short_frame;
-    record_flags[ERROR_LONG]  = finish_pending && long_frame;
+    record_flags[ERROR_SHORT] = frame_closing && short_frame;
+    record_flags[ERROR_LONG]  = frame_closing && long_frame;
   end
 
   assign frame_end   = finish_pending;
@@ -589,14 +638,14 @@ module camera_core #(
 
   always_ff @(posedge mem_clk) begin
     log_write   <= record_now;
-    short_event <= finish_pending && short_frame;
-    long_event  <= finish_pending && long_frame;
+    short_event <= frame_closing && short_frame;
+    long_event  <= frame_closing && long_frame;
     if (record_now) begin
       log_record <= {frame_time, lines_in_frame, line_period, frame_errors | record_flags};
     end
     if (mem_rst)
       last_frame_lines <= '0;
-    else if (finish_pending)
+    else if (frame_closing)
       last_frame_lines <= lines_in_frame;
   end
 
@@ -628,7 +677,8 @@ module camera_core #(
   logic [2:0]       taken;
   logic [31:0]      count_sum;
 
-  assign count_events = {loss_event, long_event, short_event, frame_start,
+  // The provisional frame start comes without a line start and is not counted
+  assign count_events = {loss_event, long_event, short_event, frame_start && line_start,
                          crc_error_event, line_start, code_corrected_event, code_error_event};
   assign event_pulses = count_events;
 

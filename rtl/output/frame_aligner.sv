@@ -8,7 +8,8 @@
 // flags, counters and latency, which take effect at the next output frame
 // start. At go, a loss reported after the decision is answered with a hold
 // claim, and a rejoin reported after a hold decision runs the decision again,
-// before the read engine is started.
+// before the read engine is started. A frame whose start time is unknown is
+// shown only by a hold, and a held frame keeps HOLD while it repeats.
 module frame_aligner #(
   parameter int ACTIVE_LINES    = 720,
   parameter int OUT_LINE_CLOCKS = 3300,
@@ -64,6 +65,7 @@ module frame_aligner #(
   `include "aligner_math.svh"
 
   localparam int COUNT_BITS = ($clog2(ACTIVE_LINES) > 8) ? $clog2(ACTIVE_LINES) : 8;
+  localparam int RELEASE_CLOCKS = 16;
 
   typedef enum logic [3:0] {
     IDLE, SCALE, EXCESS, LINES, GUARD, BAND, CHOOSE, CLAIM, GRANT, ACCOUNT, LATENCY, CLIP
@@ -97,6 +99,8 @@ module frame_aligner #(
   logic [25:0] event_offset;
   logic [31:0] stamp_headroom;
   logic [31:0] previous_stamp;
+  logic        incoming_early;
+  logic [RELEASE_CLOCKS-1:0] release_window;
 
   // Arrival stamps of the last four camera frames
   logic [7:0]  stamp_seq [4];
@@ -111,6 +115,8 @@ module frame_aligner #(
   logic        decide_lost;
   logic [7:0]  decide_complete_seq;
   logic        decide_complete_valid;
+  logic        decide_writer_known;
+  logic        decide_complete_known;
   logic        decide_have_status;
   logic        decide_resync;
   logic        decide_enable;
@@ -137,6 +143,7 @@ module frame_aligner #(
   // Shown frame and the frame that follows it
   logic [7:0]  cur_seq;
   logic        cur_valid;
+  logic        cur_held;
   logic [7:0]  next_seq;
   logic        next_valid;
   logic [31:0] next_time;
@@ -168,12 +175,9 @@ module frame_aligner #(
 
   always_ff @(posedge out_clk) begin
     if (status_valid) begin
-      incoming_seq            <= status_seq;
       incoming_period         <= status_line_period;
       incoming_period_scaled  <= 16'(scale_product >> LINE_SCALE_SHIFT);
-      incoming_lost           <= status_lost;
       incoming_complete_seq   <= status_complete_seq;
-      incoming_complete_valid <= status_complete_valid;
       incoming_event_line     <= status_event_line;
       incoming_time           <= now;
     end
@@ -183,12 +187,38 @@ module frame_aligner #(
     end
   end
 
+  always_ff @(posedge out_clk) begin
+    if (out_rst) begin
+      incoming_seq            <= '0;
+      incoming_lost           <= 1'b0;
+      incoming_complete_valid <= 1'b0;
+      incoming_early          <= 1'b0;
+    end else if (status_valid) begin
+      incoming_seq            <= status_seq;
+      incoming_lost           <= status_lost;
+      incoming_complete_valid <= status_complete_valid;
+      incoming_early          <= release_window[RELEASE_CLOCKS-1];
+    end
+  end
+
+  // A status that was caught in the handshake by the output reset arrives in
+  // the first cycles after the release, and a newer one that waited behind it
+  // follows one handshake later. Both are taken without a stamp, because their
+  // arrival can be as late as the reset was long, and the aligner follows the
+  // camera from the next frame start instead.
+  always_ff @(posedge out_clk) begin
+    if (out_rst)
+      release_window <= '1;
+    else
+      release_window <= release_window << 1;
+  end
+
   // Stamp ageing. One slot is checked at every output frame start, and a
   // stamp more than 2^24 cycles old is marked stale long before the 32-bit
   // difference wraps after 57.8 s, so a frame held that long never reports a
   // small latency.
   wire [7:0] age_high = now[31:24] - stamp_time[age_slot][31:24];
-  wire       age_stale = age_high >= 8'd2;
+  wire       age_stale = stamp_valid[age_slot] && age_high >= 8'd2;
 
   // Writer status and arrival stamps. A status that repeats the current
   // sequence number only reports a change of lost and keeps its stamp; a
@@ -197,7 +227,7 @@ module frame_aligner #(
   // status after a writer reset (seq 0, lost) would otherwise become the
   // previous stamp and hold back the start of the rejoin frame.
   wire status_fresh = !have_status || incoming_seq != writer_seq;
-  wire status_stamped = status_fresh && !incoming_lost;
+  wire status_stamped = status_fresh && !incoming_lost && !incoming_early;
   wire status_jump = have_status && incoming_seq != writer_seq && incoming_seq != writer_seq + 8'd1;
 
   always_ff @(posedge out_clk) begin
@@ -266,8 +296,9 @@ module frame_aligner #(
     end
   end
 
-  // Stamp lookup
-  wire [7:0]  lookup_seq = (state == ACCOUNT) ? granted_seq : writer_seq;
+  // Stamp lookup: the writer's frame at decide, the newest complete frame one
+  // cycle later, and the granted frame
+  wire [7:0]  lookup_seq = (state == ACCOUNT) ? granted_seq : (state == SCALE) ? decide_complete_seq : writer_seq;
   wire [31:0] lookup_time = stamp_time[lookup_seq[1:0]];
   wire        lookup_hit = stamp_valid[lookup_seq[1:0]] && stamp_seq[lookup_seq[1:0]] == lookup_seq;
 
@@ -283,9 +314,16 @@ module frame_aligner #(
   wire       complete_newer = decide_complete_valid
                               && (!previous_valid || seq_newer(decide_complete_seq, cur_seq));
 
-  wire choose_hold = decide_lost || !decide_have_status;
-  wire choose_writer = !choose_hold && writer_newer && (writer_skips ? phase_banded : phase_safe);
-  wire choose_complete = !choose_hold && !choose_writer && complete_newer;
+  // A frame is claimed by rule 2 or 3 only when its start time is known. With
+  // no valid frame to repeat (after the output reset, for example, when the
+  // stamps of the stored frames are lost) the aligner claims hold instead, so
+  // a frame taken without a known start time is flagged HOLD.
+  wire writer_ready = writer_newer && decide_writer_known && (writer_skips ? phase_banded : phase_safe);
+  wire complete_ready = complete_newer && decide_complete_known;
+  wire choose_hold = decide_lost || !decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
+  wire choose_writer = !choose_hold && writer_ready;
+  wire choose_complete = !choose_hold && !choose_writer && complete_ready;
+  wire choose_repeat = !choose_hold && !choose_writer && !choose_complete;
 
   always_ff @(posedge out_clk) begin
     claim_send     <= 1'b0;
@@ -301,6 +339,7 @@ module frame_aligner #(
       hold_armed      <= 1'b0;
       cur_seq         <= '0;
       cur_valid       <= 1'b0;
+      cur_held        <= 1'b0;
       next_seq        <= '0;
       next_valid      <= 1'b0;
       next_time       <= '0;
@@ -316,17 +355,36 @@ module frame_aligner #(
       latency         <= LATENCY_UNKNOWN;
       dropped_frames  <= '0;
       repeated_frames <= '0;
+
+      decide_seq            <= '0;
+      decide_lost           <= 1'b0;
+      decide_complete_seq   <= '0;
+      decide_complete_valid <= 1'b0;
+      decide_writer_known   <= 1'b0;
+      decide_complete_known <= 1'b0;
+      decide_have_status    <= 1'b0;
+      decide_resync         <= 1'b0;
+      decide_enable         <= 1'b0;
+      rerun                 <= 1'b0;
+      multiplier            <= '0;
+      phase_safe            <= 1'b0;
+      phase_banded          <= 1'b0;
+      granted               <= 1'b0;
+      granted_seq           <= '0;
+      granted_complete      <= 1'b0;
     end else begin
       case (state)
         // A re-run keeps the output frame start of its decide
         IDLE: begin
           if (decide || rejoin_rerun) begin
             decide_seq            <= writer_seq;
-            decide_time           <= lookup_time;
+            if (lookup_hit)
+              decide_time         <= lookup_time;
             decide_period         <= line_period;
             decide_lost           <= lost;
             decide_complete_seq   <= complete_seq;
             decide_complete_valid <= complete_valid;
+            decide_writer_known   <= lookup_hit;
             decide_have_status    <= have_status;
             decide_resync         <= resync;
             decide_enable         <= enable;
@@ -357,8 +415,9 @@ module frame_aligner #(
 
         // The writer's phase
         SCALE: begin
-          phase <= next_start - decide_time;
-          state <= EXCESS;
+          phase                 <= next_start - decide_time;
+          decide_complete_known <= lookup_hit;
+          state                 <= EXCESS;
         end
 
         EXCESS: begin
@@ -378,14 +437,14 @@ module frame_aligner #(
                 state      <= GUARD;
               end
               GUARD: begin
-                phase_safe <= (phase >= accumulator);
+                phase_safe <= decide_writer_known && (phase >= accumulator);
                 if (accumulator < BLANK_CLOCKS)
                   accumulator <= BLANK_CLOCKS;
                 multiplier <= COUNT_BITS'(decide_band);
                 state      <= BAND;
               end
               default: begin
-                phase_banded <= (phase >= accumulator);
+                phase_banded <= decide_writer_known && (phase >= accumulator);
                 state        <= CHOOSE;
               end
             endcase
@@ -397,11 +456,12 @@ module frame_aligner #(
           end
         end
 
-        // A re-run clears HOLD and LOST only through a granted claim
+        // A re-run clears HOLD and LOST only through a granted claim, and a
+        // repeat of a held frame stays a hold until a newer frame is claimed
         CHOOSE: begin
           if (!rerun) begin
             next_lost <= decide_lost;
-            next_hold <= decide_enable && choose_hold;
+            next_hold <= decide_enable && (choose_hold || (choose_repeat && cur_held));
           end
           recheck_armed <= decide_enable && !choose_hold;
           hold_armed    <= decide_enable && choose_hold;
@@ -434,7 +494,8 @@ module frame_aligner #(
           if (granted) begin
             next_seq        <= granted_seq;
             next_valid      <= 1'b1;
-            next_time       <= lookup_time;
+            if (lookup_hit)
+              next_time     <= lookup_time;
             next_time_known <= lookup_hit;
             next_repeat     <= previous_valid && granted_gap == 8'd0;
             next_drop       <= (previous_valid && granted_gap > 8'd1 && !granted_gap[7])
@@ -443,6 +504,8 @@ module frame_aligner #(
               next_hold <= 1'b0;
               next_lost <= 1'b0;
             end
+          end else if (!claim_hold && !rerun) begin
+            next_hold <= cur_held;
           end
           state <= LATENCY;
         end
@@ -470,6 +533,7 @@ module frame_aligner #(
       if (frame_start) begin
         cur_seq         <= next_seq;
         cur_valid       <= next_valid;
+        cur_held        <= next_hold;
         shown_seq       <= next_seq;
         shown_valid     <= next_valid;
         frame_flags     <= {next_hold, next_drop != 7'd0, next_repeat, next_lost};
@@ -504,7 +568,7 @@ module frame_aligner #(
 
     if (!out_rst) begin
       if (state == GUARD && multiplier == '0)
-        assert (accumulator == check_safe && phase == check_phase);
+        assert (accumulator == check_safe && (!decide_writer_known || phase == check_phase));
       if (state == BAND && multiplier == '0)
         assert (accumulator == check_banded);
 

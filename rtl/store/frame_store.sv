@@ -2,8 +2,9 @@
 // and burst scheduler in front of the HyperRAM PHY. Camera lines enter the queue,
 // the writer moves them into the current frame buffer, and the read engine fills
 // the output line queue from the claimed frame after every go. The writer status
-// goes out at every frame open and when a loss is declared, and its loss flag
-// falls only with the status of the frame that follows the loss.
+// goes out at every frame open, at the close of a provisionally numbered frame
+// and when a loss is declared, and its loss flag falls only with the status of
+// the frame that follows the loss.
 module frame_store #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -99,7 +100,7 @@ module frame_store #(
   assign go_accepted    = go_valid && !mem_rst;
 
   // Input line queue
-  logic                           frame_opened;
+  logic                           frame_announced;
   logic [7:0]                     frame_seq;
   logic [9:0]                     frame_event_line;
   logic                           announced_complete_valid;
@@ -110,6 +111,7 @@ module frame_store #(
   logic [9:0]                     descriptor_first_line;
   logic [9:0]                     descriptor_last_line;
   logic                           descriptor_repeated;
+  logic                           descriptor_provisional;
   logic                           descriptor_pop;
   logic                           descriptor_empty;
   logic [QUEUE_ADDRESS_WIDTH-1:0] queue_read_address;
@@ -134,7 +136,7 @@ module frame_store #(
     .line_complete,
     .frame_end,
     .lost,
-    .frame_opened,
+    .frame_announced,
     .frame_seq,
     .frame_event_line,
     .announced_complete_valid,
@@ -145,6 +147,7 @@ module frame_store #(
     .descriptor_first_line,
     .descriptor_last_line,
     .descriptor_repeated,
+    .descriptor_provisional,
     .descriptor_pop,
     .read_address(queue_read_address),
     .read_data(queue_read_data),
@@ -160,6 +163,8 @@ module frame_store #(
   logic [2:0][9:0]  buffer_first_line;
   logic [2:0][9:0]  buffer_last_line;
   logic [2:0][10:0] buffer_lines_written;
+  logic [2:0]       buffer_provisional;
+  logic [2:0][9:0]  buffer_line_offset;
   logic             writing_valid;
   logic [1:0]       writing_buffer;
   logic             claimed_valid;
@@ -177,6 +182,7 @@ module frame_store #(
   logic [1:0]       operation;
   logic [7:0]       operation_seq;
   logic [9:0]       operation_line;
+  logic             operation_provisional;
   logic             operation_done;
   logic             reader_deciding;
   logic             reader_source_valid;
@@ -184,7 +190,9 @@ module frame_store #(
   logic [9:0]       reader_source_line;
   logic             reader_fetching;
 
-  frame_store_table table_unit (
+  frame_store_table #(
+    .ACTIVE_LINES(ACTIVE_LINES)
+  ) table_unit (
     .mem_clk,
     .mem_rst,
     .claim_valid(claim_accepted),
@@ -198,6 +206,7 @@ module frame_store #(
     .operation,
     .operation_seq,
     .operation_line,
+    .operation_provisional,
     .operation_done,
     .reader_deciding,
     .reader_source_valid,
@@ -207,6 +216,8 @@ module frame_store #(
     .buffer_first_line,
     .buffer_last_line,
     .buffer_lines_written,
+    .buffer_provisional,
+    .buffer_line_offset,
     .writing_valid,
     .writing_buffer,
     .claimed_valid,
@@ -245,6 +256,7 @@ module frame_store #(
     .descriptor_first_line,
     .descriptor_last_line,
     .descriptor_repeated,
+    .descriptor_provisional,
     .descriptor_pop,
     .queue_read_address,
     .queue_read_data,
@@ -254,6 +266,7 @@ module frame_store #(
     .operation,
     .operation_seq,
     .operation_line,
+    .operation_provisional,
     .operation_done,
     .write_request,
     .write_address,
@@ -294,6 +307,8 @@ module frame_store #(
     .buffer_first_line,
     .buffer_last_line,
     .buffer_lines_written,
+    .buffer_provisional,
+    .buffer_line_offset,
     .claimed_valid,
     .claimed_buffer,
     .substitute_valid,
@@ -341,7 +356,8 @@ module frame_store #(
 
   // Writer status, taken one cycle after the frame event so the queue's
   // sequence number and announced complete frame are already updated. The
-  // return of the camera clock sends nothing, because no frame exists yet.
+  // return of the camera clock sends nothing, because no frame exists yet, and
+  // neither does the open of a provisionally numbered frame.
   logic lost_now;
   logic lost_before;
   logic loss_declared;
@@ -362,8 +378,8 @@ module frame_store #(
     end else begin
       lost_now    <= lost;
       lost_before <= lost_now;
-      status_send <= frame_opened || loss_declared;
-      if (frame_opened || loss_declared) begin
+      status_send <= frame_announced || loss_declared;
+      if (frame_announced || loss_declared) begin
         status_seq            <= frame_seq;
         status_line_period    <= line_period;
         status_lost           <= lost_now;

@@ -4,7 +4,11 @@
 // claimed frame, its own last line for a short frame's tail, the newest other
 // complete frame as a substitute, or a generated black line. The substitute is
 // judged by the same rules in a second pass, so a line that it lacks as well is
-// never read from stale memory.
+// never read from stale memory. A frame still numbered provisionally has no line
+// in its place yet and is never read, and a frame placed at its close is read
+// line_offset lines lower in memory. When a standing hold claim moves to a new
+// frame within an output frame, the lines that the new frame lacks come from the
+// frame that the output frame started with, and they are not flagged.
 module frame_store_reader #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -33,6 +37,8 @@ module frame_store_reader #(
   input  logic [2:0][9:0]  buffer_first_line,
   input  logic [2:0][9:0]  buffer_last_line,
   input  logic [2:0][10:0] buffer_lines_written,
+  input  logic [2:0]       buffer_provisional,
+  input  logic [2:0][9:0]  buffer_line_offset,
   input  logic             claimed_valid,
   input  logic [1:0]       claimed_buffer,
   input  logic             substitute_valid,
@@ -96,7 +102,14 @@ module frame_store_reader #(
   logic [9:0] frame_first;
   logic [9:0] frame_last;
   logic       frame_has_lines;
+  logic       frame_provisional;
+  logic [9:0] frame_offset;
+  logic [7:0] frame_seq;
   logic       second_pass;
+  logic       start_valid;
+  logic [1:0] start_buffer;
+  logic [7:0] start_seq;
+  logic       from_start;
   logic [1:0] sample_buffer;
 
   // Decision
@@ -118,14 +131,20 @@ module frame_store_reader #(
   logic        behind_writer;
   logic        take_frame;
   logic        take_frame_last;
+  logic [9:0]  memory_line;
+  logic [9:0]  memory_last;
+  logic [9:0]  source_memory_line;
 
   assign distance = {1'b0, frame_last} - {1'b0, line};
 
   always_ff @(posedge mem_clk) begin
     if (step == COMPARE) begin
-      from_first    <= frame_has_lines && (line >= frame_first);
+      from_first    <= frame_has_lines && !frame_provisional && (line >= frame_first);
       beyond_last   <= distance[10];
       behind_writer <= !distance[10] && (distance[9:0] >= 10'(GUARD_FETCH));
+      memory_line   <= line - frame_offset;
+      memory_last   <= frame_last - frame_offset;
+      from_start    <= start_valid && frame_buffer == start_buffer && frame_seq == start_seq;
     end
   end
 
@@ -136,7 +155,7 @@ module frame_store_reader #(
       case (frame_state)
         STATE_COMPLETE: begin
           take_frame      = from_first && !beyond_last;
-          take_frame_last = frame_has_lines && beyond_last;
+          take_frame_last = frame_has_lines && !frame_provisional && beyond_last;
         end
         STATE_PARTIAL: take_frame = from_first && !beyond_last;
         STATE_WRITING: take_frame = from_first && behind_writer;
@@ -147,33 +166,40 @@ module frame_store_reader #(
 
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
-      step             <= IDLE;
-      active           <= 1'b0;
-      go_pending       <= 1'b0;
-      line             <= '0;
-      settle           <= '0;
-      burst            <= '0;
-      word_index       <= '0;
-      frame_valid      <= 1'b0;
-      frame_buffer     <= '0;
-      frame_state      <= STATE_FREE;
-      frame_first      <= '0;
-      frame_last       <= '0;
-      frame_has_lines  <= 1'b0;
-      second_pass      <= 1'b0;
-      source_valid     <= 1'b0;
-      source_buffer    <= '0;
-      source_line      <= '0;
-      substituted      <= 1'b0;
-      black            <= 1'b0;
-      tag_seq          <= '0;
-      read_address     <= '0;
-      write_word_valid <= 1'b0;
-      write_word_index <= '0;
-      write_word       <= '0;
-      write_line_done  <= 1'b0;
-      write_tag        <= '0;
-      line_substituted <= 1'b0;
+      step               <= IDLE;
+      active             <= 1'b0;
+      go_pending         <= 1'b0;
+      line               <= '0;
+      settle             <= '0;
+      burst              <= '0;
+      word_index         <= '0;
+      frame_valid        <= 1'b0;
+      frame_buffer       <= '0;
+      frame_state        <= STATE_FREE;
+      frame_first        <= '0;
+      frame_last         <= '0;
+      frame_has_lines    <= 1'b0;
+      frame_provisional  <= 1'b0;
+      frame_offset       <= '0;
+      frame_seq          <= '0;
+      start_valid        <= 1'b0;
+      start_buffer       <= '0;
+      start_seq          <= '0;
+      second_pass        <= 1'b0;
+      source_valid       <= 1'b0;
+      source_buffer      <= '0;
+      source_line        <= '0;
+      source_memory_line <= '0;
+      substituted        <= 1'b0;
+      black              <= 1'b0;
+      tag_seq            <= '0;
+      read_address       <= '0;
+      write_word_valid   <= 1'b0;
+      write_word_index   <= '0;
+      write_word         <= '0;
+      write_line_done    <= 1'b0;
+      write_tag          <= '0;
+      line_substituted   <= 1'b0;
     end else begin
       write_word_valid <= 1'b0;
       write_line_done  <= 1'b0;
@@ -187,9 +213,12 @@ module frame_store_reader #(
         IDLE: begin
           // A go restarts the frame at line 0, at a line boundary
           if (go_pending) begin
-            go_pending <= go_valid;
-            active     <= 1'b1;
-            line       <= '0;
+            go_pending   <= go_valid;
+            active       <= 1'b1;
+            line         <= '0;
+            start_valid  <= claimed_valid;
+            start_buffer <= claimed_buffer;
+            start_seq    <= buffer_seq[claimed_buffer];
           end else if (active && write_ready && settle == '0 && !pick_request) begin
             step <= SAMPLE;
           end
@@ -197,13 +226,16 @@ module frame_store_reader #(
 
         // First pass on the claimed frame, second pass on the substitute
         SAMPLE: begin
-          frame_valid     <= second_pass ? substitute_valid : claimed_valid;
-          frame_buffer    <= sample_buffer;
-          frame_state     <= buffer_state[sample_buffer];
-          frame_first     <= buffer_first_line[sample_buffer];
-          frame_last      <= buffer_last_line[sample_buffer];
-          frame_has_lines <= (buffer_lines_written[sample_buffer] != '0);
-          step            <= COMPARE;
+          frame_valid       <= second_pass ? substitute_valid : claimed_valid;
+          frame_buffer      <= sample_buffer;
+          frame_state       <= buffer_state[sample_buffer];
+          frame_first       <= buffer_first_line[sample_buffer];
+          frame_last        <= buffer_last_line[sample_buffer];
+          frame_has_lines   <= (buffer_lines_written[sample_buffer] != '0);
+          frame_provisional <= buffer_provisional[sample_buffer];
+          frame_offset      <= buffer_line_offset[sample_buffer];
+          frame_seq         <= buffer_seq[sample_buffer];
+          step              <= COMPARE;
         end
 
         COMPARE: step <= DECIDE;
@@ -211,13 +243,14 @@ module frame_store_reader #(
         // A black line keeps the claimed frame as source so that the tag names it
         DECIDE: begin
           if (take_frame || take_frame_last) begin
-            source_valid  <= 1'b1;
-            source_buffer <= frame_buffer;
-            source_line   <= take_frame ? line : frame_last;
-            substituted   <= second_pass;
-            black         <= 1'b0;
-            second_pass   <= 1'b0;
-            step          <= ADDRESS;
+            source_valid       <= 1'b1;
+            source_buffer      <= frame_buffer;
+            source_line        <= take_frame ? line : frame_last;
+            source_memory_line <= take_frame ? memory_line : memory_last;
+            substituted        <= second_pass && !from_start;
+            black              <= 1'b0;
+            second_pass        <= 1'b0;
+            step               <= ADDRESS;
           end else if (frame_valid && !second_pass) begin
             source_valid  <= 1'b1;
             source_buffer <= frame_buffer;
@@ -233,7 +266,7 @@ module frame_store_reader #(
         end
 
         ADDRESS: begin
-          read_address <= line_address(source_buffer, source_line);
+          read_address <= line_address(source_buffer, source_memory_line);
           tag_seq      <= source_valid ? buffer_seq[source_buffer] : 8'd0;
           burst        <= '0;
           word_index   <= '0;

@@ -7,7 +7,11 @@
 // would take, so that a substituted line is never overwritten under the reader.
 // A frame 64 sequence numbers behind the newest one is stale: no claim matches
 // it, it is never a substitute, and it is freed once nothing claims or reads it.
-module frame_store_table (
+// A provisionally numbered frame gets its place at its close, and a standing
+// hold claim moves to it in that cycle.
+module frame_store_table #(
+  parameter int ACTIVE_LINES = 720
+) (
   input  logic             mem_clk,
   input  logic             mem_rst,
 
@@ -25,6 +29,7 @@ module frame_store_table (
   input  logic [1:0]       operation,
   input  logic [7:0]       operation_seq,
   input  logic [9:0]       operation_line,
+  input  logic             operation_provisional,
   output logic             operation_done,
 
   // read engine in flight
@@ -38,6 +43,8 @@ module frame_store_table (
   output logic [2:0][9:0]  buffer_first_line,
   output logic [2:0][9:0]  buffer_last_line,
   output logic [2:0][10:0] buffer_lines_written,
+  output logic [2:0]       buffer_provisional,
+  output logic [2:0][9:0]  buffer_line_offset,
   output logic             writing_valid,
   output logic [1:0]       writing_buffer,
   output logic             claimed_valid,
@@ -71,6 +78,7 @@ module frame_store_table (
   // ranks the buffers like their sequence numbers but never wraps.
   logic [2:0][1:0] buffer_order;
   logic [2:0]      buffer_stale;
+  logic            claimed_hold;
 
   // Pick candidate: a free or stale buffer first, else the oldest. The claimed
   // buffer and the substitute are spared, which leaves one of the three even
@@ -195,6 +203,20 @@ module frame_store_table (
     end
   end
 
+  // Place of a provisional frame at its close: its last line becomes line
+  // ACTIVE_LINES - 1. The sums are registered, because a close always comes at
+  // least two cycles after the last line written.
+  logic [9:0] close_offset;
+  logic [9:0] close_first_line;
+  logic [9:0] offset_now;
+
+  assign offset_now = 10'(ACTIVE_LINES - 1) - buffer_last_line[writing_buffer];
+
+  always_ff @(posedge mem_clk) begin
+    close_offset     <= offset_now;
+    close_first_line <= buffer_first_line[writing_buffer] + offset_now;
+  end
+
   // Writer operation gate. The done flag is registered to keep the claim and
   // pick decision out of the writer's own step logic. The writer still shows
   // the taken operation while the flag is high, so no operation is taken then.
@@ -223,6 +245,8 @@ module frame_store_table (
         buffer_first_line[b]    <= '0;
         buffer_last_line[b]     <= '0;
         buffer_lines_written[b] <= '0;
+        buffer_provisional[b]   <= 1'b0;
+        buffer_line_offset[b]   <= '0;
         buffer_order[b]         <= 2'(2 - b);
       end
       buffer_stale    <= '0;
@@ -230,6 +254,7 @@ module frame_store_table (
       writing_buffer  <= '0;
       claimed_valid   <= 1'b0;
       claimed_buffer  <= '0;
+      claimed_hold    <= 1'b0;
       newest_valid    <= 1'b0;
       newest_buffer   <= '0;
       grant_send      <= 1'b0;
@@ -253,6 +278,7 @@ module frame_store_table (
         if (claim_found) begin
           claimed_valid  <= 1'b1;
           claimed_buffer <= claim_buffer;
+          claimed_hold   <= claim_hold;
         end
       end
 
@@ -281,6 +307,8 @@ module frame_store_table (
             buffer_state[pick_candidate]         <= STATE_WRITING;
             buffer_seq[pick_candidate]           <= operation_seq;
             buffer_lines_written[pick_candidate] <= '0;
+            buffer_provisional[pick_candidate]   <= operation_provisional;
+            buffer_line_offset[pick_candidate]   <= '0;
             writing_valid                        <= 1'b1;
             writing_buffer                       <= pick_candidate;
           end
@@ -294,6 +322,14 @@ module frame_store_table (
               newest_valid                 <= 1'b1;
               newest_buffer                <= writing_buffer;
               closed_complete              <= 1'b1;
+              if (buffer_provisional[writing_buffer]) begin
+                buffer_provisional[writing_buffer] <= 1'b0;
+                buffer_first_line[writing_buffer]  <= close_first_line;
+                buffer_last_line[writing_buffer]   <= 10'(ACTIVE_LINES - 1);
+                buffer_line_offset[writing_buffer] <= close_offset;
+                if (claimed_hold)
+                  claimed_buffer <= writing_buffer;
+              end
             end else begin
               buffer_state[writing_buffer] <= STATE_PARTIAL;
               closed_partial               <= 1'b1;
@@ -328,6 +364,10 @@ module frame_store_table (
         else $error("frame_store_table: registered pick candidate is stale");
       assert (!(pick_request && table_settled && !pick_found))
         else $error("frame_store_table: no buffer to pick");
+      assert (!(operation_taken && operation == OPERATION_CLOSE_COMPLETE && buffer_provisional[writing_buffer]
+                && (close_offset != offset_now
+                    || close_first_line != buffer_first_line[writing_buffer] + offset_now)))
+        else $error("frame_store_table: provisional close from a stale offset");
       assert (!(operation_done && !operation_valid))
         else $error("frame_store_table: operation done without an operation");
       assert (!(operation_valid && operation != OPERATION_OPEN && !writing_valid && !operation_done))

@@ -22,6 +22,7 @@ module frame_store_writer #(
   input  logic [9:0]                     descriptor_first_line,
   input  logic [9:0]                     descriptor_last_line,
   input  logic                           descriptor_repeated,
+  input  logic                           descriptor_provisional,
   output logic                           descriptor_pop,
 
   // slot read port
@@ -35,6 +36,7 @@ module frame_store_writer #(
   output logic [1:0]                     operation,
   output logic [7:0]                     operation_seq,
   output logic [9:0]                     operation_line,
+  output logic                           operation_provisional,
   input  logic                           operation_done,
 
   // scheduler
@@ -90,6 +92,7 @@ module frame_store_writer #(
   // exactly as the input line queue counts the frames it opens
   logic [7:0]                     seq;
   logic                           repeated;
+  logic                           provisional;
   logic [BURST_COUNT_WIDTH-1:0]   burst;
 
   assign descriptor_pop  = (step == IDLE) && descriptor_valid;
@@ -100,6 +103,7 @@ module frame_store_writer #(
                          : close_partial ? OPERATION_CLOSE_PARTIAL : OPERATION_CLOSE_COMPLETE;
   assign operation_seq   = seq;
   assign operation_line  = line;
+  assign operation_provisional = provisional;
   assign idle            = (step == IDLE);
   assign line_repeated   = (step == LINE_WRITTEN) && operation_done && repeated;
 
@@ -113,6 +117,7 @@ module frame_store_writer #(
       last_line        <= '0;
       seq              <= '0;
       repeated         <= 1'b0;
+      provisional      <= 1'b0;
       burst            <= '0;
       write_address    <= '0;
     end else begin
@@ -130,6 +135,7 @@ module frame_store_writer #(
               end
               KIND_OPEN: begin
                 seq              <= seq + 8'd1;
+                provisional      <= descriptor_provisional;
                 open_after_close <= 1'b1;
                 close_partial    <= 1'b0;
                 step             <= writing_valid ? CLOSE : OPEN;

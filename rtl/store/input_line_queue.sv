@@ -6,6 +6,8 @@
 // events, so the writer sees them in camera order, and a slot is freed when the
 // writer pops the first descriptor that follows every use of it. A frame is
 // closed as complete once its last line is handed or its frame end is seen.
+// A frame start without a line start marks the next frame as provisionally
+// numbered: it is announced at its close, where the writer places its lines.
 module input_line_queue #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -28,7 +30,7 @@ module input_line_queue #(
   input  logic                     lost,
 
   // frame events
-  output logic                     frame_opened,
+  output logic                     frame_announced,
   output logic [7:0]               frame_seq,
   output logic [9:0]               frame_event_line,
   output logic                     announced_complete_valid,
@@ -41,6 +43,7 @@ module input_line_queue #(
   output logic [9:0]               descriptor_first_line,
   output logic [9:0]               descriptor_last_line,
   output logic                     descriptor_repeated,
+  output logic                     descriptor_provisional,
   input  logic                     descriptor_pop,
 
   // slot read port, data two cycles after the address
@@ -144,6 +147,7 @@ module input_line_queue #(
     logic [9:0] first_line;
     logic [9:0] last_line;
     logic       repeated;
+    logic       provisional;
     logic       release_valid;
     logic [1:0] release_slot;
   } descriptor_t;
@@ -189,13 +193,14 @@ module input_line_queue #(
     end
   end
 
-  assign descriptor_valid      = (fifo_count != 0);
-  assign descriptor_empty      = (fifo_count == 0) && !pending;
-  assign descriptor_kind       = head.kind;
-  assign descriptor_slot_base  = slot_base(head.slot);
-  assign descriptor_first_line = head.first_line;
-  assign descriptor_last_line  = head.last_line;
-  assign descriptor_repeated   = head.repeated;
+  assign descriptor_valid       = (fifo_count != 0);
+  assign descriptor_empty       = (fifo_count == 0) && !pending;
+  assign descriptor_kind        = head.kind;
+  assign descriptor_slot_base   = slot_base(head.slot);
+  assign descriptor_first_line  = head.first_line;
+  assign descriptor_last_line   = head.last_line;
+  assign descriptor_repeated    = head.repeated;
+  assign descriptor_provisional = head.provisional;
 
   // Line and frame state
   logic [SLOTS-1:0]      slot_busy;
@@ -214,6 +219,8 @@ module input_line_queue #(
   logic [9:0]            line_before;
   logic                  seen_valid;
   logic [9:0]            last_seen;
+  logic                  provisional_armed;
+  logic                  frame_provisional;
 
   // Free slot search
   logic       free_found;
@@ -245,6 +252,8 @@ module input_line_queue #(
   logic closing;
   logic close_at_end;
   logic frame_close;
+  logic open_provisional;
+  logic provisional_close;
 
   assign line_in_range = line_number_known && (line_number < 10'(ACTIVE_LINES));
   assign opening       = !lost && line_start && (frame_start || (!in_frame && line_in_range));
@@ -261,6 +270,7 @@ module input_line_queue #(
                          && (last_seen != last_handed) && !finish_line;
   assign closing       = lost && in_frame;
   assign overrun       = storable && !accept;
+  assign open_provisional = provisional_armed && !frame_start;
 
   // A frame closes after the descriptor of its last line, or at its frame end
   // after any tail repeat, in the first cycle without a line start or another
@@ -269,6 +279,7 @@ module input_line_queue #(
                          && (frame_end || ((hand_line || incomplete_repeat) && last_seen == 10'(ACTIVE_LINES - 1)));
   assign frame_close   = close_due && in_frame && !line_start
                          && !(closing || opening || hand_line || gap_repeat || incomplete_repeat || tail_repeat);
+  assign provisional_close = frame_close && frame_provisional && frame_has_lines;
 
   // Descriptor to push, at most one per cycle. A line is handed only while it
   // is the last one seen, so last_seen also stands for the filling line here.
@@ -281,6 +292,7 @@ module input_line_queue #(
     push_entry.first_line    = hand_line ? last_seen : next_line;
     push_entry.last_line     = gap_repeat ? line_before : last_seen;
     push_entry.repeated      = !hand_line;
+    push_entry.provisional   = opening && open_provisional;
     push_entry.release_valid = previous_valid && (closing || opening || hand_line || frame_close);
     push_entry.release_slot  = previous_slot;
   end
@@ -330,15 +342,25 @@ module input_line_queue #(
       last_handed              <= '0;
       seen_valid               <= 1'b0;
       last_seen                <= '0;
-      frame_opened             <= 1'b0;
+      provisional_armed        <= 1'b0;
+      frame_provisional        <= 1'b0;
+      frame_announced          <= 1'b0;
       frame_seq                <= '0;
       frame_event_line         <= '0;
       announced_complete_valid <= 1'b0;
       announced_complete_seq   <= '0;
       dropped_lines            <= '0;
     end else begin
-      slot_busy    <= (slot_busy & ~discard_mask & ~release_mask) | allocate_mask;
-      frame_opened <= opening;
+      slot_busy       <= (slot_busy & ~discard_mask & ~release_mask) | allocate_mask;
+      frame_announced <= (opening && !open_provisional) || provisional_close;
+      if (provisional_close)
+        frame_event_line <= 10'(ACTIVE_LINES);
+
+      // Provisional numbering, from the marker to the next line that opens
+      if (lost || opening)
+        provisional_armed <= 1'b0;
+      else if (frame_start && !line_start)
+        provisional_armed <= 1'b1;
 
       if (store_enable)
         store_address <= store_address + 1'b1;
@@ -369,13 +391,14 @@ module input_line_queue #(
           end else if (8'(frame_seq + 8'd1 - announced_complete_seq) >= STALE_DISTANCE) begin
             announced_complete_valid <= 1'b0;
           end
-          frame_seq        <= frame_seq + 8'd1;
-          frame_event_line <= line_number;
-          frame_ended      <= 1'b0;
-          in_frame         <= 1'b1;
-          frame_has_lines  <= 1'b0;
-          previous_valid   <= 1'b0;
-          seen_valid       <= 1'b0;
+          frame_seq         <= frame_seq + 8'd1;
+          frame_event_line  <= line_number;
+          frame_provisional <= open_provisional;
+          frame_ended       <= 1'b0;
+          in_frame          <= 1'b1;
+          frame_has_lines   <= 1'b0;
+          previous_valid    <= 1'b0;
+          seen_valid        <= 1'b0;
         end
         if (storable) begin
           seen_valid <= 1'b1;
