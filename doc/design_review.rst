@@ -8,7 +8,7 @@ simulation or build of the design was run for it. The tables keep every finding,
 fix (or the reason there is none) and the test or run that covers it. Rows A1 to A12 come from the
 first round, B1 to B3 from the second and F1 to F14 from writing the specification. Rows R1 to R15
 come from the review of the changed specification, and rows C1 to C5 from building the RTL. Rows E1
-to E7 come from the first two routed builds, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
+to E8 come from the routed builds, rows T1 to T6 from the top-level testbench, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
 models of the buffer protocol, so those were found by running tools, not by reading. Where the
 specification decides a rule, the fix names the section. Testbench cases are those of
 ``tb/README.rst`` and the directed cases of ``doc/protocol_models.rst``. A named case covers the
@@ -537,6 +537,76 @@ found it and the run that covers the fix.
        clock to the other, so it has half a period against the skew (Clocks and resets, Global
        networks).
      - Found in runs/02-resets-and-strobes. The next routed build is not yet run.
+   * - E8
+     - HyperRAM 1's DQ0 (ball C8) lies across the unbonded columns from its RWDS ball. Its strobe
+       arrived 0.1 to 0.7 ns later than at the memory's other bits in the four routes of
+       ``runs/05-release-four-seeds``, and seed 4 missed hold on it by 0.062 ns with 2.904 ns of
+       setup margin.
+     - serious
+     - Its DELAYG is set to 20 steps (0.5 ns), a parameter of tbc_top (Pin-side capture).
+     - Found in runs/05-release-four-seeds. Capture budget of the next routed build.
+
+Faults found by the top-level testbench
+---------------------------------------
+
+These faults showed up when the testbench cases of ``tb/README.rst`` ran against the RTL with the
+reference model as scoreboard. Each was fixed at the cause, and the specification follows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - A soft reset held the capture but did not raise lost. The frame being written stayed open,
+       and after the release lines 16 to 23 of the reduced raster repeated line 15 without
+       SUBSTITUTED.
+     - serious
+     - A soft reset (and CH_CONTROL.ENABLE = 0) is a loss: PARTIAL close, hold, rejoin at the
+       release (Resets of one domain).
+     - reset_camera, soft_reset_isolation.
+   * - T2
+     - A raster restarted without blanking gave no frame start, so the restarted frame's later lines
+       went into the old frame and one output frame showed lines of two camera frames without flags.
+       A camera restarting twice gave no frame start for 2.1 frames, and its mixed frame repeated at
+       21,235 cycles of latency against 18,000.
+     - serious
+     - With LN_ENABLE set, a line numbered as the first active line that follows active lines starts
+       a new frame (Line numbering and counts).
+     - restart_no_blanking.
+   * - T3
+     - After an output reset, the first status stamped the writer's frame while rule 3 claimed an
+       older complete frame whose start was unknown, so the first frame showed a camera frame
+       without HOLD and with the saturated latency 8,388,607.
+     - serious
+     - Rules 2 and 3 claim only frames with a known start time, rule 4 claims hold when cur is not
+       valid, and a status within 16 cycles of the release takes no stamp (Decision rules, Writer
+       status).
+     - reset_output.
+   * - T4
+     - After a rejoin with line numbers the first decide found the rejoined frame outside the band
+       and repeated the held frame by rule 4 with REPEAT only, so the held frame's age (26,833
+       cycles) was judged against the two-frame latency bound.
+     - serious
+     - A repeat or refused claim of a frame shown with HOLD keeps HOLD (Decision rules).
+     - loss_after_ln.
+   * - T5
+     - The rejoin without line-number words waited for the next camera frame start: 69.0 ms at
+       29.7 frames/s and 81.7 ms at 24.75 frames/s against 66.67 ms.
+     - serious
+     - Provisional numbering with line_offset and a hold claim that follows the newest complete
+       frame (Rejoin). 65.9 ms and 72.4 ms remain, the second an open item.
+     - loss_after_noln, loss_mid_noln, loss_before_noln.
+   * - T6
+     - A provisionally numbered frame ended at the EAV of the first blanking line, so its start time
+       and latency report were 158 to 180 cycles high.
+     - minor
+     - The frame ends at the first code after that EAV, 720 line periods after line 0 (Rejoin).
+     - loss_after_noln (latency report).
 
 Findings of the protocol models
 -------------------------------

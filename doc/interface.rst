@@ -9,8 +9,7 @@ towards the house reference. A host reaches every setting, status and counter
 through registers on an SPI link. This document gives what is seen at each of
 these pins and registers, in enough detail to write a testbench from it. The
 rules and the arithmetic behind them are in ``doc/specification.rst`` and the
-balls in ``doc/pin_plan.rst``. A few parts are not yet built as described, and
-`Not yet built in this release`_ lists what the RTL does instead.
+balls in ``doc/pin_plan.rst``.
 
 Numbers are given for the full-size build. Where a figure comes from a
 top-level parameter, the parameter is named, and the reduced raster used by the
@@ -392,7 +391,7 @@ Bit  Flag         Scope  Set when
 ===  ===========  =====  ===============================================================================
 5    LATE         line   the line was not at the head of the output queue in time, payload is 80 10 ...
 4    SUBSTITUTED  line   the payload came from a frame other than the one shown, or is black, or LATE
-3    HOLD         frame  the channel holds its newest complete frame because its camera is lost
+3    HOLD         frame  the channel holds a frame because its camera is lost, or no frame with a known start time has been claimed since the loss or the output reset
 2    DROP         frame  camera frames were skipped before the frame shown
 1    REPEAT       frame  the frame shown is the same camera frame as in the previous output frame
 0    LOST         frame  the camera was lost when the frame was decided or at the re-check before go
@@ -694,12 +693,14 @@ Bits  Name           Access  Reset  Meaning
 31:9  reserved
 ====  =============  ======  =====  ===========================================================
 
-A soft reset holds the channel's pin-side capture in reset and clears its
-stream decoder, as the hold after a loss does, and the heartbeat keeps
-running. When the bit is cleared the capture waits for 64 heartbeat toggles
-and then searches for timing codes again. The writer, the aligner and the
-counters are not reset (see `Not yet built in this release`_ for how this
-differs from a loss).
+A soft reset is handled exactly as a loss of the camera. It holds the
+channel's pin-side capture in reset and clears its stream decoder, and the
+heartbeat keeps running. The writer closes the open frame as PARTIAL, the
+output holds the last complete frame, LOSSES counts one, CH_STATUS.LOST is set
+and the LOSS interrupt is raised. When the bit is cleared the capture waits for
+64 heartbeat toggles, raises the REJOIN interrupt and searches for timing codes
+again. CH_CONTROL.ENABLE = 0 holds the capture in the same way and is counted
+as a loss too. The writer, the aligner and the counters are not reset.
 
 STATUS (0x000C)
 
@@ -907,7 +908,9 @@ Timing log
 
 Each channel logs its last 64 camera frames in a ring of 72-bit records. A
 record is written when a frame ends (at the EAV of the first blanking line) and
-when a loss or soft reset puts the capture into reset while a frame is open.
+when a loss or soft reset puts the capture into reset while a frame is open,
+and, with LN_ENABLE set, when a line numbered as the first active line follows
+active lines of the open frame (a raster restarted without blanking).
 Times are in mem_clk cycles of a free-running 32-bit counter that starts at 0
 after the memory reset.
 
@@ -1094,29 +1097,3 @@ that cycle, in which case the bit stays set and irq_n stays low. Events from
 the memory and output domains reach IRQ_STATUS through pulse synchronizers, so
 "the same cycle" means the ctrl_clk cycle in which the synchronized event
 arrives.
-
-Not yet built in this release
------------------------------
-
-The RTL differs from the description above in these places. The right-hand
-column gives what it does instead, and the specification lists the same items
-with their fixes under Open items.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - What the RTL does now
-   * - Rejoin without line-number words
-     - The specification numbers the lines of the frame in progress
-       backwards from its end. The RTL waits for the next camera frame start
-       instead, so rejoin takes up to 69.0 ms at 29.7 frames/s and 81.7 ms at
-       24.75 frames/s.
-   * - Soft reset
-     - The specification treats a soft reset as a loss. The RTL holds the
-       capture but does not raise the channel's lost flag, so the frame being
-       written stays open, the aligner is not told, no LOSS or REJOIN
-       interrupt is raised and CH_LOST stays 0. Lines that arrive after the
-       release with higher numbers than the last one stored go into the same
-       frame, and the others are dropped until the next camera frame start.

@@ -255,8 +255,14 @@ EAV is not found ends, incomplete, at the next SAV, and the line that SAV starts
 because its place is uncertain, so both are repeated from the line before. The core ends the open
 line one cycle before it starts the next, so the queue never sees both in one cycle. With
 LN_ENABLE set the LN word wins over the count, and a disagreement is flagged in the timing log. A line whose
-index is not above the last one stored in the frame is dropped, so a decoder that restarts its
-raster without blanking loses the lines up to its next frame start.
+index is not above the last one stored in the frame is dropped, with one exception. With LN_ENABLE
+set, a line numbered as the first active line (index 0) that follows active lines of the open frame
+starts a new frame, because the decoder has restarted its raster without blanking. The open frame
+is then closed like a short frame (its tail repeats its last line), it is logged and counted as
+short or long with its line count in LINES_PER_FRAME, FRAMES_IN counts the new frame, and its status
+goes out with event_line = 0. Without LN_ENABLE a restart cannot be seen, and the lines after it are
+stored in the old frame until the next frame start. A corrupted LN word that decodes to exactly
+index 0 in mid-frame also splits the frame in this way.
 
 line_period is the number of mem_clk cycles between the SAVs of the last two consecutive lines,
 the latest value and never a filtered one. The core counts the active words of every line (12-bit
@@ -404,8 +410,10 @@ The frame store controller owns a table with one entry per buffer:
      - lines written, 0 for none
    * - line_offset
      - 10
-     - memory line of line n is n - line_offset (0 except for a provisionally numbered frame; not
-       yet built, see `Open items`_)
+     - memory line of line n is n - line_offset (0 except for a provisionally numbered frame)
+   * - provisional
+     - 1
+     - set while a provisionally numbered frame is written; such a buffer is never read
 
 Writer
 ~~~~~~
@@ -460,10 +468,9 @@ meet.
   the claim is refused and the old claim stays. A refused claim is a repeat for the aligner.
 - A hold claim names no frame. It is granted the newest COMPLETE buffer, which becomes the claimed
   buffer, and refused when there is none or it has turned stale. The claim stays on that buffer until the next claim.
-  For the rejoin without line numbers a standing hold claim is to follow the newest COMPLETE
-  buffer, moving to a buffer in the cycle it is closed as COMPLETE, so that the first frame to
-  complete after a rejoin replaces the held frame at once, even within an output frame. This is
-  not yet built (see `Open items`_).
+  A granted hold claim follows the newest COMPLETE buffer. It moves to a buffer in the cycle that
+  buffer is closed as COMPLETE, so that the first frame to complete after a rejoin without line
+  numbers replaces the held frame at once, even within an output frame.
 - After reset nothing is claimed and the read engine sends black lines.
 
 A second event, go, is sent from the output domain at the start of output line 746, four lines
@@ -787,8 +794,11 @@ Each channel's writer sends a status to its aligner by a request and acknowledge
 {seq, line_period, lost, newest_complete_seq, newest_complete_valid, event_line}. It is sent when
 the writer opens a frame, with event_line the stored line at which the frame opens (0 at a camera
 frame start, the first line written at a mid-frame rejoin with line numbers), and when a loss is
-declared, with the seq of the frame being written. A provisionally numbered frame is to be announced
-at its close with event_line = 720 (not yet built). Only the latest status crosses: a status that
+declared, with the seq of the frame being written. A provisionally numbered frame (see `Rejoin`_)
+sends no status when it opens. It is announced at its COMPLETE close with event_line = 720 and itself
+as the newest complete frame. One that is closed by the next frame start or by a loss sends no
+status of its own, because it has no start time and, with only the latest status crossing, it
+would hide the status that follows it. Only the latest status crosses: a status that
 finds the bundle busy waits, and a newer one replaces it. The lost field means "the writer has no
 current frame". It rises when the loss is declared and falls only with the status of the first frame
 opened after the rejoin, not when the clock returns.
@@ -807,7 +817,9 @@ second it gives event_line x Lo. The frame's start time is then
 where the previous stamp is the start time taken from the last status with a new seq, and 0 after
 the output reset. A start time therefore never falls before the previous one and never wraps below
 0. A status with lost set, the loss status or the first status after a writer restart, updates
-lost and the other fields but takes no stamp.
+lost and the other fields but takes no stamp. Nor does a status that arrives within 16 out_clk
+cycles of the output-reset release, because it may have waited in the handshake through the
+reset and its arrival says nothing about its frame's start.
 
 For example, a camera at 30 frames/s (line_period 4444, Lo = 3299) rejoins with line numbers and
 opens a frame at stored line 300. Its status arrives at now = 5,000,000, and the frame's start time
@@ -839,13 +851,17 @@ status registers, and the later steps of the decision work only on that copy, so
 arrives while they run cannot mix into the choice. The choice, in order:
 
 1. The status says lost, or no status has arrived since the output reset: claim hold, flag HOLD.
-2. W is newer than cur (or cur is not valid) and either W = cur + 1 and phase(W) >= S, or
-   W - cur > 1 and phase(W) >= max(S, 30 x 3300) + BAND: claim W. W - cur - 1 frames are counted as
-   dropped.
-3. Otherwise, if C is valid and newer than cur: claim C. C - cur - 1 frames are counted as dropped.
-4. Otherwise repeat cur (no claim), flag REPEAT.
+2. W is newer than cur (or cur is not valid), its start time is known, and either W = cur + 1 and
+   phase(W) >= S, or W - cur > 1 and phase(W) >= max(S, 30 x 3300) + BAND: claim W. W - cur - 1
+   frames are counted as dropped.
+3. Otherwise, if C is valid, newer than cur and its start time is known: claim C. C - cur - 1
+   frames are counted as dropped.
+4. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together with HOLD if cur was
+   shown with HOLD. If cur is not valid, claim hold and flag HOLD.
 
-A refused claim is a repeat. After a hold claim, cur is the frame that the grant names. A status
+A refused claim is a repeat and keeps HOLD in the same way. HOLD therefore clears only with the
+first claim of a frame whose start time is known, which after a loss is the rejoined frame. A frame
+is never shown without HOLD while its latency is unknown. After a hold claim, cur is the frame that the grant names. A status
 whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops its
 stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
 256, is stale and also counts as not valid. This covers a W that seems to lag cur, because the
@@ -1134,26 +1150,32 @@ needs max(S, 30 lines) + BAND. If the return falls in the vertical blanking, the
 opens a whole frame.
 
 Without line-number words the index of a line is not known until the frame ends, so lines are stored
-provisionally and numbered backwards. This rule is not yet built (see `Open items`_); the RTL waits
-for the next camera frame start instead.
+provisionally and numbered backwards.
 
 - If a line with V = 1 has been seen since the release, the next change from V = 1 to V = 0 is an
   ordinary frame start (event_line = 0, and lost falls with its status), and nothing is numbered
   backwards.
-- Otherwise the first complete active line after the release opens a frame with provisional index
-  q = 0, and every later line (missing ones repeated as usual) takes the next q. Line q is stored at
-  memory line q, and the input queue drops q >= 720.
-- At the frame end (the first line with V = 1), or at the next frame start if the frame end was
-  lost, the m lines counted so far are taken to end at line 719. The frame is closed as COMPLETE
-  with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719, and the status
-  announces it with event_line = 720 and lost = 0.
+- Otherwise the first good EAV with V = 0 after the release opens a frame with provisional index
+  q = 0, and every later line (missing ones repeated as usual) takes the next q. Numbering does not
+  wait for a measured line period. Line q is stored at memory line q, and the input queue drops
+  q >= 720. The opening frame start is not counted in FRAMES_IN.
+- The frame ends at the first code after the EAV of the first line with V = 1, normally the SAV of
+  the first blanking line, which comes exactly 720 line periods after the SAV of line 0, so the
+  frame's start time is exact. The m lines counted are taken to end at line 719. The frame is
+  closed as COMPLETE with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719,
+  and the status announces it with event_line = 720 and lost = 0. If the frame end was lost, the
+  next frame start closes the frame as PARTIAL, still provisional, so it is never read.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
-  frame at its next line fetch, in the middle of an output frame if need be. If the status arrives
+  frame at its next line fetch, in the middle of an output frame if need be. The lines that the
+  rejoined frame lacks then come from the frame that the output frame started with, and they are
+  not flagged SUBSTITUTED, because that frame is the one the output frame shows. If the status arrives
   between decide and go, the re-check at go runs the choice again, so HOLD and LOST clear for the
   next output frame. The next decide claims the frame (or a newer one) as usual.
 
 The rule is exact for a frame of 720 lines. In a short frame the provisional lines are placed too
-low by the missing lines, and in a long frame lines past 720 are lost, for this one frame only.
+low by the missing lines, and in a long frame lines past 720 are lost, for this one frame only. A
+frame of 720 lines or more closes at its line 719, not at its end, so its start time is taken one
+horizontal blanking late and its latency reads about 2,020 cycles high, for this one frame only.
 Without its first item, a release that misses the last active line of a frame would take the first
 active line of the next frame as provisional line 0 and close that frame a whole frame late, 67.24
 ms after the return at 29.7 frames/s. Without the re-check at go, a close announced between decide
@@ -1172,13 +1194,13 @@ flagged). The worst cases, at the slowest camera of each rate:
    * - With line-number words
      - 36.8 ms
      - 43.0 ms
-   * - Without, numbered backwards (this specification, not yet built)
+   * - Without, numbered backwards (this specification)
      - 65.9 ms
      - 72.4 ms
-   * - Without, waiting for the next frame start (the RTL of this release)
+   * - Without, waiting for the next frame start (for comparison)
      - 69.0 ms
      - 81.7 ms
-   * - Without, first rejoined lines on the output (mid-frame switch, not yet built)
+   * - Without, first rejoined lines on the output (mid-frame switch)
      - 33.8 ms
      - 40.3 ms
    * - Limit (two output frames)
@@ -1209,8 +1231,7 @@ at 30 frames/s with 0.8 ms to spare. At 25 frames/s the first whole rejoined fra
 after the return, 5.7 ms over the limit, although rejoined lines are on the output after 40.3 ms.
 No design can do better without line numbers: a line's place is known at the frame end at the
 earliest, 38.75 ms after the return in this case, and the next output frame start can be up to
-33.33 ms after that, 72.1 ms in all. This is an open item with these figures, and so is the RTL of
-this release, which waits for the next frame start and misses the limit at both rates.
+33.33 ms after that, 72.1 ms in all. This is an open item with these figures.
 
 
 Resets of one domain
@@ -1242,10 +1263,11 @@ single-domain reset:
      - loss, soft reset, memory reset, HyperRAM power-up
      - The capture FIFO takes no writes. The core holds its read pointer, sets it to the write
        pointer once the reset has cleared that pointer (the reset asserts asynchronously, so this
-       holds with the camera clock stopped), and reads again only after the 64-toggle release. For a
-       loss the writer closes its frame as PARTIAL and the aligner holds. A soft reset is to do
-       exactly the same, which is not yet built (see `Open items`_). Other channels, the output and
-       the host see nothing.
+       holds with the camera clock stopped), and reads again only after the 64-toggle release. A
+       soft reset is a loss to the rest of the channel: the writer closes its frame as PARTIAL, the
+       aligner holds, and the release rejoins like a clock return. The host sees it as a loss
+       (LOSSES, CH_STATUS.LOST and the loss and rejoin interrupts), and so does CH_CONTROL.ENABLE = 0,
+       which holds the capture in the same way. Other channels and the output see nothing.
    * - Memory (all channels)
      - board reset, memory PLL lock lost
      - CS# returns high and CK idles, ending any burst, and the PHY repeats its power-up sequence.
@@ -1264,9 +1286,9 @@ single-domain reset:
        In the first output frame after the release every segment is LATE, and the aligners' frame
        counters, flags and latency start again from their reset values. Claims stay where they were,
        so the writers keep the claimed buffers out of reach and use the other two. A writer status
-       caught in its handshake is delivered after the release and stamped late, which only makes the
-       first chase more cautious. Until a status arrives the aligners claim hold (rule 1), and they
-       follow the cameras from the next camera frame start. The genlock loop starts again from NONE.
+       caught in its handshake is delivered within 16 cycles of the release and takes no stamp. Until
+       the aligner knows the start of a frame that it can claim, it claims hold and flags HOLD (rules
+       1 and 4), and it follows the camera from the next camera frame start. The genlock loop starts again from NONE.
        SPI keeps working, and the sticky lock-lost bit is set.
    * - Control
      - board reset only (the testbench applies it alone at the synchronizer input)
@@ -1379,19 +1401,12 @@ These limits are not met by the design as specified, or the design is not yet bu
      - Figures
    * - Whole-frame hold after a loss
      - 33.51 ms worst (loss in the last four lines before an output frame start) against one frame
-       time of 33.33 ms. Lines are held from 2.82 us.
+       time of 33.33 ms. Lines are held from 2.82 us. Any design that flags whole frames misses by
+       at least the detection time, because a clock that stops less than 2.82 us before an output
+       frame start is declared after it: the floor is 33.336 ms.
    * - Rejoin without line-number words at 25 frames/s
      - 72.4 ms worst to the first whole rejoined frame against 66.67 ms. Rejoined lines appear
        after 40.3 ms. Not reachable by any design without line numbers (72.1 ms by arithmetic).
-   * - Rejoin without line-number words, not yet built
-     - The backward numbering, line_offset and the hold claim that follows the newest complete
-       frame are not in the RTL. It waits for the next camera frame start: 69.0 ms at
-       29.7 frames/s and 81.7 ms at 24.75 frames/s against 66.67 ms (65.9 ms and 72.4 ms once
-       built).
-   * - Soft reset as a loss, not yet built
-     - A soft reset holds the capture but does not raise lost, so the frame being written stays
-       open and the aligner is not told. The output repeats or chases the old frame with
-       substituted lines until the next camera frame start after the release.
    * - Output enable acts at once
      - CONTROL.OUTPUT_ENABLE reaches the formatters in the cycle the output settings arrive, not at
        a frame boundary, so a segment in progress can be cut short when it changes.
