@@ -49,6 +49,7 @@ pack: synth
 
 # Top-level testbench (tb/tb.mk): the CI case list, judged against the listed misses
 include tb/tb.mk
+include flow/netlist.mk
 
 sim-gate: tb-build
 	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \

@@ -313,34 +313,30 @@ void ChannelSim::take_input(const PendingInput& input) {
     case 4: {
       // The reset change is reported at the edge of the first cycle it applies to. The channel
       // takes it through a register of its own, one cycle after the shared logic.
+      // A later change in the same cycle replaces an earlier one.
       int64_t cycle = mem_after(input.ps - 1) + CHANNEL_RESET_DELAY;
-      mem_level_events_[cycle] |= input.asserted ? 32 : 64;
+      int& bits = mem_level_events_[cycle];
+      bits = (bits & ~(32 | 64)) | (input.asserted ? 32 : 64);
       break;
     }
     case 5: {
-      // The reset change is reported at the edge of the first cycle it applies to
+      // The reset change is reported at the edge of the first cycle it applies to. The release
+      // edge starts the cycle with now = 0.
       int64_t index = out_after(input.ps - 1);
-      out_in_reset_ = input.asserted;
       if (input.asserted) {
-        // The raster stops: output lines reported for later belong to the raster that ended
+        // The raster stops: output lines given before the reset for later times belong to the
+        // raster that ended, and those given after it to the new one
         for (size_t i = input_next_; i < inputs_.size(); i++)
-          if (inputs_[i].kind == 3 && inputs_[i].ps >= input.ps)
+          if (inputs_[i].kind == 3 && inputs_[i].ps >= input.ps && inputs_[i].order < input.order)
             inputs_[i].kind = -1;
         raster_.erase(raster_.lower_bound(index), raster_.end());
-        aligner_ = AlignerState();
-        aligner_claim_free_ = 0;
-        out_queue_.serving = false;
-        out_queue_.wanted_valid = false;
-        out_queue_.late_pending = false;
-        current_v_ = -1;
-        frames_.clear();
-        segments_.clear();
-        latency_options_current_.clear();
-        latency_options_next_.clear();
-        // Transfers already in flight to the output domain are delivered after the release
+        out_reset_from_ = index;
+        out_reset_until_ = NEVER;
       } else {
         now_base_ = index;
+        out_reset_until_ = index;
       }
+      wake_out(index);
       break;
     }
     default:
@@ -450,6 +446,8 @@ void ChannelSim::core_holding(int64_t cycle) {
   c.v_known = false;
   c.in_frame = false;
   c.frame_pending = false;
+  c.provisional = false;
+  c.provisional_started = false;
   c.counted_index = 0x7FF;
   c.count_known = false;
   c.crc_armed = false;
@@ -552,6 +550,11 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       next.line_complete = complete_now;
       next.data = c.line_data;
       c.active_line = false;
+      // The provisional count starts with the first complete line
+      if (c.provisional && !c.provisional_started && complete_now) {
+        c.provisional_started = true;
+        c.missing_armed = c.period_known;
+      }
     }
   }
   if (seen_eav || bad_as_eav)
@@ -572,6 +575,8 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
     c.frame_pending = frame_begin;
     c.lines_in_frame = 0;
     c.missing_armed = false;
+    c.provisional = frame_rejoin && !ln_enable;
+    c.provisional_started = false;
   }
   if (frame_begin) {
     c.counted_index = 0;
@@ -582,6 +587,7 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
     c.in_frame = false;
     c.frame_pending = false;
     c.missing_armed = false;
+    c.provisional = false;
     if (c.frame_seen_start && c.lines_in_frame < lines_)
       c.short_frames++;
     if (c.frame_seen_start && c.lines_in_frame > lines_)
@@ -611,9 +617,15 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       // The register as it was before this token, as the nonblocking read sees it
       next.line_number = frame_begin ? 0 : (((counted >> 10) & 1) ? 0x3FF : (counted & 0x3FF));
       next.line_number_known = line_usable;
+      if (c.provisional) {
+        next.line_number = c.provisional_started ? static_cast<uint16_t>((c.line_number_reg + 1) & 0x3FF) : 0;
+        next.line_number_known = true;
+        next.provisional = true;
+        line_usable = c.provisional_started && (c.period_known || period_now);
+      }
       next.frame_start = frame_pending_before || frame_begin;
       c.start_deferred = deferred;
-      c.deferred_known = line_usable;
+      c.deferred_known = next.line_number_known;
       c.frame_pending = false;
       c.missing_armed = line_usable;
       c.line_number_reg = next.line_number;

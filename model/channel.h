@@ -33,6 +33,8 @@ struct CorePulses {
   uint16_t line_number = 0;
   bool line_number_known = false;
   bool frame_start = false;
+  // Line number counted from the first complete line after a release without line numbers
+  bool provisional = false;
   bool line_end = false;
   bool line_complete = false;
   bool frame_end = false;
@@ -57,6 +59,10 @@ struct CoreState {
   bool in_frame = false;
   bool frame_seen_start = false;
   bool frame_pending = false;
+  // Lines after a release into active video are numbered provisionally when line numbers are
+  // not used, from the first complete line on
+  bool provisional = false;
+  bool provisional_started = false;
   uint16_t counted_index = 0x7FF;
   bool count_known = false;
   uint16_t lines_in_frame = 0;
@@ -90,6 +96,7 @@ struct Descriptor {
   bool repeated = false;
   bool release_valid = false;
   uint8_t release_slot = 0;
+  bool provisional = false;
   LineData data;
 };
 
@@ -107,6 +114,7 @@ struct QueueState {
   uint16_t last_seen = 0;
   bool frame_opened = false;
   bool open_early_possible = false;
+  bool open_provisional = false;
   uint8_t frame_seq = 0;
   bool announced_complete_valid = false;
   uint8_t announced_complete_seq = 0;
@@ -130,6 +138,7 @@ struct WriterState {
   uint16_t line = 0;
   uint16_t last_line = 0;
   uint8_t seq = 0;
+  bool provisional = false;
   bool repeated = false;
   int burst = 0;
   LineData data;
@@ -143,12 +152,18 @@ struct TableView {
   std::array<uint16_t, 3> first_line{{0, 0, 0}};
   std::array<uint16_t, 3> last_line{{0, 0, 0}};
   std::array<uint16_t, 3> lines_written{{0, 0, 0}};
+  // Memory line of line n is n - line_offset; a provisionally numbered frame is stored from
+  // memory line 0 and gets its offset when it closes
+  std::array<uint16_t, 3> line_offset{{0, 0, 0}};
+  std::array<bool, 3> provisional{{false, false, false}};
   std::array<uint8_t, 3> order{{2, 1, 0}};
   std::array<bool, 3> stale{{false, false, false}};
   bool writing_valid = false;
   uint8_t writing_buffer = 0;
   bool claimed_valid = false;
   uint8_t claimed_buffer = 0;
+  // The claim was a granted hold claim
+  bool claim_hold = false;
   bool newest_valid = false;
   uint8_t newest_buffer = 0;
 };
@@ -166,6 +181,9 @@ struct TableState {
   uint8_t grant_seq = 0;
   bool grant_complete = false;
   std::array<std::vector<LineData>, 3> memory;
+  // A provisionally numbered frame was closed and is to be announced
+  bool announce = false;
+  uint8_t announce_seq = 0;
   uint64_t frames_written = 0;
   uint64_t partial_frames = 0;
 };
@@ -186,6 +204,7 @@ struct ReaderState {
   uint16_t frame_first = 0;
   uint16_t frame_last = 0;
   bool frame_has_lines = false;
+  bool second_pass = false;
   bool other_valid = false;
   uint8_t other_buffer = 0;
   TableView sampled;  // table as sampled, for the edge check
@@ -496,6 +515,7 @@ class ChannelSim {
   bool table_step(int64_t cycle, bool claim_valid, const MemArrival& claim, bool reader_deciding,
                   bool reader_source_valid, uint8_t reader_source_buffer, bool operation_valid, uint8_t operation,
                   uint8_t operation_seq, uint16_t operation_line, bool& operation_done, bool& pick);
+  bool take_from(const TableView& view, uint8_t buffer, uint16_t line, int& memory_line) const;
   LineSource decide_source(const TableView& view, uint16_t line, bool frame_valid, uint8_t frame_buffer,
                            bool other_valid, uint8_t other_buffer) const;
   void note_table_change(int64_t cycle, const TableView& before);
@@ -504,6 +524,7 @@ class ChannelSim {
 
   // Output domain
   void out_step(int64_t index);
+  void out_reset_enter();
   void aligner_step(int64_t index, uint32_t now, bool frame_start, bool decide, bool go, bool status_valid,
                     const OutArrival* status, bool grant_valid, const OutArrival* grant);
   void queue_request(int64_t index, uint16_t out_frame, int v);
@@ -531,6 +552,9 @@ class ChannelSim {
   std::vector<std::pair<Ps, int64_t>> anchors_;
   int64_t now_base_ = 0;
   bool out_in_reset_ = false;
+  // Output reset of the shared logic, from the asserting cycle to the release cycle (now = 0)
+  int64_t out_reset_from_ = NEVER;
+  int64_t out_reset_until_ = NEVER;
   bool mem_in_reset_ = false;
   int64_t powerup_cycle_ = 0;
 
@@ -575,6 +599,9 @@ class ChannelSim {
   uint16_t period_before_core_ = 0;
   int64_t core_step_ = -2;
   bool q_frame_opened_ = false;
+  bool q_opened_provisional_ = false;
+  bool announce_visible_ = false;
+  uint8_t announce_seq_visible_ = 0;
   uint8_t queue_seq_visible_ = 0;
   uint8_t complete_seq_visible_ = 0;
   bool complete_valid_visible_ = false;

@@ -21,6 +21,7 @@ constexpr int LEVEL_POWERUP = 8;
 constexpr int LEVEL_SETTINGS = 16;
 constexpr int LEVEL_RESET_ON = 32;
 constexpr int LEVEL_RESET_OFF = 64;
+constexpr int LEVEL_SOFT_HOLD = 128;
 constexpr uint8_t STALE_DISTANCE = 64;
 
 uint8_t rank_of(const TableView& v, int b) {
@@ -67,6 +68,8 @@ void ChannelSim::mem_reset_enter(int64_t cycle) {
   core_visible_ = CorePulses();
   core_staged_ = CorePulses();
   q_frame_opened_ = false;
+  q_opened_provisional_ = false;
+  announce_visible_ = false;
   queue_seq_visible_ = 0;
   complete_seq_visible_ = 0;
   complete_valid_visible_ = false;
@@ -159,15 +162,19 @@ void ChannelSim::apply_levels(int64_t cycle) {
     bool is = soft_reset_input();
     if (is && !was) {
       // holding rises one cycle after the synchronized soft reset
-      mem_level_events_[cycle + 1] |= 128;
+      mem_level_events_[cycle + 1] |= LEVEL_SOFT_HOLD;
       pending_release_ = NEVER;
     } else if (!is && was) {
       plan_release(cycle, false);
     }
   }
-  if (bits & 128) {
-    if (soft_reset_input())
+  if (bits & LEVEL_SOFT_HOLD) {
+    // A soft reset acts as a loss: the writer closes its frame as PARTIAL and the status
+    // raises lost, which falls again only after the 64-toggle release
+    if (soft_reset_input()) {
+      core_.lost = true;
       set_holding(cycle);
+    }
   }
   if (bits & LEVEL_LOSS) {
     if (!camera_.running || cycle < return_clear_cycle_) {
@@ -206,45 +213,47 @@ void ChannelSim::apply_levels(int64_t cycle) {
   }
 }
 
-// Read engine source rule of frame_store_reader.sv
+// Read engine source rule: the claimed frame first, then the substitute by the same rules
 
-LineSource ChannelSim::decide_source(const TableView& view, uint16_t line, bool frame_valid, uint8_t frame_buffer,
-                                     bool other_valid, uint8_t other_buffer) const {
-  uint8_t state = view.state[frame_buffer];
-  uint16_t first = view.first_line[frame_buffer];
-  uint16_t last = view.last_line[frame_buffer];
-  bool has_lines = view.lines_written[frame_buffer] != 0;
+bool ChannelSim::take_from(const TableView& view, uint8_t buffer, uint16_t line, int& memory_line) const {
+  uint8_t state = view.state[buffer];
+  uint16_t first = view.first_line[buffer];
+  uint16_t last = view.last_line[buffer];
+  bool has_lines = view.lines_written[buffer] != 0;
   int distance = (static_cast<int>(last) - static_cast<int>(line)) & 0x7FF;
   bool from_first = has_lines && line >= first;
   bool beyond_last = (distance >> 10) & 1;
   bool behind_writer = !beyond_last && (distance & 0x3FF) >= config_.raster.guard_fetch;
   bool take_frame = false, take_last = false;
-  if (frame_valid) {
-    switch (state) {
-      case STATE_COMPLETE:
-        take_frame = from_first && !beyond_last;
-        take_last = has_lines && beyond_last;
-        break;
-      case STATE_PARTIAL:
-        take_frame = from_first && !beyond_last;
-        break;
-      case STATE_WRITING:
-        take_frame = from_first && behind_writer;
-        break;
-      default:
-        break;
-    }
+  switch (state) {
+    case STATE_COMPLETE:
+      take_frame = from_first && !beyond_last;
+      take_last = has_lines && beyond_last;
+      break;
+    case STATE_PARTIAL:
+      take_frame = from_first && !beyond_last;
+      break;
+    case STATE_WRITING:
+      take_frame = from_first && behind_writer;
+      break;
+    default:
+      break;
   }
+  memory_line = (take_frame ? line : last) - view.line_offset[buffer];
+  return take_frame || take_last;
+}
+
+LineSource ChannelSim::decide_source(const TableView& view, uint16_t line, bool frame_valid, uint8_t frame_buffer,
+                                     bool other_valid, uint8_t other_buffer) const {
   LineSource source;
   source.substituted = true;
   source.black = true;
   int buffer = frame_buffer;
   int memory_line = line;
-  if (take_frame || take_last) {
-    memory_line = take_frame ? line : last;
+  if (frame_valid && take_from(view, frame_buffer, line, memory_line)) {
     source.substituted = false;
     source.black = false;
-  } else if (frame_valid && other_valid) {
+  } else if (frame_valid && other_valid && take_from(view, other_buffer, line, memory_line)) {
     buffer = other_buffer;
     source.black = false;
   }
@@ -381,7 +390,9 @@ void ChannelSim::mem_step(int64_t k) {
 
   bool line_in_range = p.line_number_known && p.line_number < r.active_lines;
   bool opening = !lost && p.line_start && (p.frame_start || (!q.in_frame && line_in_range));
-  bool in_order = opening || !q.seen_valid || p.line_number > q.last_seen;
+  // A provisional frame whose first line was incomplete starts again at line 0
+  bool restart_provisional = p.provisional && p.line_number == 0 && q.in_frame && !q.frame_has_lines;
+  bool in_order = opening || !q.seen_valid || p.line_number > q.last_seen || restart_provisional;
   bool storable = !lost && p.line_start && line_in_range && (opening || q.in_frame) && in_order;
   int free_slot = -1;
   for (int s = 3; s >= 0; s--)
@@ -417,6 +428,7 @@ void ChannelSim::mem_step(int64_t k) {
   entry.release_valid = q.previous_valid && (closing || opening || hand_line || frame_close);
   entry.release_slot = q.previous_slot;
   entry.data = hand_line ? p.data : q.slot_data[q.previous_slot];
+  entry.provisional = opening && p.provisional;
 
   // Writer, combinational part
   WriterState& w = writer_;
@@ -456,6 +468,7 @@ void ChannelSim::mem_step(int64_t k) {
               break;
             case KIND_OPEN:
               w.seq = static_cast<uint8_t>(w.seq + 1);
+              w.provisional = head->provisional;
               w.open_after_close = true;
               w.close_partial = false;
               w.step = before.writing_valid ? WriterState::CLOSE : WriterState::OPEN;
@@ -526,14 +539,12 @@ void ChannelSim::mem_step(int64_t k) {
         }
         break;
       case ReaderState::SAMPLE: {
-        const TableView& v = table_.view;
         rd.frame_valid = before.claimed_valid;
         rd.frame_buffer = before.claimed_buffer;
         rd.sampled = before;
         rd.sample_cycle = k;
         rd.other_valid = substitute_seen_valid_;
         rd.other_buffer = substitute_seen_buffer_;
-        (void)v;
         rd.step = ReaderState::COMPARE;
         break;
       }
@@ -543,6 +554,14 @@ void ChannelSim::mem_step(int64_t k) {
       case ReaderState::DECIDE: {
         LineSource source = decide_source(rd.sampled, rd.line, rd.frame_valid, rd.frame_buffer, rd.other_valid,
                                           rd.other_buffer);
+        // A line that the claimed frame lacks takes a second pass through SAMPLE to judge the
+        // substitute, and the decision is made on the table as that pass samples it
+        if (rd.frame_valid && source.substituted && !rd.second_pass) {
+          rd.second_pass = true;
+          rd.step = ReaderState::SAMPLE;
+          break;
+        }
+        rd.second_pass = false;
         // The tag takes the sequence number in the ADDRESS step; the table can move in between
         rd.source_valid = rd.frame_valid;
         rd.source_buffer = source.black ? rd.frame_buffer : static_cast<uint8_t>(source.buffer);
@@ -706,6 +725,7 @@ void ChannelSim::mem_step(int64_t k) {
         }
         q.frame_seq = static_cast<uint8_t>(q.frame_seq + 1);
         q.open_early_possible = p.early_possible;
+        q.open_provisional = p.provisional;
         // A frame start whose first line was lost opens at the number of the line that came
         q.event_line = p.line_number;
         q.frame_ended = false;
@@ -771,10 +791,12 @@ void ChannelSim::mem_step(int64_t k) {
       send_status(k);
     }
     // A status goes out at every frame open and when a loss is declared; the lost flag falls
-    // only with the status of the frame that follows
+    // only with the status of the frame that follows. A provisionally numbered frame is
+    // announced at its close instead of its open, with event_line at the end of the frame.
     bool loss_declared = s.lost_now && !s.lost_before;
-    s.send = q_frame_opened_ || loss_declared;
-    if (q_frame_opened_ || loss_declared) {
+    bool opened = q_frame_opened_ && !q_opened_provisional_;
+    s.send = opened || loss_declared || announce_visible_;
+    if (s.send) {
       s.fields.seq = queue_seq_visible_;
       s.fields.line_period = store_period;
       s.fields.period_lo = static_cast<uint16_t>(store_period - 1);
@@ -783,11 +805,21 @@ void ChannelSim::mem_step(int64_t k) {
       s.fields.complete_seq = complete_seq_visible_;
       s.fields.complete_valid = complete_valid_visible_;
       s.fields.event_line = event_line_visible_;
-      s.fields.early_possible = q_frame_opened_ && queue_.open_early_possible;
+      s.fields.early_possible = opened && queue_.open_early_possible;
+      if (announce_visible_ && !opened && !loss_declared) {
+        s.fields.seq = announce_seq_visible_;
+        s.fields.complete_seq = announce_seq_visible_;
+        s.fields.complete_valid = true;
+        s.fields.event_line = static_cast<uint16_t>(lines_);
+      }
     }
     s.lost_before = s.lost_now;
     s.lost_now = lost;
   }
+  announce_visible_ = table_.announce && !mem_rst;
+  announce_seq_visible_ = table_.announce_seq;
+  table_.announce = false;
+  q_opened_provisional_ = queue_.frame_opened && queue_.open_provisional;
   q_frame_opened_ = queue_.frame_opened;
   queue_seq_visible_ = queue_.frame_seq;
   complete_seq_visible_ = queue_.announced_complete_seq;
@@ -860,12 +892,14 @@ void ChannelSim::mem_step(int64_t k) {
       c.out.line_number = c.line_number_reg;
       c.out.line_number_known = c.deferred_known;
       c.out.frame_start = false;
+      c.out.provisional = c.provisional;
     }
     if (missing_due) {
       c.out.line_start = true;
       c.out.line_number = static_cast<uint16_t>((c.line_number_reg + 1) & 0x3FF);
       c.out.line_number_known = true;
       c.out.frame_start = false;
+      c.out.provisional = c.provisional;
       c.line_number_reg = c.out.line_number;
       c.missing_end = true;
       c.sav_distance = 2;
@@ -903,7 +937,7 @@ void ChannelSim::mem_step(int64_t k) {
                 (rd.step == ReaderState::IDLE && (rd.go_pending || (rd.active && rd.settle > 0) ||
                                                   (rd.active && write_ready))) ||
                 scheduler_.phase == SchedulerState::COMMAND || write_line_pending_ ||
-                (status_.waiting && k + 1 >= status_.busy_until);
+                (status_.waiting && k + 1 >= status_.busy_until) || announce_visible_ || table_.announce;
   if (table_.grant_send)
     send_grant(k);
   if (active)
@@ -1020,6 +1054,7 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
         changed = true;
       v.claimed_valid = true;
       v.claimed_buffer = claim_buffer;
+      v.claim_hold = claim.hold;
     }
     char text[160];
     std::snprintf(text, sizeof text, "channel %d: claim %s%u at mem cycle %lld %s", index_, claim.hold ? "hold " : "seq ",
@@ -1062,6 +1097,8 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
         v.first_line[pc] = 0;
         v.last_line[pc] = 0;
         v.lines_written[pc] = 0;
+        v.line_offset[pc] = 0;
+        v.provisional[pc] = writer_.provisional;
         v.writing_valid = true;
         v.writing_buffer = pc;
         char text[128];
@@ -1076,6 +1113,26 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
         if (v.lines_written[wb] == 0) {
           v.state[wb] = STATE_FREE;
         } else if (operation == 1) {
+          if (v.provisional[wb]) {
+            // The m lines stored from memory line 0 end at the frame's last line
+            int m = v.last_line[wb] + 1;
+            uint16_t offset = static_cast<uint16_t>(m >= lines_ ? 0 : lines_ - m);
+            v.first_line[wb] = offset;
+            v.last_line[wb] = static_cast<uint16_t>(lines_ - 1);
+            v.line_offset[wb] = offset;
+            v.provisional[wb] = false;
+            t.announce = true;
+            t.announce_seq = v.seq[wb];
+            // A standing hold claim moves to the rejoined frame at once
+            if (v.claimed_valid && v.claim_hold)
+              v.claimed_buffer = wb;
+            char text[140];
+            std::snprintf(text, sizeof text,
+                          "channel %d: provisional seq %u closed with %d lines, offset %u, at mem cycle %lld%s", index_,
+                          v.seq[wb], m, offset, static_cast<long long>(k),
+                          v.claimed_valid && v.claim_hold ? ", hold claim follows" : "");
+            notes_.push_back(text);
+          }
           v.state[wb] = STATE_COMPLETE;
           v.newest_valid = true;
           v.newest_buffer = wb;

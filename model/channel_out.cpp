@@ -22,6 +22,14 @@ void ChannelSim::out_step(int64_t n) {
   out_wake_ = NEVER;
   uint32_t now = now_of(n);
 
+  // The channel leaves the output reset through its own register, one cycle after the shared
+  // logic, and a bundle caught in flight is delivered one cycle after that
+  bool in_reset = n >= out_reset_from_ && n < out_reset_until_ + CHANNEL_RESET_DELAY;
+  bool arrivals_held = n >= out_reset_from_ && n < out_reset_until_ + CHANNEL_RESET_DELAY + 1;
+  if (in_reset && !out_in_reset_)
+    out_reset_enter();
+  out_in_reset_ = in_reset;
+
   // Raster events of this cycle
   bool frame_start = false, decide = false, go = false;
   auto raster = raster_.find(n);
@@ -42,7 +50,7 @@ void ChannelSim::out_step(int64_t n) {
   bool status_valid = false, grant_valid = false;
   OutArrival status, grant;
   for (auto it = out_arrivals_.begin(); it != out_arrivals_.end() && it->first <= n;) {
-    if (out_in_reset_ && it->second.kind != 2) {
+    if (arrivals_held && it->second.kind != 2) {
       OutArrival moved = it->second;
       it = out_arrivals_.erase(it);
       out_arrivals_.insert({n + 1, moved});
@@ -101,6 +109,21 @@ void ChannelSim::out_step(int64_t n) {
   }
   if (aligner_claim_free_ > n)
     wake_out(aligner_claim_free_);
+}
+
+// The aligner, the formatter's view of the queue and every prediction start again. Claims
+// stay in the frame store, and transfers in flight are delivered after the release.
+void ChannelSim::out_reset_enter() {
+  aligner_ = AlignerState();
+  aligner_claim_free_ = 0;
+  out_queue_.serving = false;
+  out_queue_.wanted_valid = false;
+  out_queue_.late_pending = false;
+  current_v_ = -1;
+  frames_.clear();
+  segments_.clear();
+  latency_options_current_.clear();
+  latency_options_next_.clear();
 }
 
 // Output line queue: the formatter asks for line v at its request cycle

@@ -569,10 +569,12 @@ int main(int argc, char** argv) {
                 " repeated_lines %" PRIu64 " substituted_lines %" PRIu64 " dropped_frames %" PRIu64
                 " repeated_frames %" PRIu64 " code_errors %" PRIu64 " code_corrections %" PRIu64
                 " crc_errors %" PRIu64 " short_frames %" PRIu64 " long_frames %" PRIu64 " losses %" PRIu64
-                " queue_peak %d overruns %" PRIu64 " late_lines %" PRIu64 "\n",
+                " queue_peak %d overruns %" PRIu64 " late_lines %" PRIu64 " frames_written %" PRIu64
+                " partial_frames %" PRIu64 "\n",
                 c, n.frames_in, n.lines_in, n.dropped_lines, n.repeated_lines, n.substituted_lines,
                 n.dropped_frames, n.repeated_frames, n.code_errors, n.code_corrections, n.crc_errors,
-                n.short_frames, n.long_frames, n.losses, n.queue_peak, n.queue_overruns, n.late_lines);
+                n.short_frames, n.long_frames, n.losses, n.queue_peak, n.queue_overruns, n.late_lines,
+                n.frames_written, n.partial_frames);
   }
   int mismatches = model.mismatches();
   for (const std::string& text : model.take_messages())

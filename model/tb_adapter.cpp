@@ -19,9 +19,6 @@ using tbc_ref::Ps;
 // after the write has finished (300 ns after the last bit).
 constexpr Ps SPI_WRITE_PS = 5650000;
 constexpr Ps SPI_AFTER_PS = 300000;
-// Reset release of the testbench: rst_n rises at 1.5 us, on a mem_clk edge that the reset
-// synchronizer already takes, so the memory domain leaves reset two cycles later
-constexpr Ps MEM_RESET_RELEASE_PS = 1520000;
 
 class TbChannel : public tbc_model::ChannelModel {
  public:
@@ -32,6 +29,8 @@ class TbChannel : public tbc_model::ChannelModel {
   void camera_frame_end(const tbc_model::CameraFrameEnd& event) override;
   void camera_clock(const tbc_model::ClockEvent& event) override;
   void control(const tbc_model::ControlEvent& event) override;
+  void memory_reset(const tbc_model::DomainReset& event) override;
+  void output_reset(const tbc_model::DomainReset& event) override;
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override;
   void follow(int outcome_index) override;
 
@@ -72,10 +71,10 @@ class TbChannel : public tbc_model::ChannelModel {
   std::unique_ptr<ChannelSim> sim_;
   tbc_ref::CameraSynth synth_;
   double out_period_ps_;
-  bool have_decide_ = false;
-  bool reset_inferred_ = false;
-  uint64_t last_decide_cycle_ = 0;
   Ps last_decide_ps_ = 0;
+  // The raster restarted after an output reset. Its first decide is anchored by the raster lines
+  // themselves, because the channel takes the new cycle count only when it reaches the release.
+  bool raster_restarted_ = false;
   std::vector<Key> keys_;
   bool patch_valid_ = false;
   uint8_t patch_seq_ = 0;
@@ -139,8 +138,8 @@ TbChannel::TbChannel(int channel, const tbc_model::Config& config)
       synth_(channel, config_.raster, config.out_clock_ps),
       // The simulator rounds each half period to a picosecond
       out_period_ps_(2.0 * std::round(config.out_clock_ps / 2.0)) {
+  // The memory domain starts in reset, and the testbench reports its release
   sim_->push_mem_reset(0, true);
-  sim_->push_mem_reset(MEM_RESET_RELEASE_PS, false);
   out_settings_.guard_lines = config.guard_lines;
   out_settings_.band_lines = config.band_lines;
   sim_->push_out_settings(0, out_settings_);
@@ -232,6 +231,27 @@ void TbChannel::control(const tbc_model::ControlEvent& event) {
   }
 }
 
+// Memory reset of the shared logic, as the DUT's own reset net shows it. A PLL lock loss
+// comes in the same way as a board reset.
+void TbChannel::memory_reset(const tbc_model::DomainReset& event) {
+  if (trace_)
+    std::printf("model %d memory reset %s at %lld\n", channel_, event.asserted ? "asserted" : "released",
+                static_cast<long long>(event.time_ps));
+  sim_->push_mem_reset(event.time_ps, event.asserted);
+}
+
+// The release edge starts the cycle with now = 0. The new raster's first frame starts one cycle
+// later, and its lines up to the first decide are given with that decide, because the decide
+// reports give only the lines from each decide on.
+void TbChannel::output_reset(const tbc_model::DomainReset& event) {
+  if (trace_)
+    std::printf("model %d output reset %s at %lld\n", channel_, event.asserted ? "asserted" : "released",
+                static_cast<long long>(event.time_ps));
+  sim_->push_out_reset(event.time_ps, event.asserted);
+  phase_known_ = false;
+  raster_restarted_ = !event.asserted;
+}
+
 // Output lines from this decide to the next: the blanking lines, then the next frame
 
 // The testbench reports decide at the edge that ends the decide cycle
@@ -255,25 +275,27 @@ Ps TbChannel::decide_start(const tbc_model::Decide& event) {
 void TbChannel::push_raster(const tbc_model::Decide& event) {
   const tbc_ref::Raster& r = config_.raster;
   Ps decide_ps = decide_start(event);
-  uint64_t blank = static_cast<uint64_t>(r.out_total_lines - r.active_lines) * r.out_line_clocks;
-  if (have_decide_ && event.out_cycle != last_decide_cycle_ + static_cast<uint64_t>(r.out_total_lines) *
-                                                                   r.out_line_clocks) {
-    // The output domain was reset in between: `now` restarted from 0
-    phase_known_ = false;
-    decide_ps = decide_start(event);
-    Ps release_ps = decide_ps - static_cast<Ps>(std::llround(event.out_cycle * out_period_ps_));
-    sim_->push_out_reset(release_ps - 1300000, true);
-    sim_->push_out_reset(release_ps, false);
-    reset_inferred_ = true;
-  }
-  have_decide_ = true;
-  last_decide_cycle_ = event.out_cycle;
   last_decide_ps_ = decide_ps;
-  sim_->add_anchor(decide_ps, sim_->index_of_now(static_cast<uint32_t>(event.out_cycle)));
+  if (raster_restarted_) {
+    // The lines are placed back from this decide at the nominal period, as the decide
+    // anchors are between decides
+    for (int v = 0; v < r.active_lines; v++) {
+      tbc_ref::RasterLine line;
+      uint64_t now = 1 + static_cast<uint64_t>(v) * r.out_line_clocks;
+      line.ps = decide_ps - static_cast<Ps>(std::llround(static_cast<double>(event.out_cycle - now) * out_period_ps_));
+      line.now = static_cast<uint32_t>(now);
+      line.v = v;
+      line.frame = static_cast<uint16_t>(event.next_out_frame - 1);
+      line.frame_start = v == 0;
+      sim_->push_raster(line);
+    }
+  } else {
+    sim_->add_anchor(decide_ps, sim_->index_of_now(static_cast<uint32_t>(event.out_cycle)));
+  }
+  raster_restarted_ = false;
   if (trace_)
-    std::printf("model %d decide now %llu at %lld period %.4f index %lld\n", channel_,
-                static_cast<unsigned long long>(event.out_cycle), static_cast<long long>(decide_ps), out_period_ps_,
-                static_cast<long long>(sim_->index_of_now(static_cast<uint32_t>(event.out_cycle))));
+    std::printf("model %d decide now %llu at %lld period %.4f\n", channel_,
+                static_cast<unsigned long long>(event.out_cycle), static_cast<long long>(decide_ps), out_period_ps_);
   for (int j = 0; j < r.out_total_lines; j++) {
     int v = (r.active_lines + j) % r.out_total_lines;
     tbc_ref::RasterLine line;
@@ -285,7 +307,6 @@ void TbChannel::push_raster(const tbc_model::Decide& event) {
     line.frame_start = v == 0;
     line.decide = v == r.active_lines;
     line.go = v == r.out_total_lines - 4;
-    (void)blank;
     sim_->push_raster(line);
   }
 }
@@ -373,7 +394,6 @@ bool TbChannel::forecast(const ChannelSim& base, uint16_t out_frame, Ps until, b
 
 tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
   const tbc_ref::Raster& r = config_.raster;
-  reset_inferred_ = false;
   push_raster(event);
   synth_.note_time(event.time_ps);
   synth_.fill_blank(event.time_ps, sink(*sim_));
@@ -410,9 +430,6 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
   prediction.valid = false;
   prediction.edge_dependent = false;
   keys_.clear();
-  // The reset's start is only estimated, so the first frame after it is not predicted
-  if (reset_inferred_)
-    return prediction;
   bool edge = false;
   bool took_writer = false;
   if (!forecast(*sim_, event.next_out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))

@@ -193,6 +193,27 @@ void Checker::control(int channel, bool soft_reset, bool ln_enable, int guard, i
     channels_[channel].model->control({t, soft_reset, ln_enable, guard, band});
 }
 
+// Domain resets go to every channel's model. A memory reset also takes away the lines that the
+// forecast at decide counted on, so it counts as a camera event of every channel.
+void Checker::memory_reset(bool asserted, int64_t t) {
+  now_ps_ = t;
+  if (asserted)
+    memory_reset_ps_ = t;
+  for (int c = 0; c < CHANNELS; c++) {
+    if (!asserted && memory_reset_ps_ >= 0)
+      camera_event(c, memory_reset_ps_, t, "memory reset");
+    if (channels_[c].model)
+      channels_[c].model->memory_reset({t, asserted});
+  }
+}
+
+void Checker::output_reset(bool asserted, int64_t t) {
+  now_ps_ = t;
+  for (Channel& ch : channels_)
+    if (ch.model)
+      ch.model->output_reset({t, asserted});
+}
+
 void Checker::camera_event(int channel, int64_t start_ps, int64_t end_ps, const char* what) {
   std::vector<CameraEvent>& events = channels_[channel].camera_events;
   events.push_back({start_ps, end_ps, what});
@@ -1050,6 +1071,10 @@ void checker_watch_loss(int camera) { tb::checker().watch_loss(camera); }
 void checker_control(int channel, int soft_reset, int ln_enable, int guard, int band, long long t) {
   tb::checker().control(channel, soft_reset != 0, ln_enable != 0, guard, band, t);
 }
+
+void checker_mem_reset(int asserted, long long t) { tb::checker().memory_reset(asserted != 0, t); }
+
+void checker_out_reset(int asserted, long long t) { tb::checker().output_reset(asserted != 0, t); }
 
 void checker_error(const char* check, const char* message) { tb::checker().error(check, message); }
 

@@ -175,6 +175,8 @@ class Checker {
   }
   void watch_loss(int camera) { channels_[camera].loss.enabled = true; }
   void control(int channel, bool soft_reset, bool ln_enable, int guard, int band, int64_t t);
+  void memory_reset(bool asserted, int64_t t);
+  void output_reset(bool asserted, int64_t t);
 
   void error(const std::string& check, const std::string& message);
   void pass(const std::string& check, uint64_t count = 1);
@@ -215,6 +217,7 @@ class Checker {
   int64_t now_ps_ = 0;
   bool have_decide_ = false;
   uint64_t last_decide_cycle_ = 0;
+  int64_t memory_reset_ps_ = -1;
   Channel channels_[CHANNELS];
   std::vector<uint8_t> payload_[PORTS][2];
   std::map<std::string, Check> checks_;

@@ -58,6 +58,8 @@ class ScriptedModel : public tbc_model::ChannelModel {
   void camera_frame_end(const tbc_model::CameraFrameEnd&) override {}
   void camera_clock(const tbc_model::ClockEvent&) override {}
   void control(const tbc_model::ControlEvent&) override {}
+  void memory_reset(const tbc_model::DomainReset&) override {}
+  void output_reset(const tbc_model::DomainReset&) override {}
   void follow(int) override {}
 
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override {
@@ -287,6 +289,14 @@ int main() {
   allow("line forecast broken by a clock stop", [](Run& run) {
     run.checker.camera_clock(0, false, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4);
     run.checker.camera_clock(0, true, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4 + 1000);
+  }, "model agreement", [](Script& s) {
+    s.frames[3].substituted_line = 1;
+    s.frames[3].substitute_from = 2;
+  });
+
+  allow("line forecast broken by a memory reset", [](Run& run) {
+    run.checker.memory_reset(true, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4);
+    run.checker.memory_reset(false, 3 * FRAME_PS + DELAY_PS - FRAME_PS / 4 + 2000);
   }, "model agreement", [](Script& s) {
     s.frames[3].substituted_line = 1;
     s.frames[3].substitute_from = 2;

@@ -65,6 +65,14 @@ struct ControlEvent {
   int band_lines;
 };
 
+// Memory or output domain reset of the DUT, asserted or released, at the time its shared
+// reset net changes (the release falls on the clock edge that starts the first cycle out
+// of reset, which for the output domain is the cycle with `now` = 0)
+struct DomainReset {
+  int64_t time_ps;
+  bool asserted;
+};
+
 // Output decide (v = ACTIVE_LINES, h = 0) of the output frame out_frame + 1
 struct Decide {
   int64_t time_ps;
@@ -105,6 +113,8 @@ class ChannelModel {
   virtual void camera_frame_end(const CameraFrameEnd& event) = 0;
   virtual void camera_clock(const ClockEvent& event) = 0;
   virtual void control(const ControlEvent& event) = 0;
+  virtual void memory_reset(const DomainReset& event) = 0;
+  virtual void output_reset(const DomainReset& event) = 0;
   virtual Prediction output_decide(const Decide& event) = 0;
   // The outcome the RTL took for the frame decided last (index into the prediction's
   // outcomes), so that the model follows the RTL after an edge-dependent decision

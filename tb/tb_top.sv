@@ -185,6 +185,17 @@ module tb #(
       checker_out_decide(now_ps(), longint'(dut.now), int'(dut.frame_number) + 1);
   end
 
+  // Domain resets for the reference model, from the DUT's own reset nets, so that a PLL lock
+  // loss is reported like a board reset
+  import "DPI-C" function void checker_mem_reset(input int asserted, input longint t);
+  import "DPI-C" function void checker_out_reset(input int asserted, input longint t);
+
+  always @(dut.mem_rst)
+    checker_mem_reset(int'(dut.mem_rst), now_ps());
+
+  always @(dut.out_rst)
+    checker_out_reset(int'(dut.out_rst), now_ps());
+
   // Common tasks
 
   function automatic int channel_base(input int c);

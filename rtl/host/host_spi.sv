@@ -51,6 +51,14 @@ module host_spi (
   wire [7:0] byte_in = {shift_in[6:0], mosi_sync};
   wire       byte_done = sck_rise && (bit_count == 3'd7);
 
+  // Next read word
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst)
+      prefetched <= '0;
+    else if (read_valid)
+      prefetched <= read_data;
+  end
+
   // Read words are fetched one word ahead so that the first bit of every
   // word is on MISO before the rising edge that samples it.
   always_ff @(posedge ctrl_clk) begin
@@ -58,13 +66,13 @@ module host_spi (
     write_strobe <= 1'b0;
     read_request <= 1'b0;
 
-    if (read_valid)
-      prefetched <= read_data;
-
+    // word_out is cleared between transactions, so MISO carries zeros
+    // through the command and address rather than bits left from before.
     if (ctrl_rst || cs_n_sync) begin
       bit_count      <= '0;
       byte_count     <= '0;
       spi_miso       <= 1'b0;
+      word_out       <= '0;
       if (ctrl_rst)
         sck_last <= 1'b0;
     end else if (sck_rise) begin

@@ -121,7 +121,6 @@ module hyperram_phy #(
   logic write_finish_due;
   logic read_ck_done;
   logic read_cs_done;
-  logic read_gate_done;
   logic read_finish_due;
   logic read_timed_out;
 
@@ -130,7 +129,6 @@ module hyperram_phy #(
   assign write_finish_due = tail_active && tail_count >= TAIL_WIDTH'(WRITE_FINISH);
   assign read_ck_done     = tail_active && tail_count >= TAIL_WIDTH'(READ_CK_END);
   assign read_cs_done     = tail_active && tail_count >= TAIL_WIDTH'(READ_CS_END);
-  assign read_gate_done   = tail_active && tail_count >= TAIL_WIDTH'(READ_GATE_END);
   assign read_finish_due  = tail_active && tail_count >= TAIL_WIDTH'(READ_FINISH);
   assign read_timed_out   = tail_active && tail_count >= TAIL_WIDTH'(READ_TIMEOUT);
 
@@ -233,7 +231,6 @@ module hyperram_phy #(
       ck_run        <= 1'b0;
       dq_oe         <= 1'b0;
       rwds_oe       <= 1'b0;
-      read_gate     <= 1'b0;
       fifo_flush    <= 1'b1;
       wdata_request <= 1'b0;
     end else if (accept) begin
@@ -241,7 +238,6 @@ module hyperram_phy #(
       ck_run        <= 1'b0;
       dq_oe         <= 1'b0;
       rwds_oe       <= 1'b0;
-      read_gate     <= 1'b0;
       fifo_flush    <= 1'b0;
       wdata_request <= 1'b0;
     end else if (in_burst && write_burst) begin
@@ -249,7 +245,6 @@ module hyperram_phy #(
       ck_run        <= !write_ck_done;
       dq_oe         <= head_count <= HEAD_WIDTH'(3) || data_pipe[2] || data_pipe[3];
       rwds_oe       <= head_count >= HEAD_WIDTH'(DATA_CK - 4) && !write_rwds_done;
-      read_gate     <= 1'b0;
       fifo_flush    <= 1'b0;
       wdata_request <= data_active;
     end else if (in_burst) begin
@@ -257,7 +252,6 @@ module hyperram_phy #(
       ck_run        <= !read_ck_done;
       dq_oe         <= head_count <= HEAD_WIDTH'(3);
       rwds_oe       <= 1'b0;
-      read_gate     <= head_count >= HEAD_WIDTH'(DATA_CK - 1) && !read_gate_done;
       fifo_flush    <= head_count == HEAD_WIDTH'(DATA_CK - 2);
       wdata_request <= 1'b0;
     end else begin
@@ -265,10 +259,27 @@ module hyperram_phy #(
       ck_run        <= 1'b0;
       dq_oe         <= 1'b0;
       rwds_oe       <= 1'b0;
-      read_gate     <= 1'b0;
       fifo_flush    <= 1'b0;
       wdata_request <= 1'b0;
     end
+  end
+
+  // Read gate
+  // The gate opens on the burst schedule but closes only from the CK
+  // history, GATE_HOLD_CLOCKS + 1 edges after ck_run falls, whether the burst
+  // ends (READ_GATE_END) or mem_rst cuts it short. Closing it with the reset
+  // would land on strobe edges still in flight, because CK stops 7.5 ns after
+  // ck_run and RWDS follows up to tCKD 5.5 ns plus RWDS_DELAY later, so
+  // neither register is reset.
+  logic                        gate_opening;
+  logic [GATE_HOLD_CLOCKS-1:0] ck_history;
+
+  assign gate_opening = !mem_rst && in_burst && !write_burst && head_count >= HEAD_WIDTH'(DATA_CK - 1) &&
+                        !read_ck_done;
+
+  always_ff @(posedge mem_clk) begin
+    ck_history <= {ck_history[GATE_HOLD_CLOCKS-2:0], ck_run};
+    read_gate  <= gate_opening || (read_gate && (ck_run || |ck_history));
   end
 
   // Command, address and write data bytes
@@ -348,9 +359,9 @@ module hyperram_phy #(
 
   // Read FIFO
   // read_gate changes only while RWDS is quiet (it opens two CK cycles before
-  // the first data edge and closes as CS# rises after the flush), so it is
-  // used in the rwds domain without a synchronizer. The testbench asserts
-  // this.
+  // the first data edge and closes two cycles after CK has stopped, at the
+  // end of a read or in a reset), so it is used in the rwds domain without a
+  // synchronizer. The testbench asserts this.
   logic [15:0] fifo_data;
   logic        fifo_valid;
   logic        fifo_advance;

@@ -406,14 +406,14 @@ module input_line_queue #(
         end
         if (gap_repeat)
           last_handed <= line_before;
-        if (accept) begin
-          filling_slot  <= free_slot;
-          filling_line  <= line_number;
-          store_address <= slot_base(free_slot);
-          store_limit   <= slot_limit(free_slot);
-        end else begin
+        // The slot registers load at every line start and matter only while filling, which
+        // keeps the line-number compares behind accept off the store address path
+        filling_slot  <= free_slot;
+        filling_line  <= line_number;
+        store_address <= slot_base(free_slot);
+        store_limit   <= slot_limit(free_slot);
+        if (!accept)
           dropped_lines <= dropped_lines + 32'd1;
-        end
       end
 
       // Line end

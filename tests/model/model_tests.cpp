@@ -74,6 +74,7 @@ struct FrameLine {
   std::string flags;
   long long latency = -1;
   int dropped = 0;
+  std::string lines;  // the driver's runs of line sources, such as "0-14 seq 4, 15-23 seq 6 at -15"
 };
 
 struct DriverRun {
@@ -104,7 +105,12 @@ DriverRun run_driver(const std::string& name, const std::string& scenario) {
 
   std::istringstream lines(run.text);
   std::string line;
+  FrameLine* last_frame = nullptr;
   while (std::getline(lines, line)) {
+    if (line.rfind("  lines ", 0) == 0 && last_frame) {
+      last_frame->lines = line.substr(8);
+      continue;
+    }
     std::istringstream words(line);
     std::string word;
     words >> word;
@@ -136,6 +142,7 @@ DriverRun run_driver(const std::string& name, const std::string& scenario) {
         }
       }
       run.channel_frames[channel][index] = frame;
+      last_frame = &run.channel_frames[channel][index];
       if (channel == 0)
         run.frames[index] = frame;
     } else if (word == "counters") {
@@ -150,6 +157,7 @@ DriverRun run_driver(const std::string& name, const std::string& scenario) {
         run.counters = run.channel_counters[0];
     }
   }
+  run.frames = run.channel_frames[0];
   return run;
 }
 
@@ -495,6 +503,78 @@ int main(int argc, char** argv) {
     if (repeats.size() == 2)
       r.equal("frames between repeats", repeats[1] - repeats[0], 6);
     r.equal("dropped_frames channel 1", pair.channel_counters[1]["dropped_frames"], 0);
+  });
+
+  // Soft reset as a loss, reduced raster, camera at the output rate with line numbers. Camera
+  // frame k starts (SAV of stored line 0) at 15.1 + 121.2 k us. The soft reset from 440 us to
+  // 452 us covers the decide of output frame 4 at 460.6 us only with its 64-toggle release
+  // (13.8 us, to 465.8 us), so the aligner sees lost at that decide: frame 4 holds the newest
+  // complete frame, the one frame 3 showed (HOLD, LOST and REPEAT). The frame being written
+  // (camera frame 3) closes as PARTIAL. The second SAV after the release is that of stored
+  // line 23 at 471.6 us, which opens a one-line frame, so at the decide of frame 5 (581.8 us)
+  // W is three ahead of the shown frame with a phase of 106 us, over max(S, 6 lines) + BAND,
+  // and W is taken with two frames dropped.
+  run_test("soft_reset_holds_like_loss", [](Result& r) {
+    DriverRun run = run_driver("soft_reset_loss", std::string(kSteadyCi) + "soft_reset 0 440000000 452000000\nrun 9\n");
+    if (!ran(r, run, 9))
+      return;
+    const FrameLine& held = run.frames[4];
+    r.truth("frame 4 flags H-RL (got " + held.flags + ")", held.flags == "H-RL");
+    r.equal("frame 4 seq", held.seq, run.frames[3].seq);
+    r.equal("partial_frames", run.counters["partial_frames"], 1);
+    const FrameLine& rejoined = run.frames[5];
+    r.equal("frame 5 seq", rejoined.seq, run.frames[3].seq + 3);
+    r.truth("frame 5 flags -D-- (got " + rejoined.flags + ")", rejoined.flags == "-D--");
+    r.equal("frame 5 dropped", rejoined.dropped, 2);
+    for (int k = 6; k < 9; ++k) {
+      r.equal("frame " + std::to_string(k) + " seq", run.frames[k].seq, run.frames[k - 1].seq + 1);
+      r.truth("frame " + std::to_string(k) + " flags ---- (got " + run.frames[k].flags + ")",
+              run.frames[k].flags == "----");
+    }
+  });
+
+  // Rejoin without line numbers. The clock stops at 520 us and returns at 700 us at camera
+  // line 16 (stored line 12), and the capture is released 64 toggles (13.8 us) later, at
+  // 713.8 us. Stored line n of that camera frame has its SAV at 654.5 + 4.04 n us, so the first
+  // complete line after the release is stored line 15, and the frame end comes after m = 9
+  // provisional lines. The frame closes COMPLETE with first_line = line_offset = 24 - 9 = 15,
+  // which puts provisional line q at memory line q (printed "at -15"). Frames: seq h held
+  // (the last complete before the stop), h + 1 closed PARTIAL by the loss, h + 2 the rejoined
+  // one. The close at about 752.5 us falls in output frame 6 (727.2 us to 848.4 us), whose hold
+  // claim follows the rejoined frame from its next line fetch, so its last lines come from h + 2
+  // unsubstituted. Its status arrives after go, so the decide of frame 7 claims it: with W a
+  // frame ahead of it and too close, rule 3 takes C = h + 2, one frame dropped, lines 0 to 14
+  // substituted. Its start time is the arrival less 24 x Lo, the virtual start of its line 0,
+  // so its latency is within a line of that of the next frame, which is shown at the same lag.
+  run_test("rejoin_without_line_numbers_numbers_backwards", [](Result& r) {
+    DriverRun run = run_driver("rejoin_noln", "raster ci\nchannels 1\ncamera 0 line_clocks 300 start 0 line 1 "
+                                              "resume 16 ln 0\nln 0 0 0\nstop 0 520000000 700000000\n"
+                                              "print nobytes\nrun 10\n");
+    if (!ran(r, run, 10))
+      return;
+    const FrameLine& switching = run.frames[6];
+    int held = switching.seq;
+    std::string rejoined = "seq " + std::to_string(held + 2);
+    r.truth("frame 6 holds (got " + switching.flags + ")", has_flag(switching, 'H'));
+    r.truth("frame 6 begins with the held frame (got " + switching.lines + ")",
+            switching.lines.rfind("0-", 0) == 0 && switching.lines.find("seq " + std::to_string(held)) == 4);
+    std::string tail = "15-23 " + rejoined + " at -15";
+    r.truth("frame 6 ends with " + tail + " (got " + switching.lines + ")",
+            switching.lines.size() >= tail.size() &&
+                switching.lines.compare(switching.lines.size() - tail.size(), tail.size(), tail) == 0);
+    const FrameLine& claimed = run.frames[7];
+    r.equal("frame 7 seq", claimed.seq, held + 2);
+    r.truth("frame 7 flags -D-- (got " + claimed.flags + ")", claimed.flags == "-D--");
+    r.equal("frame 7 dropped", claimed.dropped, 1);
+    r.truth("frame 7 lines 0 to 14 substituted and " + tail + " (got " + claimed.lines + ")",
+            claimed.lines.find("15-23 " + rejoined + " at -15") != std::string::npos &&
+                claimed.lines.find("14 seq") != std::string::npos &&
+                claimed.lines.find("subst, 15-23") != std::string::npos);
+    r.within("frame 7 latency against frame 8", claimed.latency - run.frames[8].latency, -300, 300);
+    r.equal("partial_frames", run.counters["partial_frames"], 1);
+    for (int k = 8; k < 10; ++k)
+      r.truth("frame " + std::to_string(k) + " flags ---- (got " + run.frames[k].flags + ")",
+              run.frames[k].flags == "----");
   });
 
   std::printf("%d passed, %d failed\n", passed, failed);
