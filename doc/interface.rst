@@ -241,8 +241,11 @@ toggle for more than 256 mem_clk cycles, at most 2.82 us after the last clock
 edge. Its capture stays in reset while it is lost and for 64 further toggles
 (13.8 us) after the clock returns. With line-number words the channel then
 starts a new frame at the first line whose number it knows, in the middle of
-the camera frame if need be. Without them it starts at the next camera frame
-start. The timelines are derived in the specification (Loss, hold and rejoin).
+the camera frame if need be. Without them it numbers the lines of the frame in
+progress provisionally and places them when the frame ends, counting back from
+the last active line. The held frame is then replaced by that frame at once,
+in the middle of an output frame if need be. The timelines are derived in the
+specification (Loss, hold and rejoin).
 
 HyperRAM bus
 ------------
@@ -696,11 +699,15 @@ Bits  Name           Access  Reset  Meaning
 A soft reset is handled exactly as a loss of the camera. It holds the
 channel's pin-side capture in reset and clears its stream decoder, and the
 heartbeat keeps running. The writer closes the open frame as PARTIAL, the
-output holds the last complete frame, LOSSES counts one, CH_STATUS.LOST is set
-and the LOSS interrupt is raised. When the bit is cleared the capture waits for
+output holds the last complete frame, LOSSES counts one, STATUS.CH_LOST is set
+and the LOSS interrupt is raised. A soft reset shorter than the time to the
+next decide may leave no output frame flagged HOLD, because the rejoined frame
+can be claimed at that decide. When the bit is cleared the capture waits for
 64 heartbeat toggles, raises the REJOIN interrupt and searches for timing codes
 again. CH_CONTROL.ENABLE = 0 holds the capture in the same way and is counted
-as a loss too. The writer, the aligner and the counters are not reset.
+as a loss too. The loss is the OR of the stopped clock, CH_RESET and ENABLE = 0:
+it is counted once when it rises, and the capture is released 64 toggles after
+all three have cleared. The writer, the aligner and the counters are not reset.
 
 STATUS (0x000C)
 

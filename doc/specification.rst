@@ -256,13 +256,15 @@ because its place is uncertain, so both are repeated from the line before. The c
 line one cycle before it starts the next, so the queue never sees both in one cycle. With
 LN_ENABLE set the LN word wins over the count, and a disagreement is flagged in the timing log. A line whose
 index is not above the last one stored in the frame is dropped, with one exception. With LN_ENABLE
-set, a line numbered as the first active line (index 0) that follows active lines of the open frame
-starts a new frame, because the decoder has restarted its raster without blanking. The open frame
-is then closed like a short frame (its tail repeats its last line), it is logged and counted as
-short or long with its line count in LINES_PER_FRAME, FRAMES_IN counts the new frame, and its status
-goes out with event_line = 0. Without LN_ENABLE a restart cannot be seen, and the lines after it are
-stored in the old frame until the next frame start. A corrupted LN word that decodes to exactly
-index 0 in mid-frame also splits the frame in this way.
+set, a line numbered as the first active line (index 0) that follows active lines of the open frame,
+and whose CRC words match, starts a new frame, because the decoder has restarted its raster without
+blanking. The CRC covers the LN words, so a bit error in them cannot start a frame: such a line is
+dropped as before. The open frame is closed as PARTIAL at its last written line, so the lines it
+lacks are taken from the newest complete frame and flagged SUBSTITUTED, and it never becomes the
+newest complete frame. It is logged and counted as short, with its line count in LINES_PER_FRAME,
+FRAMES_IN counts the new frame, and the new frame's status goes out with event_line = 0. Without
+LN_ENABLE, or with the CRC check off, a restart cannot be seen, and the lines after it are stored in
+the old frame until the next frame start.
 
 line_period is the number of mem_clk cycles between the SAVs of the last two consecutive lines,
 the latest value and never a filtered one. The core counts the active words of every line (12-bit
@@ -467,10 +469,14 @@ meet.
   That buffer becomes the claimed buffer and the old claim is released in the same cycle. Otherwise
   the claim is refused and the old claim stays. A refused claim is a repeat for the aligner.
 - A hold claim names no frame. It is granted the newest COMPLETE buffer, which becomes the claimed
-  buffer, and refused when there is none or it has turned stale. The claim stays on that buffer until the next claim.
-  A granted hold claim follows the newest COMPLETE buffer. It moves to a buffer in the cycle that
-  buffer is closed as COMPLETE, so that the first frame to complete after a rejoin without line
-  numbers replaces the held frame at once, even within an output frame.
+  buffer, and refused when there is none or it has turned stale. The claim stays on that buffer until
+  the next claim, with one exception. A granted hold claim follows a provisionally numbered frame:
+  it moves to that buffer in the cycle the buffer is closed as COMPLETE, so that the first frame to
+  complete after a rejoin without line numbers replaces the held frame at once, even within an
+  output frame. No other close moves a claim. Each line then carries the src_seq of the buffer it
+  was read from, and lines of either frame are not flagged SUBSTITUTED. The frame flags, SHOWN_SEQ
+  and the latency stay those of the frame claimed at go, and cur stays that frame for the next
+  decide.
 - After reset nothing is claimed and the read engine sends black lines.
 
 A second event, go, is sent from the output domain at the start of output line 746, four lines
@@ -794,11 +800,12 @@ Each channel's writer sends a status to its aligner by a request and acknowledge
 {seq, line_period, lost, newest_complete_seq, newest_complete_valid, event_line}. It is sent when
 the writer opens a frame, with event_line the stored line at which the frame opens (0 at a camera
 frame start, the first line written at a mid-frame rejoin with line numbers), and when a loss is
-declared, with the seq of the frame being written. A provisionally numbered frame (see `Rejoin`_)
-sends no status when it opens. It is announced at its COMPLETE close with event_line = 720 and itself
-as the newest complete frame. One that is closed by the next frame start or by a loss sends no
-status of its own, because it has no start time and, with only the latest status crossing, it
-would hide the status that follows it. Only the latest status crosses: a status that
+declared, with the seq of the last frame announced (the frame being written, or the last one
+closed when none is open). A provisionally numbered frame (see `Rejoin`_) sends no status when it
+opens. It is announced at its COMPLETE close with event_line = 720 and itself as the newest complete
+frame. One that is ended by the next frame start or by a loss before that close is freed instead,
+and the next frame opened takes its seq, so the seqs that the aligner sees stay consecutive and a
+missed provisional close never looks like a writer restart. Only the latest status crosses: a status that
 finds the bundle busy waits, and a newer one replaces it. The lost field means "the writer has no
 current frame". It rises when the loss is declared and falls only with the status of the first frame
 opened after the rejoin, not when the clock returns.
@@ -817,9 +824,11 @@ second it gives event_line x Lo. The frame's start time is then
 where the previous stamp is the start time taken from the last status with a new seq, and 0 after
 the output reset. A start time therefore never falls before the previous one and never wraps below
 0. A status with lost set, the loss status or the first status after a writer restart, updates
-lost and the other fields but takes no stamp. Nor does a status that arrives within 16 out_clk
-cycles of the output-reset release, because it may have waited in the handshake through the
-reset and its arrival says nothing about its frame's start.
+lost and the other fields but takes no stamp. Nor does a status that arrives in the first 16
+out_clk cycles after the channel's own output reset is released, because it may have waited in the
+handshake through the reset and its arrival says nothing about its frame's start. A status caught
+in the bundle arrives 3 to 5 cycles after the release, and one that waited behind it needs one more
+acknowledge round trip through two synchronizers, 8 to 11 cycles in all, so 16 cycles cover both.
 
 For example, a camera at 30 frames/s (line_period 4444, Lo = 3299) rejoins with line numbers and
 opens a frame at stored line 300. Its status arrives at now = 5,000,000, and the frame's start time
@@ -865,7 +874,11 @@ is never shown without HOLD while its latency is unknown. After a hold claim, cu
 whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops its
 stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
 256, is stale and also counts as not valid. This covers a W that seems to lag cur, because the
-frame shown can never be newer than the writer's. With CH_CONTROL.ENABLE = 0 the aligner claims nothing and repeats.
+frame shown can never be newer than the writer's. With cur not valid, rule 2 tests phase(W) >= S
+and rules 2 and 3 count no frames as dropped. With CH_CONTROL.ENABLE = 0 the aligner makes no claim,
+ahead of rules 1 to 4, and repeats cur as rule 4 does (REPEAT, with HOLD if cur was shown with HOLD).
+A repeat whose latency has saturated is also flagged HOLD, so a camera that keeps its clock but sends
+no usable frames is held rather than shown stale.
 
 At go the aligner checks again, both ways:
 
@@ -873,7 +886,8 @@ At go the aligner checks again, both ways:
   lost = 1 has been seen since decide, the decide cycle included, it claims hold before it sends
   go, and the frame is flagged HOLD and LOST. A camera that is lost and back again between decide
   and go is therefore held for one frame.
-- If the decision was a hold, a status with lost = 0 has been seen since decide and the camera is
+- If the decision was flagged HOLD (a hold claim, or a repeat that keeps HOLD), a status with
+  lost = 0 has been seen since decide and the camera is
   not lost at go, it runs the choice again with the same rules and the same T_next (claim, grant,
   then go). HOLD and LOST clear if that claim is granted.
 
@@ -1160,11 +1174,13 @@ provisionally and numbered backwards.
   wait for a measured line period. Line q is stored at memory line q, and the input queue drops
   q >= 720. The opening frame start is not counted in FRAMES_IN.
 - The frame ends at the first code after the EAV of the first line with V = 1, normally the SAV of
-  the first blanking line, which comes exactly 720 line periods after the SAV of line 0, so the
-  frame's start time is exact. The m lines counted are taken to end at line 719. The frame is
+  the first blanking line, about 720 line periods after the SAV of line 0. The m lines counted are taken to end at line 719. The frame is
   closed as COMPLETE with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719,
   and the status announces it with event_line = 720 and lost = 0. If the frame end was lost, the
-  next frame start closes the frame as PARTIAL, still provisional, so it is never read.
+  next frame start frees the buffer and the new frame takes its seq, so the rejoin then waits for
+  that frame start (69.0 ms and 81.7 ms, as without backward numbering). A loss frees it the same way.
+- Lines that were counted but not written (a first line whose SAV was lost, for example) are not
+  part of the frame: first_line is the memory line of the first line written, plus line_offset.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
   frame at its next line fetch, in the middle of an output frame if need be. The lines that the
   rejoined frame lacks then come from the frame that the output frame started with, and they are
@@ -1174,8 +1190,12 @@ provisionally and numbered backwards.
 
 The rule is exact for a frame of 720 lines. In a short frame the provisional lines are placed too
 low by the missing lines, and in a long frame lines past 720 are lost, for this one frame only. A
-frame of 720 lines or more closes at its line 719, not at its end, so its start time is taken one
-horizontal blanking late and its latency reads about 2,020 cycles high, for this one frame only.
+frame of 720 lines or more closes when its line 719 has been written, before its end, so its
+start time is taken up to about 990 cycles (30 frames/s) or 1,650 cycles (25 frames/s) early and its
+latency reads high by as much. A short frame of 600 lines is taken 120 lines early, and its latency
+reads 5.3 ms (30 frames/s) or 6.5 ms (25 frames/s) high. In a frame of exactly 720 lines the close
+comes after the frame's last line, up to 3.6 us (265 cycles) after its ideal point. Each of these
+holds for the one provisional frame only.
 Without its first item, a release that misses the last active line of a frame would take the first
 active line of the next frame as provisional line 0 and close that frame a whole frame late, 67.24
 ms after the return at 29.7 frames/s. Without the re-check at go, a close announced between decide
@@ -1266,7 +1286,7 @@ single-domain reset:
        holds with the camera clock stopped), and reads again only after the 64-toggle release. A
        soft reset is a loss to the rest of the channel: the writer closes its frame as PARTIAL, the
        aligner holds, and the release rejoins like a clock return. The host sees it as a loss
-       (LOSSES, CH_STATUS.LOST and the loss and rejoin interrupts), and so does CH_CONTROL.ENABLE = 0,
+       (LOSSES, STATUS.CH_LOST and the loss and rejoin interrupts), and so does CH_CONTROL.ENABLE = 0,
        which holds the capture in the same way. Other channels and the output see nothing.
    * - Memory (all channels)
      - board reset, memory PLL lock lost
@@ -1407,6 +1427,9 @@ These limits are not met by the design as specified, or the design is not yet bu
    * - Rejoin without line-number words at 25 frames/s
      - 72.4 ms worst to the first whole rejoined frame against 66.67 ms. Rejoined lines appear
        after 40.3 ms. Not reachable by any design without line numbers (72.1 ms by arithmetic).
+   * - Rejoin without line-number words when the frame end is lost
+     - The rejoin waits for the next camera frame start: 69.0 ms at 29.7 frames/s and 81.7 ms at
+       24.75 frames/s against 66.67 ms.
    * - Output enable acts at once
      - CONTROL.OUTPUT_ENABLE reaches the formatters in the cycle the output settings arrive, not at
        a frame boundary, so a segment in progress can be cut short when it changes.
