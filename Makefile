@@ -11,7 +11,7 @@ LINT_WAIVERS := -Wno-PROCASSINIT -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIM
 .PHONY: ci lint pins flowcheck routed-test model-gate sim-gate sim-quick faults synth pack model pnr clean
 
 ci:
-	$(MAKE) -j$(JOBS) --output-sync=target lint pins flowcheck routed-test model-gate pack sim-gate faults
+	$(MAKE) -j$(JOBS) --output-sync=target lint pins flowcheck routed-test model-gate pack sim-gate fourstate faults
 
 # Lint of the whole RTL against the project's primitive models
 lint:
