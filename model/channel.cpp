@@ -447,7 +447,9 @@ void ChannelSim::core_holding(int64_t cycle) {
   c.in_frame = false;
   c.frame_pending = false;
   c.provisional = false;
-  c.provisional_started = false;
+  c.finish_deferred = false;
+  c.restart_number = false;
+  c.restart_armed = false;
   c.counted_index = 0x7FF;
   c.count_known = false;
   c.crc_armed = false;
@@ -510,11 +512,18 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
   bool frame_begin = good_code && c.v_known && c.last_v && !token_v;
   bool frame_finish = good_code && c.in_frame && token_v;
   bool frame_rejoin = good_code && !c.v_known && !token_v;
-  bool line_known = frame_begin || (c.count_known && !missed_eav);
+  // With line numbers, a line numbered 0 after active lines of the open frame, whose CRC
+  // matched, restarts the raster without blanking
+  bool frame_restart = seen_sav && !token_v && c.restart_armed && c.in_frame && !missed_eav;
+  // Without line numbers, the first good EAV with V = 0 after the release, before any line
+  // with V = 1, opens a provisionally numbered frame whose next line is q = 0
+  bool provisional_begin = seen_eav && !token_v && !ln_enable && !c.count_known &&
+                           (frame_rejoin || (c.in_frame && !c.frame_seen_start));
+  bool line_known = frame_begin || frame_restart || (c.count_known && !missed_eav);
   // A numbered line opens a frame in mid-frame only once a line period has been measured since
   // the release, because the status carries that period for the frame's start time
   bool period_now = seen_sav && ((c.sav_distance == 1 && !boundary) || (c.sav_distance == 0 && boundary));
-  bool line_usable = line_known && (frame_begin || c.period_known || period_now);
+  bool line_usable = line_known && (frame_begin || frame_restart || c.period_known || period_now);
   bool complete_now = seen_eav && c.sample_count == static_cast<uint16_t>(r.active_words);
   bool crc_fail_now = crc_word && ln_enable && mem_now_.crc_enable && c.crc_armed && !token.crc_match;
 
@@ -550,11 +559,6 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       next.line_complete = complete_now;
       next.data = c.line_data;
       c.active_line = false;
-      // The provisional count starts with the first complete line
-      if (c.provisional && !c.provisional_started && complete_now) {
-        c.provisional_started = true;
-        c.missing_armed = c.period_known;
-      }
     }
   }
   if (seen_eav || bad_as_eav)
@@ -569,21 +573,36 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
     c.v_known = true;
   }
   bool frame_pending_before = c.frame_pending;
-  if (frame_begin || frame_rejoin) {
+  if (c.finish_deferred && is_code) {
+    next.frame_end = true;
+    c.finish_deferred = false;
+  }
+  if (frame_restart) {
+    // The cut frame is logged and counted as short
+    if (c.frame_seen_start)
+      c.short_frames++;
+  }
+  if (frame_begin || frame_rejoin || frame_restart) {
     c.in_frame = true;
-    c.frame_seen_start = frame_begin;
+    c.frame_seen_start = frame_begin || frame_restart;
     c.frame_pending = frame_begin;
     c.lines_in_frame = 0;
     c.missing_armed = false;
-    c.provisional = frame_rejoin && !ln_enable;
-    c.provisional_started = false;
+    c.provisional = false;
   }
-  if (frame_begin) {
+  if (frame_begin || frame_restart) {
     c.counted_index = 0;
     c.count_known = true;
   }
+  if (provisional_begin) {
+    c.lines_in_frame = 0;
+    c.counted_index = 0;
+    c.count_known = true;
+    c.provisional = true;
+  }
   if (frame_finish) {
-    next.frame_end = true;
+    next.frame_end = !c.provisional;
+    c.finish_deferred = c.provisional;
     c.in_frame = false;
     c.frame_pending = false;
     c.missing_armed = false;
@@ -593,6 +612,8 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
     if (c.frame_seen_start && c.lines_in_frame > lines_)
       c.long_frames++;
   }
+  if (is_code)
+    c.restart_armed = false;
   if (seen_sav) {
     uint8_t distance = sav_distance_before;
     c.expect_sav = false;
@@ -615,15 +636,15 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       bool deferred = missed_eav && was_active;
       next.line_start = !deferred;
       // The register as it was before this token, as the nonblocking read sees it
-      next.line_number = frame_begin ? 0 : (((counted >> 10) & 1) ? 0x3FF : (counted & 0x3FF));
-      next.line_number_known = line_usable;
+      next.line_number = (frame_begin || frame_restart) ? 0 : (((counted >> 10) & 1) ? 0x3FF : (counted & 0x3FF));
       if (c.provisional) {
-        next.line_number = c.provisional_started ? static_cast<uint16_t>((c.line_number_reg + 1) & 0x3FF) : 0;
-        next.line_number_known = true;
+        // Numbering does not wait for a measured line period
+        line_usable = line_known;
         next.provisional = true;
-        line_usable = c.provisional_started && (c.period_known || period_now);
       }
-      next.frame_start = frame_pending_before || frame_begin;
+      next.line_number_known = line_usable;
+      next.frame_start = frame_pending_before || frame_begin || frame_restart;
+      next.restart = frame_restart;
       c.start_deferred = deferred;
       c.deferred_known = next.line_number_known;
       c.frame_pending = false;
@@ -640,8 +661,12 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       c.counted_index = ln_offset;
       c.count_known = true;
     }
+    c.restart_number = ln_accepted && ln_offset == 0 && c.in_frame && c.lines_in_frame != 0;
   }
   if (crc_word) {
+    bool crc_checked = ln_enable && mem_now_.crc_enable && c.crc_armed;
+    c.restart_armed = c.restart_number && crc_checked && token.crc_match;
+    c.restart_number = false;
     c.eav_position = 0;
     c.crc_armed = false;
     if (crc_fail_now)

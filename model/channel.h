@@ -35,6 +35,8 @@ struct CorePulses {
   bool frame_start = false;
   // Line number counted from the first complete line after a release without line numbers
   bool provisional = false;
+  // Frame start of a raster restarted without blanking: the open frame is cut
+  bool restart = false;
   bool line_end = false;
   bool line_complete = false;
   bool frame_end = false;
@@ -62,7 +64,11 @@ struct CoreState {
   // Lines after a release into active video are numbered provisionally when line numbers are
   // not used, from the first complete line on
   bool provisional = false;
-  bool provisional_started = false;
+  // The provisional frame ends at the code after the EAV of its first line with V = 1
+  bool finish_deferred = false;
+  // Line-number word of index 0 after active lines of the open frame, then its CRC matched
+  bool restart_number = false;
+  bool restart_armed = false;
   uint16_t counted_index = 0x7FF;
   bool count_known = false;
   uint16_t lines_in_frame = 0;
@@ -97,6 +103,8 @@ struct Descriptor {
   bool release_valid = false;
   uint8_t release_slot = 0;
   bool provisional = false;
+  // The open frame is closed as PARTIAL before this open (restart without blanking)
+  bool cut = false;
   LineData data;
 };
 
@@ -164,6 +172,8 @@ struct TableView {
   uint8_t claimed_buffer = 0;
   // The claim was a granted hold claim
   bool claim_hold = false;
+  // A granted hold claim moved to a provisionally numbered frame at its close
+  bool claim_followed = false;
   bool newest_valid = false;
   uint8_t newest_buffer = 0;
 };
@@ -305,6 +315,8 @@ struct AlignerState {
   uint32_t incoming_time = 0;
   uint32_t incoming_lo = 0;
   uint32_t incoming_hi = 0;
+  // Arrived in the first 16 cycles after the channel's own output-reset release
+  bool incoming_unstamped = false;
   uint32_t event_offset = 0;
   uint32_t stamp_headroom = 0;
   uint32_t previous_stamp = 0;
@@ -334,6 +346,8 @@ struct AlignerState {
   bool decide_complete_valid = false;
   bool decide_have_status = false;
   bool decide_resync = false;
+  bool decide_writer_known = false;
+  bool decide_complete_known = false;
   bool decide_enable = true;
   int decide_guard = 10;
   int decide_band = 16;
@@ -377,6 +391,8 @@ struct AlignerState {
   uint8_t shown_seq = 0;
   bool shown_valid = false;
   uint8_t frame_flags = 0;
+  // The frame shown now was flagged HOLD
+  bool cur_held = false;
   uint32_t latency = 0x7FFFFF;
   int latency_stamp_slot = -1;
   uint64_t dropped_frames = 0;

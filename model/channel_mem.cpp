@@ -112,7 +112,7 @@ void ChannelSim::plan_release(int64_t cycle, bool after_stop) {
     pending_release_ = choose(window, Probe::LOST_FALL, -1);
 }
 
-bool ChannelSim::soft_reset_input() const { return mem_now_.soft_reset || !powerup_done_; }
+bool ChannelSim::soft_reset_input() const { return mem_now_.soft_reset || !mem_now_.enable || !powerup_done_; }
 
 void ChannelSim::set_holding(int64_t cycle) {
   if (!core_.holding) {
@@ -171,7 +171,10 @@ void ChannelSim::apply_levels(int64_t cycle) {
   if (bits & LEVEL_SOFT_HOLD) {
     // A soft reset acts as a loss: the writer closes its frame as PARTIAL and the status
     // raises lost, which falls again only after the 64-toggle release
+    // LOSSES counts once when the OR of the stopped clock, CH_RESET and ENABLE = 0 rises
     if (soft_reset_input()) {
+      if (!core_.lost && powerup_done_)
+        core_.losses++;
       core_.lost = true;
       set_holding(cycle);
     }
@@ -258,6 +261,9 @@ LineSource ChannelSim::decide_source(const TableView& view, uint16_t line, bool 
     source.black = false;
   }
   source.seq = frame_valid ? view.seq[buffer] : 0;
+  // After a hold claim followed a rejoined frame, lines of either frame are not substituted
+  if (!source.black && view.claim_followed)
+    source.substituted = false;
   if (!source.black) {
     source.buffer = buffer;
     source.memory_line = memory_line;
@@ -390,9 +396,7 @@ void ChannelSim::mem_step(int64_t k) {
 
   bool line_in_range = p.line_number_known && p.line_number < r.active_lines;
   bool opening = !lost && p.line_start && (p.frame_start || (!q.in_frame && line_in_range));
-  // A provisional frame whose first line was incomplete starts again at line 0
-  bool restart_provisional = p.provisional && p.line_number == 0 && q.in_frame && !q.frame_has_lines;
-  bool in_order = opening || !q.seen_valid || p.line_number > q.last_seen || restart_provisional;
+  bool in_order = opening || !q.seen_valid || p.line_number > q.last_seen;
   bool storable = !lost && p.line_start && line_in_range && (opening || q.in_frame) && in_order;
   int free_slot = -1;
   for (int s = 3; s >= 0; s--)
@@ -429,6 +433,7 @@ void ChannelSim::mem_step(int64_t k) {
   entry.release_slot = q.previous_slot;
   entry.data = hand_line ? p.data : q.slot_data[q.previous_slot];
   entry.provisional = opening && p.provisional;
+  entry.cut = opening && p.restart && q.in_frame;
 
   // Writer, combinational part
   WriterState& w = writer_;
@@ -466,16 +471,22 @@ void ChannelSim::mem_step(int64_t k) {
               if (before.writing_valid)
                 w.step = WriterState::LINE_SETUP;
               break;
-            case KIND_OPEN:
-              w.seq = static_cast<uint8_t>(w.seq + 1);
+            case KIND_OPEN: {
+              // A provisional frame ended before its close is freed and its seq taken again
+              bool free_provisional = before.writing_valid && before.provisional[before.writing_buffer];
+              if (!free_provisional)
+                w.seq = static_cast<uint8_t>(w.seq + 1);
               w.provisional = head->provisional;
               w.open_after_close = true;
-              w.close_partial = false;
+              w.close_partial = head->cut || free_provisional;
               w.step = before.writing_valid ? WriterState::CLOSE : WriterState::OPEN;
               break;
+            }
             default:
               w.open_after_close = false;
               w.close_partial = head->kind == KIND_CLOSE;
+              if (before.writing_valid && w.close_partial && before.provisional[before.writing_buffer])
+                w.seq = static_cast<uint8_t>(w.seq - 1);
               if (before.writing_valid)
                 w.step = WriterState::CLOSE;
               break;
@@ -556,7 +567,8 @@ void ChannelSim::mem_step(int64_t k) {
                                           rd.other_buffer);
         // A line that the claimed frame lacks takes a second pass through SAMPLE to judge the
         // substitute, and the decision is made on the table as that pass samples it
-        if (rd.frame_valid && source.substituted && !rd.second_pass) {
+        bool from_other = source.substituted || (!source.black && source.buffer != rd.frame_buffer);
+        if (rd.frame_valid && from_other && !rd.second_pass) {
           rd.second_pass = true;
           rd.step = ReaderState::SAMPLE;
           break;
@@ -701,6 +713,11 @@ void ChannelSim::mem_step(int64_t k) {
     }
     bool was_in_frame = q.in_frame;
     bool had_lines = q.frame_has_lines;
+    // A provisional frame still open is freed, so the next frame takes its seq and a loss
+    // status carries the seq of the last frame announced
+    bool provisional_open = q.in_frame && q.open_provisional;
+    if (closing && provisional_open && entry.kind == KIND_CLOSE)
+      q.frame_seq = static_cast<uint8_t>(q.frame_seq - 1);
     if (lost) {
       q.frame_ended = false;
       q.filling = false;
@@ -717,13 +734,15 @@ void ChannelSim::mem_step(int64_t k) {
                       index_, p.line_number, p.frame_start ? " (frame start)" : "", static_cast<long long>(k),
                       static_cast<long long>(mem_ps(k)));
         notes_.push_back(text);
-        if (was_in_frame && had_lines) {
+        bool reuse = was_in_frame && provisional_open;
+        if (was_in_frame && had_lines && !p.restart && !reuse) {
           q.announced_complete_valid = true;
           q.announced_complete_seq = q.frame_seq;
         } else if (static_cast<uint8_t>(q.frame_seq + 1 - q.announced_complete_seq) >= STALE_DISTANCE) {
           q.announced_complete_valid = false;
         }
-        q.frame_seq = static_cast<uint8_t>(q.frame_seq + 1);
+        if (!reuse)
+          q.frame_seq = static_cast<uint8_t>(q.frame_seq + 1);
         q.open_early_possible = p.early_possible;
         q.open_provisional = p.provisional;
         // A frame start whose first line was lost opens at the number of the line that came
@@ -1055,6 +1074,7 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
       v.claimed_valid = true;
       v.claimed_buffer = claim_buffer;
       v.claim_hold = claim.hold;
+      v.claim_followed = false;
     }
     char text[160];
     std::snprintf(text, sizeof text, "channel %d: claim %s%u at mem cycle %lld %s", index_, claim.hold ? "hold " : "seq ",
@@ -1110,22 +1130,26 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
       case 1:
       case 2:
         v.writing_valid = false;
-        if (v.lines_written[wb] == 0) {
+        if (v.lines_written[wb] == 0 || (operation == 2 && v.provisional[wb])) {
           v.state[wb] = STATE_FREE;
+          v.provisional[wb] = false;
         } else if (operation == 1) {
           if (v.provisional[wb]) {
-            // The m lines stored from memory line 0 end at the frame's last line
+            // The m lines stored from memory line 0 end at the frame's last line, and lines
+            // counted but not written before the first written one are not part of the frame
             int m = v.last_line[wb] + 1;
             uint16_t offset = static_cast<uint16_t>(m >= lines_ ? 0 : lines_ - m);
-            v.first_line[wb] = offset;
+            v.first_line[wb] = static_cast<uint16_t>(v.first_line[wb] + offset);
             v.last_line[wb] = static_cast<uint16_t>(lines_ - 1);
             v.line_offset[wb] = offset;
             v.provisional[wb] = false;
             t.announce = true;
             t.announce_seq = v.seq[wb];
             // A standing hold claim moves to the rejoined frame at once
-            if (v.claimed_valid && v.claim_hold)
+            if (v.claimed_valid && v.claim_hold) {
               v.claimed_buffer = wb;
+              v.claim_followed = true;
+            }
             char text[140];
             std::snprintf(text, sizeof text,
                           "channel %d: provisional seq %u closed with %d lines, offset %u, at mem cycle %lld%s", index_,

@@ -240,6 +240,9 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
     x.incoming_time = now;
     x.incoming_lo = now_of(status->window.lo);
     x.incoming_hi = now_of(status->window.hi);
+    // A status caught in the handshake through the output reset says nothing of its frame's start
+    int64_t own_release = out_reset_until_ < NEVER ? out_reset_until_ + CHANNEL_RESET_DELAY : NEVER;
+    x.incoming_unstamped = own_release < NEVER && n >= own_release && n - own_release < 16;
   }
   if (a.status_scaled) {
     x.event_offset = (static_cast<uint32_t>(a.incoming.event_line) * a.incoming_period_scaled) & 0x3FFFFFF;
@@ -265,7 +268,7 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
   if (a.status_apply) {
     const Status& s = a.incoming;
     // A loss status opens no frame and takes no stamp
-    bool fresh = (!a.have_status || s.seq != a.writer_seq) && !s.lost;
+    bool fresh = (!a.have_status || s.seq != a.writer_seq) && !s.lost && !a.incoming_unstamped;
     bool jump = a.have_status && s.seq != a.writer_seq && s.seq != static_cast<uint8_t>(a.writer_seq + 1);
     x.have_status = true;
     x.writer_seq = s.seq;
@@ -319,15 +322,20 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
   bool writer_newer = !previous_valid || seq_newer(a.decide_seq, a.cur_seq);
   bool writer_skips = previous_valid && writer_gap > 1;
   bool complete_newer = a.decide_complete_valid && (!previous_valid || seq_newer(a.decide_complete_seq, a.cur_seq));
-  bool choose_hold = a.decide_lost || !a.decide_have_status;
   bool phase_ok = writer_skips ? a.phase_banded : a.phase_safe;
   if (a.state == AlignerState::CHOOSE) {
     auto forced = forced_phase_.find(a.pending.out_frame);
     if (forced != forced_phase_.end())
       phase_ok = forced->second;
   }
-  bool choose_writer = !choose_hold && writer_newer && phase_ok;
-  bool choose_complete = !choose_hold && !choose_writer && complete_newer;
+  // Rules 2 and 3 claim only a frame whose start time is known, and rule 4 claims hold when
+  // there is no valid frame to repeat
+  bool writer_ready = writer_newer && a.decide_writer_known && phase_ok;
+  bool complete_ready = complete_newer && a.decide_complete_known;
+  bool choose_hold = a.decide_lost || !a.decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
+  bool choose_writer = !choose_hold && writer_ready;
+  bool choose_complete = !choose_hold && !choose_writer && complete_ready;
+  bool choose_repeat = !choose_hold && !choose_writer && !choose_complete;
 
   x.claim_send = false;
   x.go_send = false;
@@ -345,6 +353,9 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
         x.decide_complete_valid = a.complete_valid;
         x.decide_have_status = a.have_status;
         x.decide_resync = a.resync;
+        x.decide_writer_known = lookup_hit;
+        const StampEntry& complete_stamp = a.stamps[a.complete_seq & 3];
+        x.decide_complete_known = complete_stamp.valid && complete_stamp.seq == a.complete_seq;
         x.decide_enable = settings.enable;
         // Bit 7 of guard and band is ignored
         x.decide_guard = settings.guard_lines & 0x7F;
@@ -421,12 +432,13 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
 
     case AlignerState::CHOOSE:
       // A re-run clears HOLD and LOST only through a granted claim
+      // A repeat keeps HOLD when the frame shown now has it, and so does ENABLE = 0, which
+      // makes no claim ahead of every rule
       if (!a.rerun) {
         x.next_lost = a.decide_lost;
-        x.next_hold = a.decide_enable && choose_hold;
+        x.next_hold = a.decide_enable ? (choose_hold || (choose_repeat && a.cur_held)) : a.cur_held;
       }
       x.recheck_armed = a.decide_enable && !choose_hold;
-      x.hold_armed = a.decide_enable && choose_hold;
       x.claim_hold = choose_hold;
       x.claim_seq = choose_writer ? a.decide_seq : choose_complete ? a.decide_complete_seq : 0;
       x.pending.claimed = a.decide_enable && (choose_hold || choose_writer || choose_complete);
@@ -478,10 +490,13 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
         x.next_drop = (previous_valid && granted_gap > 1 && !(granted_gap & 0x80))
                           ? static_cast<uint8_t>((granted_gap - 1) & 0x7F)
                           : 0;
-        if (a.rerun) {
+        if (a.rerun && !a.claim_hold) {
           x.next_hold = false;
           x.next_lost = false;
         }
+      } else if (!a.claim_hold && !a.rerun) {
+        // A refused claim is a repeat and keeps HOLD like one
+        x.next_hold = a.cur_held;
       }
       x.state = AlignerState::LATENCY;
       break;
@@ -495,6 +510,12 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       x.next_latency = latency_clip(a.latency_cycles, a.next_valid && a.next_time_known);
       if (a.latency_cycles >> 23)
         x.next_time_known = false;
+      // A repeat with a saturated latency is held rather than shown stale
+      if (a.next_repeat && x.next_latency == LATENCY_UNKNOWN)
+        x.next_hold = true;
+      // The re-check at go runs the choice again for every decision flagged HOLD
+      if (!a.rerun)
+        x.hold_armed = x.next_hold;
       x.state = AlignerState::IDLE;
       // Latency values for every landing of the stamp still open
       latency_options_next_.clear();
@@ -546,6 +567,7 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
     x.shown_seq = x.next_seq;
     x.shown_valid = x.next_valid;
     x.frame_flags = static_cast<uint8_t>(x.next_hold << 3 | (x.next_drop != 0) << 2 | x.next_repeat << 1 | x.next_lost);
+    x.cur_held = x.next_hold;
     x.latency = x.next_latency;
     x.dropped_frames += x.next_drop;
     x.repeated_frames += x.next_repeat;

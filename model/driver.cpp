@@ -228,9 +228,13 @@ Scenario parse(const std::string& path) {
           current[c].guard_lines = static_cast<int>(next_number());
         else if (key == "band")
           current[c].band_lines = static_cast<int>(next_number());
-        else if (key == "enable")
+        else if (key == "enable") {
           current[c].enable = next_number() != 0;
-        else
+          // The memory domain sees ENABLE at the same time, as a hold of the capture
+          mem_current[c].enable = current[c].enable;
+          Ps at = s.out_start_ps + static_cast<Ps>(from * s.out_period_ps);
+          s.mem_settings.push_back({c, at, mem_current[c]});
+        } else
           fail(path, number, "unknown settings key " + key);
       }
       s.out_settings.push_back({c, from, current[c]});

@@ -131,12 +131,12 @@ struct OutSettings {
   ProcAmpSettings amp;
 };
 
-// Memory-domain settings of a channel (soft reset covers CH_RESET, ENABLE = 0 and the
-// HyperRAM power-up wait alike)
+// Memory-domain settings of a channel. CH_RESET and ENABLE = 0 hold the capture as a loss.
 struct MemSettings {
   bool ln_enable = true;
   bool crc_enable = true;
   bool soft_reset = false;
+  bool enable = true;
 };
 
 // Crossing events that the testbench can probe in the RTL, with the cycle in which the

@@ -93,9 +93,11 @@ module camera_core #(
   assign heartbeat_toggle = (heartbeat_sync != heartbeat_last);
   assign stopped = (idle_count > IDLE_BITS'(LOSS_TIMEOUT));
 
-  // A soft reset is a loss: the writer closes its frame as partial, the aligner
-  // holds, and the release rejoins as a clock return does
-  assign loss_event = (stopped || soft_reset) && !lost;
+  // A soft reset (CH_RESET, ENABLE = 0 or the power-up wait) is a loss like a
+  // stopped clock. It is counted once as lost rises, and the release waits 64
+  // toggles after every cause has cleared. A memory reset sets lost without
+  // counting a loss.
+  assign loss_event = !mem_rst && (stopped || soft_reset) && !lost;
 
   always_ff @(posedge mem_clk) begin
     heartbeat_last <= heartbeat_sync;
@@ -275,6 +277,7 @@ module camera_core #(
   logic [10:0] lines_in_frame;
   logic [15:0] crc;
   logic        crc_armed;
+  logic        crc_matched;
   logic [1:0]  sav_distance;
   logic [15:0] period_count;
   logic [31:0] frame_time;
@@ -342,9 +345,13 @@ module camera_core #(
 
   // A decoder that restarts its raster without blanking numbers a line as the
   // first active line after active lines of the open frame. Only a line-number
-  // word can bring the count back to 0 there, so the SAV of that line ends the
-  // open frame and starts the next one.
+  // word can bring the count back to 0 there, and the SAV of that line ends the
+  // open frame and starts the next one. The line must carry matching CRC words,
+  // which cover its line-number words, so a bit error in them drops the line
+  // instead. The CRC result is registered at the CRC word, about
+  // (2 x CAM_LINE_CLOCKS - 2 x ACTIVE_WORDS - 8) / 2 words before this SAV.
   assign frame_restart = seen_sav && !token_v && in_frame && count_known && !missed_eav
+                         && ln_enable && crc_matched
                          && counted_index == '0 && lines_in_frame != '0;
 
   // Without line-number words a frame joined after a release is counted from
@@ -374,7 +381,10 @@ module camera_core #(
   // restarts at half a line period, so the next slot is one period later. A
   // cycle that carries a timing code waits, so the declaration never meets a
   // frame boundary or a real SAV.
-  assign missing_due  = missing_armed && !active_line && !is_code && line_period != '0
+  // The line period must have been measured since the release (at the second
+  // consecutive SAV), because the value kept from before a loss may belong to
+  // another camera rate.
+  assign missing_due  = missing_armed && period_known && !active_line && !is_code && line_period != '0
                         && {1'b0, period_count} > missing_limit
                         && line_number < 10'(ACTIVE_LINES - 1);
 
@@ -441,6 +451,7 @@ module camera_core #(
       provisional      <= 1'b0;
       finish_deferred  <= 1'b0;
       crc_armed        <= 1'b0;
+      crc_matched      <= 1'b0;
       sav_distance     <= 2'd2;
       missing_armed    <= 1'b0;
       period_known     <= 1'b0;
@@ -470,6 +481,7 @@ module camera_core #(
       // Line boundary
       if (boundary) begin
         eav_position <= missed_eav ? 2'd0 : 2'd1;
+        crc_matched  <= 1'b0;
         if (counted_index != '1)
           counted_index <= counted_index + 1'b1;
         if (in_frame && !line_v && lines_in_frame != '1)
@@ -605,6 +617,7 @@ module camera_core #(
       if (crc_word) begin
         eav_position    <= 2'd0;
         crc_armed       <= 1'b0;
+        crc_matched     <= ln_enable && crc_armed && (token == crc_expected);
         crc_error_event <= crc_fail_now;
       end
     end
@@ -613,8 +626,9 @@ module camera_core #(
   // Frame record
   // frame_end comes with the line_end of the last active line, and the record
   // is written one cycle later from the settled line count of the frame. A
-  // restarted frame is recorded in the cycle of the restart, before its count
-  // and start time are taken over by the next frame.
+  // frame cut by a restart is recorded in the cycle of the restart, before its
+  // count and start time are taken over by the next frame, and it is always
+  // counted as short.
   logic short_event;
   logic long_event;
   logic short_frame;
@@ -629,8 +643,8 @@ module camera_core #(
   always_comb begin
     record_flags = '0;
     record_flags[ERROR_LOSS]  = close_pending;
-    record_flags[ERROR_SHORT] = frame_closing && short_frame;
-    record_flags[ERROR_LONG]  = frame_closing && long_frame;
+    record_flags[ERROR_SHORT] = frame_restart || (finish_pending && short_frame);
+    record_flags[ERROR_LONG]  = finish_pending && long_frame;
   end
 
   assign frame_end   = finish_pending;
@@ -638,8 +652,8 @@ module camera_core #(
 
   always_ff @(posedge mem_clk) begin
     log_write   <= record_now;
-    short_event <= frame_closing && short_frame;
-    long_event  <= frame_closing && long_frame;
+    short_event <= frame_restart || (finish_pending && short_frame);
+    long_event  <= finish_pending && long_frame;
     if (record_now) begin
       log_record <= {frame_time, lines_in_frame, line_period, frame_errors | record_flags};
     end

@@ -2,14 +2,14 @@
 //
 // Every writer status is stamped with its frame's start time, moved back by
 // event_line lines when the frame opened mid-frame. At decide a short
-// sequential datapath turns the latest writer line period into the safe phase
-// S and the band, compares them with the phase of the newest camera frame and
-// claims a frame from the frame store. The grant is turned into the frame's
-// flags, counters and latency, which take effect at the next output frame
-// start. At go, a loss reported after the decision is answered with a hold
-// claim, and a rejoin reported after a hold decision runs the decision again,
-// before the read engine is started. A frame whose start time is unknown is
-// shown only by a hold, and a held frame keeps HOLD while it repeats.
+// sequential datapath compares the phase of the newest camera frame with the
+// safe phase S and the band, claims a frame from the frame store (or, with
+// ENABLE low, claims nothing and repeats), and turns the grant into the
+// flags, counters and latency of the next output frame. At go, a loss seen
+// after the decision is answered with a hold claim, and a rejoin seen after a
+// decision flagged HOLD runs the choice once more. A frame whose latency is
+// unknown or saturated is always flagged HOLD, and a held frame keeps HOLD
+// while it repeats.
 module frame_aligner #(
   parameter int ACTIVE_LINES    = 720,
   parameter int OUT_LINE_CLOCKS = 3300,
@@ -156,9 +156,10 @@ module frame_aligner #(
 
   logic        go_pending;
   logic        recheck_armed;
+  logic        recheck_claim;
   logic        hold_armed;
 
-  // A hold decision runs again at go once a status without lost has come in
+  // A decision flagged HOLD runs again at go once a status without lost has come in
   wire rejoin_rerun = go_pending && hold_armed && rejoin_since_decide && !lost;
   wire decide_take = (state == IDLE) && decide;
   wire rerun_take = (state == IDLE) && !decide && rejoin_rerun;
@@ -201,11 +202,12 @@ module frame_aligner #(
     end
   end
 
-  // A status that was caught in the handshake by the output reset arrives in
-  // the first cycles after the release, and a newer one that waited behind it
-  // follows one handshake later. Both are taken without a stamp, because their
-  // arrival can be as late as the reset was long, and the aligner follows the
-  // camera from the next frame start instead.
+  // No stamp for a status that arrives in the first 16 cycles after the
+  // release (cycle 1 is the first with out_rst low). One caught in the
+  // handshake arrives in cycle 2 or 3, and one that waited behind it in
+  // cycle 6 or 7, each a cycle later if a synchronizer resolves late. Their
+  // arrival can be as late as the reset was long, so neither says when its
+  // frame started.
   always_ff @(posedge out_clk) begin
     if (out_rst)
       release_window <= '1;
@@ -305,7 +307,8 @@ module frame_aligner #(
   // Choice rules. The shown frame can never be newer than the writer's, so a
   // writer that seems to lag it has restarted its count and the shown frame
   // is no longer compared. Neither is a stale shown frame, 64 or more behind
-  // the writer's, which counts as older than every frame.
+  // the writer's, which counts as older than every frame. Without a valid
+  // shown frame nothing counts as dropped and W needs S only.
   wire [7:0] writer_gap = decide_seq - cur_seq;
   wire       previous_valid = cur_valid && !decide_resync && writer_gap < STALE_GAP;
   wire [7:0] granted_gap = granted_seq - cur_seq;
@@ -325,6 +328,8 @@ module frame_aligner #(
   wire choose_complete = !choose_hold && !choose_writer && complete_ready;
   wire choose_repeat = !choose_hold && !choose_writer && !choose_complete;
 
+  wire latency_saturated = latency_clip(latency_cycles, next_valid && next_time_known) == LATENCY_UNKNOWN;
+
   always_ff @(posedge out_clk) begin
     claim_send     <= 1'b0;
     go_send        <= 1'b0;
@@ -336,6 +341,7 @@ module frame_aligner #(
       claim_hold      <= 1'b0;
       go_pending      <= 1'b0;
       recheck_armed   <= 1'b0;
+      recheck_claim   <= 1'b0;
       hold_armed      <= 1'b0;
       cur_seq         <= '0;
       cur_valid       <= 1'b0;
@@ -395,17 +401,19 @@ module frame_aligner #(
               next_start <= now + BLANK_CLOCKS;
             rerun                 <= !decide;
             recheck_armed         <= 1'b0;
+            recheck_claim         <= 1'b0;
             hold_armed            <= 1'b0;
             state                 <= SCALE;
           end else if (go_pending) begin
             recheck_armed <= 1'b0;
             if (recheck_armed && lost_since_decide) begin
-              claim_seq  <= '0;
-              claim_hold <= 1'b1;
-              next_hold  <= 1'b1;
-              next_lost  <= 1'b1;
-              rerun      <= 1'b0;
-              state      <= CLAIM;
+              claim_seq     <= '0;
+              claim_hold    <= 1'b1;
+              next_hold     <= 1'b1;
+              next_lost     <= 1'b1;
+              rerun         <= 1'b0;
+              recheck_claim <= 1'b1;
+              state         <= CLAIM;
             end else begin
               go_send    <= 1'b1;
               go_pending <= 1'b0;
@@ -456,15 +464,19 @@ module frame_aligner #(
           end
         end
 
-        // A re-run clears HOLD and LOST only through a granted claim, and a
-        // repeat of a held frame stays a hold until a newer frame is claimed
+        // ENABLE low claims nothing and repeats like rule 4. A shown frame
+        // that the decision finds not valid stays so until a claim is granted,
+        // and a re-run changes the flags only through a granted claim.
         CHOOSE: begin
           if (!rerun) begin
             next_lost <= decide_lost;
-            next_hold <= decide_enable && (choose_hold || (choose_repeat && cur_held));
+            next_hold <= decide_enable ? (choose_hold || (choose_repeat && cur_held)) : cur_held;
+            if (!previous_valid) begin
+              next_valid  <= 1'b0;
+              next_repeat <= 1'b0;
+            end
           end
           recheck_armed <= decide_enable && !choose_hold;
-          hold_armed    <= decide_enable && choose_hold;
           claim_hold    <= choose_hold;
           claim_seq     <= choose_writer ? decide_seq : choose_complete ? decide_complete_seq : 8'd0;
           if (decide_enable && (choose_hold || choose_writer || choose_complete))
@@ -500,7 +512,7 @@ module frame_aligner #(
             next_repeat     <= previous_valid && granted_gap == 8'd0;
             next_drop       <= (previous_valid && granted_gap > 8'd1 && !granted_gap[7])
                                ? 7'(granted_gap - 8'd1) : 7'd0;
-            if (rerun) begin
+            if (rerun && !claim_hold) begin
               next_hold <= 1'b0;
               next_lost <= 1'b0;
             end
@@ -515,11 +527,16 @@ module frame_aligner #(
           state          <= CLIP;
         end
 
-        // A saturated latency stays saturated while the frame repeats
+        // A saturated latency stays saturated while the frame repeats, and
+        // its frame is held. Only the decide pass arms the re-run at go.
         CLIP: begin
           next_latency <= latency_clip(latency_cycles, next_valid && next_time_known);
           if (latency_cycles[31:23] != '0)
             next_time_known <= 1'b0;
+          if (latency_saturated)
+            next_hold <= 1'b1;
+          if (!rerun && !recheck_claim)
+            hold_armed <= next_hold || latency_saturated;
           state <= IDLE;
         end
 
@@ -558,6 +575,35 @@ module frame_aligner #(
   wire  [31:0] check_banded = skip_phase(check_safe, decide_band);
   wire  [31:0] check_skip_floor = (check_safe > BLANK_CLOCKS) ? check_safe : BLANK_CLOCKS;
 
+  // Record of the decision behind the next output frame
+  logic       check_decided;
+  logic       check_claimed_frame;
+  logic       check_resync;
+  logic [4:0] check_release_count;
+
+  always @(posedge out_clk) begin
+    if (out_rst) begin
+      check_decided       <= 1'b0;
+      check_claimed_frame <= 1'b0;
+      check_resync        <= 1'b0;
+      check_release_count <= '0;
+    end else begin
+      if (check_release_count != 5'd31)
+        check_release_count <= check_release_count + 5'd1;
+      if (state == CLIP)
+        check_decided <= 1'b1;
+      if (state == ACCOUNT && granted) begin
+        check_claimed_frame <= !claim_hold;
+        check_resync        <= decide_resync;
+      end
+      if (frame_start) begin
+        check_decided       <= 1'b0;
+        check_claimed_frame <= 1'b0;
+        check_resync        <= 1'b0;
+      end
+    end
+  end
+
   always @(posedge out_clk) begin
     if (decide_take)
       check_phase <= now + BLANK_CLOCKS - stamp_time[writer_seq[1:0]];
@@ -585,6 +631,29 @@ module frame_aligner #(
       if (state == ACCOUNT && granted && !claim_hold && check_writer_claim && previous_valid
           && granted_gap > 8'd1 && !granted_gap[7])
         assert (check_phase >= check_skip_floor + 32'(decide_band) * 32'(OUT_LINE_CLOCKS));
+
+      // No claim while ENABLE is low
+      if (claim_send)
+        assert (decide_enable);
+
+      // Frame flags against the frame shown before: DROP and REPEAT need a
+      // valid shown frame, a saturated latency is held, and HOLD clears only
+      // through a granted claim of a camera frame
+      if (frame_start) begin
+        if (next_drop != 7'd0)
+          assert (cur_valid && next_valid && !check_resync && 8'(next_seq - cur_seq) == 8'(next_drop) + 8'd1
+                  && 8'(next_seq - cur_seq) < STALE_GAP);
+        if (next_repeat)
+          assert (cur_valid && next_valid && next_seq == cur_seq);
+        if (check_decided && next_latency == LATENCY_UNKNOWN)
+          assert (next_hold);
+        if (check_decided && cur_held && !next_hold)
+          assert (check_claimed_frame);
+      end
+
+      // Release window: statuses in cycles 1 to 16 after the reset take no stamp
+      if (status_valid)
+        assert (release_window[RELEASE_CLOCKS-1] == (check_release_count < 5'(RELEASE_CLOCKS)));
 
       // Status pipeline: one status at a time, Lo and the start time as specified
       if (status_valid)

@@ -101,7 +101,7 @@ module frame_store #(
 
   // Input line queue
   logic                           frame_announced;
-  logic [7:0]                     frame_seq;
+  logic [7:0]                     announced_seq;
   logic [9:0]                     frame_event_line;
   logic                           announced_complete_valid;
   logic [7:0]                     announced_complete_seq;
@@ -112,6 +112,8 @@ module frame_store #(
   logic [9:0]                     descriptor_last_line;
   logic                           descriptor_repeated;
   logic                           descriptor_provisional;
+  logic                           descriptor_cut;
+  logic [7:0]                     descriptor_seq;
   logic                           descriptor_pop;
   logic                           descriptor_empty;
   logic [QUEUE_ADDRESS_WIDTH-1:0] queue_read_address;
@@ -137,7 +139,7 @@ module frame_store #(
     .frame_end,
     .lost,
     .frame_announced,
-    .frame_seq,
+    .announced_seq,
     .frame_event_line,
     .announced_complete_valid,
     .announced_complete_seq,
@@ -148,6 +150,8 @@ module frame_store #(
     .descriptor_last_line,
     .descriptor_repeated,
     .descriptor_provisional,
+    .descriptor_cut,
+    .descriptor_seq,
     .descriptor_pop,
     .read_address(queue_read_address),
     .read_data(queue_read_data),
@@ -257,6 +261,8 @@ module frame_store #(
     .descriptor_last_line,
     .descriptor_repeated,
     .descriptor_provisional,
+    .descriptor_cut,
+    .descriptor_seq,
     .descriptor_pop,
     .queue_read_address,
     .queue_read_data,
@@ -357,7 +363,8 @@ module frame_store #(
   // Writer status, taken one cycle after the frame event so the queue's
   // sequence number and announced complete frame are already updated. The
   // return of the camera clock sends nothing, because no frame exists yet, and
-  // neither does the open of a provisionally numbered frame.
+  // neither does the open of a provisionally numbered frame. A loss status
+  // names the last frame announced, never a provisional frame still unannounced.
   logic lost_now;
   logic lost_before;
   logic loss_declared;
@@ -380,7 +387,7 @@ module frame_store #(
       lost_before <= lost_now;
       status_send <= frame_announced || loss_declared;
       if (frame_announced || loss_declared) begin
-        status_seq            <= frame_seq;
+        status_seq            <= announced_seq;
         status_line_period    <= line_period;
         status_lost           <= lost_now;
         status_complete_seq   <= announced_complete_seq;
@@ -411,6 +418,21 @@ module frame_store #(
 
 `ifndef SYNTHESIS
   localparam logic [1:0] STATE_WRITING = 2'd1;
+
+  // Status sequence: a frame status names the frame after the last one
+  // announced, and a loss status names that last one again
+  logic [7:0] last_announced_seq;
+
+  always_ff @(posedge mem_clk) begin
+    if (mem_rst) begin
+      last_announced_seq <= '0;
+    end else if (status_send) begin
+      assert (status_seq == (status_lost ? last_announced_seq : last_announced_seq + 8'd1))
+        else $error("frame_store: status seq %0d (lost %0d) after announced seq %0d",
+                    status_seq, status_lost, last_announced_seq);
+      last_announced_seq <= status_seq;
+    end
+  end
 
   // Ownership and ordering checks
   always_ff @(posedge mem_clk) begin

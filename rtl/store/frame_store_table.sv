@@ -7,8 +7,10 @@
 // would take, so that a substituted line is never overwritten under the reader.
 // A frame 64 sequence numbers behind the newest one is stale: no claim matches
 // it, it is never a substitute, and it is freed once nothing claims or reads it.
-// A provisionally numbered frame gets its place at its close, and a standing
-// hold claim moves to it in that cycle.
+// A provisionally numbered frame gets its place at its close as complete, and
+// a standing hold claim moves to it in that cycle. No other close moves a claim.
+// A provisional frame closed as partial (cut by a frame start or a loss) is
+// freed, because its lines have no place.
 module frame_store_table #(
   parameter int ACTIVE_LINES = 720
 ) (
@@ -315,8 +317,10 @@ module frame_store_table #(
           OPERATION_CLOSE_COMPLETE, OPERATION_CLOSE_PARTIAL: begin
             // A frame without a written line holds nothing and is freed
             writing_valid <= 1'b0;
-            if (buffer_lines_written[writing_buffer] == '0) begin
-              buffer_state[writing_buffer] <= STATE_FREE;
+            if (buffer_lines_written[writing_buffer] == '0
+                || (buffer_provisional[writing_buffer] && operation == OPERATION_CLOSE_PARTIAL)) begin
+              buffer_state[writing_buffer]       <= STATE_FREE;
+              buffer_provisional[writing_buffer] <= 1'b0;
             end else if (operation == OPERATION_CLOSE_COMPLETE) begin
               buffer_state[writing_buffer] <= STATE_COMPLETE;
               newest_valid                 <= 1'b1;

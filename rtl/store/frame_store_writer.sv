@@ -1,10 +1,11 @@
 // Frame writer of one channel. It takes line descriptors from the input line
-// queue in order: an open descriptor closes the buffer being written and picks a
-// new one, an end descriptor closes the frame as complete (after its last line
-// or at its frame end), a close descriptor ends it as partial at a loss, and a
-// line descriptor writes its slot to every line of its range as back-to-back
-// bursts. The buffer table learns of a line only after the last burst of that
-// line is done.
+// queue in order: an open descriptor closes the buffer being written (as partial
+// when it cuts the frame) and picks a new one, an end descriptor closes the frame
+// as complete (after its last line or at its frame end), a close descriptor ends
+// it as partial at a loss, and a line descriptor writes its slot to every line of
+// its range as back-to-back bursts. The buffer table frees a provisional frame
+// that is closed as partial, and it learns of a line only after the last burst
+// of that line is done.
 module frame_store_writer #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int BURST_WORDS = 256,
@@ -23,6 +24,8 @@ module frame_store_writer #(
   input  logic [9:0]                     descriptor_last_line,
   input  logic                           descriptor_repeated,
   input  logic                           descriptor_provisional,
+  input  logic                           descriptor_cut,
+  input  logic [7:0]                     descriptor_seq,
   output logic                           descriptor_pop,
 
   // slot read port
@@ -88,8 +91,6 @@ module frame_store_writer #(
   logic [QUEUE_ADDRESS_WIDTH-1:0] slot_base;
   logic [9:0]                     line;
   logic [9:0]                     last_line;
-  // Sequence number of the frame being written; it counts open descriptors,
-  // exactly as the input line queue counts the frames it opens
   logic [7:0]                     seq;
   logic                           repeated;
   logic                           provisional;
@@ -134,10 +135,10 @@ module frame_store_writer #(
                   step <= LINE_SETUP;
               end
               KIND_OPEN: begin
-                seq              <= seq + 8'd1;
+                seq              <= descriptor_seq;
                 provisional      <= descriptor_provisional;
                 open_after_close <= 1'b1;
-                close_partial    <= 1'b0;
+                close_partial    <= descriptor_cut;
                 step             <= writing_valid ? CLOSE : OPEN;
               end
               default: begin

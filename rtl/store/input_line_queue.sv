@@ -8,6 +8,9 @@
 // closed as complete once its last line is handed or its frame end is seen.
 // A frame start without a line start marks the next frame as provisionally
 // numbered: it is announced at its close, where the writer places its lines.
+// A frame start that finds a frame open before its end was seen cuts it: the
+// writer closes it as partial, or frees it if it is provisional, and a freed
+// provisional frame passes its unannounced sequence number on to the next frame.
 module input_line_queue #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -31,7 +34,7 @@ module input_line_queue #(
 
   // frame events
   output logic                     frame_announced,
-  output logic [7:0]               frame_seq,
+  output logic [7:0]               announced_seq,
   output logic [9:0]               frame_event_line,
   output logic                     announced_complete_valid,
   output logic [7:0]               announced_complete_seq,
@@ -44,6 +47,8 @@ module input_line_queue #(
   output logic [9:0]               descriptor_last_line,
   output logic                     descriptor_repeated,
   output logic                     descriptor_provisional,
+  output logic                     descriptor_cut,
+  output logic [7:0]               descriptor_seq,
   input  logic                     descriptor_pop,
 
   // slot read port, data two cycles after the address
@@ -148,6 +153,8 @@ module input_line_queue #(
     logic [9:0] last_line;
     logic       repeated;
     logic       provisional;
+    logic       cut;
+    logic [7:0] seq;
     logic       release_valid;
     logic [1:0] release_slot;
   } descriptor_t;
@@ -201,6 +208,8 @@ module input_line_queue #(
   assign descriptor_last_line   = head.last_line;
   assign descriptor_repeated    = head.repeated;
   assign descriptor_provisional = head.provisional;
+  assign descriptor_cut         = head.cut;
+  assign descriptor_seq         = head.seq;
 
   // Line and frame state
   logic [SLOTS-1:0]      slot_busy;
@@ -221,6 +230,9 @@ module input_line_queue #(
   logic [9:0]            last_seen;
   logic                  provisional_armed;
   logic                  frame_provisional;
+  logic                  provisional_unannounced;
+  logic [7:0]            frame_seq;
+  logic [7:0]            opening_seq;
 
   // Free slot search
   logic       free_found;
@@ -254,6 +266,7 @@ module input_line_queue #(
   logic frame_close;
   logic open_provisional;
   logic provisional_close;
+  logic cut;
 
   assign line_in_range = line_number_known && (line_number < 10'(ACTIVE_LINES));
   assign opening       = !lost && line_start && (frame_start || (!in_frame && line_in_range));
@@ -272,6 +285,16 @@ module input_line_queue #(
   assign overrun       = storable && !accept;
   assign open_provisional = provisional_armed && !frame_start;
 
+  // A provisional frame is cut by any frame start before its close as complete,
+  // and its buffer is freed. A frame cut by a raster restart closes as a short
+  // frame instead, so that it can still be claimed as the newest complete frame.
+  assign cut           = opening && in_frame && frame_provisional;
+
+  // A provisional frame that was never announced leaves its number to the next
+  // frame, so the numbers that the aligner sees stay consecutive
+  assign opening_seq   = provisional_unannounced ? frame_seq : frame_seq + 8'd1;
+  assign announced_seq = provisional_unannounced ? frame_seq - 8'd1 : frame_seq;
+
   // A frame closes after the descriptor of its last line, or at its frame end
   // after any tail repeat, in the first cycle without a line start or another
   // descriptor
@@ -286,13 +309,15 @@ module input_line_queue #(
   always_comb begin
     push                     = closing || opening || hand_line || gap_repeat || incomplete_repeat || tail_repeat
                                || frame_close;
-    push_entry.kind          = closing ? ((frame_ended || close_due) ? KIND_END : KIND_CLOSE)
+    push_entry.kind          = closing ? (((frame_ended || close_due) && !frame_provisional) ? KIND_END : KIND_CLOSE)
                              : opening ? KIND_OPEN : frame_close ? KIND_END : KIND_LINE;
     push_entry.slot          = hand_line ? filling_slot : previous_slot;
     push_entry.first_line    = hand_line ? last_seen : next_line;
     push_entry.last_line     = gap_repeat ? line_before : last_seen;
     push_entry.repeated      = !hand_line;
     push_entry.provisional   = opening && open_provisional;
+    push_entry.cut           = cut;
+    push_entry.seq           = opening_seq;
     push_entry.release_valid = previous_valid && (closing || opening || hand_line || frame_close);
     push_entry.release_slot  = previous_slot;
   end
@@ -344,6 +369,7 @@ module input_line_queue #(
       last_seen                <= '0;
       provisional_armed        <= 1'b0;
       frame_provisional        <= 1'b0;
+      provisional_unannounced  <= 1'b0;
       frame_announced          <= 1'b0;
       frame_seq                <= '0;
       frame_event_line         <= '0;
@@ -353,8 +379,10 @@ module input_line_queue #(
     end else begin
       slot_busy       <= (slot_busy & ~discard_mask & ~release_mask) | allocate_mask;
       frame_announced <= (opening && !open_provisional) || provisional_close;
-      if (provisional_close)
-        frame_event_line <= 10'(ACTIVE_LINES);
+      if (provisional_close) begin
+        frame_event_line        <= 10'(ACTIVE_LINES);
+        provisional_unannounced <= 1'b0;
+      end
 
       // Provisional numbering, from the marker to the next line that opens
       if (lost || opening)
@@ -365,8 +393,9 @@ module input_line_queue #(
       if (store_enable)
         store_address <= store_address + 1'b1;
 
-      // Loss closes the open frame, as complete when its frame end was seen
-      if (closing && (frame_ended || close_due) && frame_has_lines) begin
+      // Loss closes the open frame, as complete when its frame end was seen,
+      // and frees a provisional frame
+      if (closing && (frame_ended || close_due) && !frame_provisional && frame_has_lines) begin
         announced_complete_valid <= 1'b1;
         announced_complete_seq   <= frame_seq;
       end
@@ -385,20 +414,21 @@ module input_line_queue #(
         if (opening) begin
           // A complete frame 64 frames behind the new one is stale in the
           // buffer table and is no longer announced
-          if (in_frame && frame_has_lines) begin
+          if (in_frame && frame_has_lines && !cut) begin
             announced_complete_valid <= 1'b1;
             announced_complete_seq   <= frame_seq;
-          end else if (8'(frame_seq + 8'd1 - announced_complete_seq) >= STALE_DISTANCE) begin
+          end else if (8'(opening_seq - announced_complete_seq) >= STALE_DISTANCE) begin
             announced_complete_valid <= 1'b0;
           end
-          frame_seq         <= frame_seq + 8'd1;
-          frame_event_line  <= line_number;
-          frame_provisional <= open_provisional;
-          frame_ended       <= 1'b0;
-          in_frame          <= 1'b1;
-          frame_has_lines   <= 1'b0;
-          previous_valid    <= 1'b0;
-          seen_valid        <= 1'b0;
+          frame_seq               <= opening_seq;
+          frame_event_line        <= line_number;
+          frame_provisional       <= open_provisional;
+          provisional_unannounced <= open_provisional;
+          frame_ended             <= 1'b0;
+          in_frame                <= 1'b1;
+          frame_has_lines         <= 1'b0;
+          previous_valid          <= 1'b0;
+          seen_valid              <= 1'b0;
         end
         if (storable) begin
           seen_valid <= 1'b1;

@@ -286,44 +286,71 @@ int main(int argc, char** argv) {
     r.equal("repeated_frames", run.counters["repeated_frames"], 1);
   });
 
-  // Aligner disabled for frames 4 to 6, so at frame 7 W = 7 and cur = 3. With guard 2
-  // (S = 600) the banded threshold is max(600, 1800) + BAND.
+  // The soft reset of soft_reset_holds_like_loss with guard 2 (S = 600): frame 4 holds the
+  // frame that frame 3 showed, and at the decide of frame 5 W is three ahead of it (the PARTIAL
+  // frame and the one-line frame opened at stored line 23 lie between) with a phase of about
+  // 7,870 cycles, so rule 2 needs max(600, 1,800) + BAND
   auto skip_scenario = [](int band) {
     return std::string(kSteadyCi) + "settings 0 0 guard 2 band " + std::to_string(band) +
-           "\nsettings 0 27000 enable 0\nsettings 0 54000 enable 1\nrun 9\n";
+           "\nsoft_reset 0 440000000 452000000\nrun 8\n";
   };
   run_test("decide_skip_takes_w_above_band", [&](Result& r) {
     // 1800 + 10 x 300 = 4800 <= phase(W)
     DriverRun run = run_driver("decide_skip_w", skip_scenario(10));
-    if (!ran(r, run, 9))
+    if (!ran(r, run, 8))
       return;
-    for (int k = 4; k <= 6; ++k) {
-      r.equal("frame " + std::to_string(k) + " seq (repeat)", run.frames[k].seq, 3);
-      r.truth("frame " + std::to_string(k) + " REPEAT", has_flag(run.frames[k], 'R'));
-    }
-    r.equal("frame 7 seq (W)", run.frames[7].seq, 7);
-    r.truth("frame 7 DROP (got " + run.frames[7].flags + ")", run.frames[7].flags == "-D--");
-    r.equal("frame 7 dropped", run.frames[7].dropped, 3);
-    r.within("frame 7 latency", run.frames[7].latency, kCiPhaseLow, kCiPhaseHigh);
-    r.equal("frame 8 seq", run.frames[8].seq, 8);
+    int held = run.frames[3].seq;
+    r.equal("frame 4 seq (hold)", run.frames[4].seq, held);
+    r.truth("frame 4 H-RL (got " + run.frames[4].flags + ")", run.frames[4].flags == "H-RL");
+    r.equal("frame 5 seq (W)", run.frames[5].seq, held + 3);
+    r.truth("frame 5 DROP (got " + run.frames[5].flags + ")", run.frames[5].flags == "-D--");
+    r.equal("frame 5 dropped", run.frames[5].dropped, 2);
+    r.within("frame 5 latency", run.frames[5].latency, kCiPhaseLow, kCiPhaseHigh);
+    r.equal("frame 6 seq", run.frames[6].seq, held + 4);
   });
   run_test("decide_skip_takes_c_below_blanking_band", [&](Result& r) {
-    // 1800 + 21 x 300 = 8100 > phase(W), while S + BAND = 6900 alone would pass
+    // 1800 + 21 x 300 = 8100 > phase(W), while S + BAND = 6900 alone would pass. C, the
+    // one-line frame, starts with the frame that the loss cut, one camera frame before W, and
+    // the camera then stays one frame behind.
     DriverRun run = run_driver("decide_skip_c", skip_scenario(21));
-    if (!ran(r, run, 9))
+    if (!ran(r, run, 8))
       return;
-    r.equal("frame 7 seq (C)", run.frames[7].seq, 6);
-    r.truth("frame 7 DROP (got " + run.frames[7].flags + ")", run.frames[7].flags == "-D--");
-    r.equal("frame 7 dropped", run.frames[7].dropped, 2);
-    r.within("frame 7 latency", run.frames[7].latency, kCiPhaseLow + 9000, kCiPhaseHigh + 9000);
-    r.equal("frame 8 seq", run.frames[8].seq, 7);
-    r.truth("frame 8 flags ---- (got " + run.frames[8].flags + ")", run.frames[8].flags == "----");
-    r.equal("dropped_frames", run.counters["dropped_frames"], 2);
+    int held = run.frames[3].seq;
+    r.equal("frame 5 seq (C)", run.frames[5].seq, held + 2);
+    r.truth("frame 5 DROP (got " + run.frames[5].flags + ")", run.frames[5].flags == "-D--");
+    r.equal("frame 5 dropped", run.frames[5].dropped, 1);
+    r.within("frame 5 latency", run.frames[5].latency, kCiPhaseLow + 9000 - 50, kCiPhaseHigh + 9000);
+    r.equal("frame 6 seq", run.frames[6].seq, held + 3);
+    r.truth("frame 6 flags ---- (got " + run.frames[6].flags + ")", run.frames[6].flags == "----");
+    r.within("frame 6 latency", run.frames[6].latency, kCiPhaseLow + 9000, kCiPhaseHigh + 9000);
+    r.equal("dropped_frames", run.counters["dropped_frames"], 1);
   });
 
-  // Latency saturation at full size: a repeated frame ages by 2,475,000 cycles per output
+  // Soft reset from 440 us to 470 us, released at 483.8 us in the vertical blanking, so no frame
+  // opens in mid-frame. At the decide of frame 5, W is two ahead of the held frame with a phase
+  // of about 7,870 cycles, below max(3,000, 1,800) + 21 x 300 = 9,300, and C is the held frame
+  // itself: rule 4 repeats it and keeps HOLD, without LOST. At frame 6 C = W of frame 5 has a
+  // known start time and is claimed, which clears HOLD.
+  run_test("decide_repeat_keeps_hold", [](Result& r) {
+    DriverRun run = run_driver("repeat_keeps_hold", std::string(kSteadyCi) +
+                                                        "settings 0 0 band 21\nsoft_reset 0 440000000 470000000\nrun 8\n");
+    if (!ran(r, run, 8))
+      return;
+    int held = run.frames[3].seq;
+    r.truth("frame 4 H-RL (got " + run.frames[4].flags + ")", run.frames[4].flags == "H-RL");
+    r.equal("frame 5 seq", run.frames[5].seq, held);
+    r.truth("frame 5 H-R- (got " + run.frames[5].flags + ")", run.frames[5].flags == "H-R-");
+    r.equal("frame 5 latency", run.frames[5].latency, run.frames[4].latency + 9000);
+    r.equal("frame 6 seq", run.frames[6].seq, held + 2);
+    r.truth("frame 6 -D-- (got " + run.frames[6].flags + ")", run.frames[6].flags == "-D--");
+    r.equal("frame 6 dropped", run.frames[6].dropped, 1);
+    r.equal("losses", run.counters["losses"], 1);
+  });
+
+  // Latency saturation at full size: ENABLE = 0 from frame 2 holds the capture as a loss and
+  // the aligner repeats without a claim. The repeated frame ages by 2,475,000 cycles per output
   // frame, so from about 2,390,470 it reaches 4,865,470 and 7,340,470 and then passes
-  // 2^23 - 1 at the third repeat
+  // 2^23 - 1 at the third repeat, from which on the repeat is flagged HOLD
   run_test("latency_saturates", [](Result& r) {
     DriverRun run = run_driver("latency_saturates",
                                "raster full\nchannels 1\ncamera 0 line_clocks 3300 start 0 line 1\n"
@@ -337,8 +364,12 @@ int main(int argc, char** argv) {
     r.equal("frame 3 latency", run.frames[3].latency, first + 2 * 2475000);
     for (int k = 4; k < 7; ++k)
       r.equal("frame " + std::to_string(k) + " latency (saturated)", run.frames[k].latency, 8388607);
+    for (int k = 2; k < 4; ++k)
+      r.truth("frame " + std::to_string(k) + " --RL (got " + run.frames[k].flags + ")", run.frames[k].flags == "--RL");
+    for (int k = 4; k < 7; ++k)
+      r.truth("frame " + std::to_string(k) + " H-RL (got " + run.frames[k].flags + ")", run.frames[k].flags == "H-RL");
     r.equal("frame 6 seq", run.frames[6].seq, 1);
-    r.truth("frame 6 REPEAT (got " + run.frames[6].flags + ")", run.frames[6].flags == "--R-");
+    r.equal("losses (ENABLE = 0)", run.counters["losses"], 1);
   });
 
   // Proc amp
@@ -534,22 +565,21 @@ int main(int argc, char** argv) {
   });
 
   // Rejoin without line numbers. The clock stops at 520 us and returns at 700 us at camera
-  // line 16 (stored line 12), and the capture is released 64 toggles (13.8 us) later, at
-  // 713.8 us. Stored line n of that camera frame has its SAV at 654.5 + 4.04 n us, so the first
-  // complete line after the release is stored line 15, and the frame end comes after m = 9
-  // provisional lines. The frame closes COMPLETE with first_line = line_offset = 24 - 9 = 15,
-  // which puts provisional line q at memory line q (printed "at -15"). Frames: seq h held
-  // (the last complete before the stop), h + 1 closed PARTIAL by the loss, h + 2 the rejoined
-  // one. The close at about 752.5 us falls in output frame 6 (727.2 us to 848.4 us), whose hold
-  // claim follows the rejoined frame from its next line fetch, so its last lines come from h + 2
-  // unsubstituted. Its status arrives after go, so the decide of frame 7 claims it: with W a
-  // frame ahead of it and too close, rule 3 takes C = h + 2, one frame dropped, lines 0 to 14
-  // substituted. Its start time is the arrival less 24 x Lo, the virtual start of its line 0,
-  // so its latency is within a line of that of the next frame, which is shown at the same lag.
-  run_test("rejoin_without_line_numbers_numbers_backwards", [](Result& r) {
-    DriverRun run = run_driver("rejoin_noln", "raster ci\nchannels 1\ncamera 0 line_clocks 300 start 0 line 1 "
-                                              "resume 16 ln 0\nln 0 0 0\nstop 0 520000000 700000000\n"
-                                              "print nobytes\nrun 10\n");
+  // line 16 (stored line 12), and the capture is released 64 toggles later, at 713.6 us,
+  // during stored line 14. The EAV before stored line 15 came before the release, so the first
+  // good EAV with V = 0 is the one that ends stored line 15, and stored line 16 is q = 0. The
+  // frame closes at the first code after the EAV of its first line with V = 1 with m = 8,
+  // first_line = line_offset = 24 - 8 = 16 (printed "at -16"). Frames: seq h held (the last
+  // complete before the stop), h + 1 closed PARTIAL by the loss, h + 2 the rejoined one. The
+  // close falls in output frame 6, whose hold claim follows the rejoined frame from its next
+  // line fetch: its last lines come from h + 2 with their own seq and are not substituted,
+  // while the frame keeps the flags of the held frame. The decide of frame 7 claims h + 2 by
+  // rule 3 with one frame dropped and lines 0 to 15 substituted. Its start time is the
+  // arrival less 24 x Lo, so its latency is within a line of that of the next frame.
+  const std::string rejoin_base = "raster ci\nchannels 1\ncamera 0 line_clocks 300 start 0 line 1 "
+                                  "resume 16 ln 0\nln 0 0 0\nstop 0 520000000 700000000\nprint nobytes\n";
+  run_test("rejoin_without_line_numbers_numbers_backwards", [&](Result& r) {
+    DriverRun run = run_driver("rejoin_noln", rejoin_base + "run 10\n");
     if (!ran(r, run, 10))
       return;
     const FrameLine& switching = run.frames[6];
@@ -558,23 +588,93 @@ int main(int argc, char** argv) {
     r.truth("frame 6 holds (got " + switching.flags + ")", has_flag(switching, 'H'));
     r.truth("frame 6 begins with the held frame (got " + switching.lines + ")",
             switching.lines.rfind("0-", 0) == 0 && switching.lines.find("seq " + std::to_string(held)) == 4);
-    std::string tail = "15-23 " + rejoined + " at -15";
-    r.truth("frame 6 ends with " + tail + " (got " + switching.lines + ")",
+    std::string tail = "16-23 " + rejoined + " at -16";
+    r.truth("frame 6 ends with " + tail + ", not substituted (got " + switching.lines + ")",
             switching.lines.size() >= tail.size() &&
-                switching.lines.compare(switching.lines.size() - tail.size(), tail.size(), tail) == 0);
+                switching.lines.compare(switching.lines.size() - tail.size(), tail.size(), tail) == 0 &&
+                switching.lines.find("subst") == std::string::npos);
     const FrameLine& claimed = run.frames[7];
     r.equal("frame 7 seq", claimed.seq, held + 2);
     r.truth("frame 7 flags -D-- (got " + claimed.flags + ")", claimed.flags == "-D--");
     r.equal("frame 7 dropped", claimed.dropped, 1);
-    r.truth("frame 7 lines 0 to 14 substituted and " + tail + " (got " + claimed.lines + ")",
-            claimed.lines.find("15-23 " + rejoined + " at -15") != std::string::npos &&
-                claimed.lines.find("14 seq") != std::string::npos &&
-                claimed.lines.find("subst, 15-23") != std::string::npos);
+    r.truth("frame 7 lines 0 to 15 substituted and " + tail + " (got " + claimed.lines + ")",
+            claimed.lines.find("subst, " + tail) != std::string::npos);
     r.within("frame 7 latency against frame 8", claimed.latency - run.frames[8].latency, -300, 300);
     r.equal("partial_frames", run.counters["partial_frames"], 1);
     for (int k = 8; k < 10; ++k)
       r.truth("frame " + std::to_string(k) + " flags ---- (got " + run.frames[k].flags + ")",
               run.frames[k].flags == "----");
+  });
+
+  // The same rejoin with the SAV of q = 0 (camera line 20 of camera frame 5) sent
+  // uncorrectable: the line is counted but not written, so m stays 8 and line_offset 16, and
+  // first_line is memory line 1 + 16 = 17
+  run_test("rejoin_unwritten_first_line", [&](Result& r) {
+    DriverRun run = run_driver("rejoin_unwritten", rejoin_base + "code 0 5 20 sav 12\nrun 9\n");
+    if (!ran(r, run, 9))
+      return;
+    int held = run.frames[6].seq;
+    std::string tail = "17-23 seq " + std::to_string(held + 2) + " at -16";
+    r.truth("frame 6 ends with " + tail + " (got " + run.frames[6].lines + ")",
+            run.frames[6].lines.find(tail) != std::string::npos);
+    r.truth("frame 7 lines 0 to 16 substituted (got " + run.frames[7].lines + ")",
+            run.frames[7].lines.find("subst, " + tail) != std::string::npos);
+  });
+
+  // A second stop from 735 us to 760 us comes before the provisional frame closes. That frame
+  // is freed, not closed PARTIAL, the loss status carries seq h + 1, the last one announced,
+  // and the frame opened after the second return takes seq h + 2 again, so the aligner sees
+  // consecutive seqs and frame 7 drops only the PARTIAL frame of the first loss
+  run_test("provisional_freed_by_loss_reuses_seq", [&](Result& r) {
+    DriverRun run = run_driver("provisional_freed", rejoin_base + "stop 0 735000000 760000000\nprint notes\nrun 10\n");
+    if (!ran(r, run, 10))
+      return;
+    int held = run.frames[6].seq;
+    std::string announced = "status seq " + std::to_string(held + 1) + " lost 1";
+    size_t first = run.text.find(announced);
+    r.truth("two loss statuses with seq h + 1",
+            first != std::string::npos && run.text.find(announced, first + 1) != std::string::npos);
+    r.truth("no status with seq h + 3",
+            run.text.find("status seq " + std::to_string(held + 3) + " ") == std::string::npos ||
+                run.text.find("status seq " + std::to_string(held + 3) + " ") >
+                    run.text.find("writer opens seq " + std::to_string(held + 3)));
+    r.equal("frame 7 seq", run.frames[7].seq, held + 2);
+    r.equal("frame 7 dropped", run.frames[7].dropped, 1);
+    r.equal("frame 8 seq", run.frames[8].seq, held + 3);
+    r.equal("partial_frames", run.counters["partial_frames"], 1);
+    r.equal("losses", run.counters["losses"], 2);
+  });
+
+  // Camera frame 3 restarts its raster after 10 active lines, with line numbers and a
+  // matching CRC. The cut frame h + 1 closes PARTIAL and counts as short, and because it never
+  // becomes the newest complete frame, frame 4 repeats h (W = h + 2 fails the banded phase and
+  // C is h). Frame 5 takes h + 2 with one frame dropped. With the CRC word after the line
+  // number 0 in error (a corrected EAV), the restart is not seen: the lines numbered 0 to 9
+  // are dropped, the rest go into the old frame, which closes COMPLETE and counts as long.
+  run_test("restart_without_blanking_cuts_frame", [](Result& r) {
+    DriverRun run = run_driver("restart", std::string(kSteadyCi) + "restart 0 3 10\nrun 8\n");
+    if (!ran(r, run, 8))
+      return;
+    int held = run.frames[3].seq;
+    r.equal("frame 4 seq", run.frames[4].seq, held);
+    r.truth("frame 4 --R- (got " + run.frames[4].flags + ")", run.frames[4].flags == "--R-");
+    r.equal("frame 5 seq", run.frames[5].seq, held + 2);
+    r.equal("frame 5 dropped", run.frames[5].dropped, 1);
+    r.equal("partial_frames", run.counters["partial_frames"], 1);
+    r.equal("short_frames", run.counters["short_frames"], 1);
+    r.equal("long_frames", run.counters["long_frames"], 0);
+    r.equal("frames_in", run.counters["frames_in"], 8);
+  });
+  run_test("restart_needs_crc_match", [](Result& r) {
+    DriverRun run = run_driver("restart_crc", std::string(kSteadyCi) + "restart 0 3 10\ncode 0 4 4 eav 1\nrun 8\n");
+    if (!ran(r, run, 8))
+      return;
+    r.equal("frame 4 seq", run.frames[4].seq, run.frames[3].seq + 1);
+    r.equal("partial_frames", run.counters["partial_frames"], 0);
+    r.equal("short_frames", run.counters["short_frames"], 0);
+    r.equal("long_frames", run.counters["long_frames"], 1);
+    r.equal("crc_errors", run.counters["crc_errors"], 1);
+    r.equal("frames_in", run.counters["frames_in"], 7);
   });
 
   std::printf("%d passed, %d failed\n", passed, failed);
