@@ -394,7 +394,7 @@ Bit  Flag         Scope  Set when
 ===  ===========  =====  ===============================================================================
 5    LATE         line   the line was not at the head of the output queue in time, payload is 80 10 ...
 4    SUBSTITUTED  line   the payload came from a frame other than the one shown, or is black, or LATE
-3    HOLD         frame  the channel holds a frame because its camera is lost, or no frame with a known start time has been claimed since the loss or the output reset
+3    HOLD         frame  the channel holds a frame because its camera is lost, no frame with a known start time has been claimed since the loss or the output reset, or the frame's latency has saturated
 2    DROP         frame  camera frames were skipped before the frame shown
 1    REPEAT       frame  the frame shown is the same camera frame as in the previous output frame
 0    LOST         frame  the camera was lost when the frame was decided or at the re-check before go
@@ -1008,11 +1008,11 @@ resource, and what happens. Cycle figures are in the clock of the resource.
      - The W1C clears it. The event is still counted in its counter.
    * - Camera loss and the output frame decision
      - A writer status counts for decide only if it reached the aligner at
-       least two out_clk cycles before decide. If the decision was not a
-       hold, a loss reported after that, up to the go event 4 lines before
-       the frame, makes the aligner claim the newest complete frame, and the
-       frame is flagged HOLD and LOST even if the camera is back by go. If
-       the decision was a hold, a rejoin reported in that time with the
+       least two out_clk cycles before decide. If the decision was not
+       flagged HOLD, a loss reported after that, up to the go event 4 lines
+       before the frame, makes the aligner claim hold, and the frame is
+       flagged HOLD and LOST even if the camera is back by go. If the
+       decision was flagged HOLD, a rejoin reported in that time with the
        camera still running at go makes the aligner decide again at go.
        Later changes take effect one frame later, with missing lines
        substituted meanwhile.

@@ -259,12 +259,15 @@ index is not above the last one stored in the frame is dropped, with one excepti
 set, a line numbered as the first active line (index 0) that follows active lines of the open frame,
 and whose CRC words match, starts a new frame, because the decoder has restarted its raster without
 blanking. The CRC covers the LN words, so a bit error in them cannot start a frame: such a line is
-dropped as before. The open frame is closed as PARTIAL at its last written line, so the lines it
-lacks are taken from the newest complete frame and flagged SUBSTITUTED, and it never becomes the
-newest complete frame. It is logged and counted as short, with its line count in LINES_PER_FRAME,
-FRAMES_IN counts the new frame, and the new frame's status goes out with event_line = 0. Without
-LN_ENABLE, or with the CRC check off, a restart cannot be seen, and the lines after it are stored in
-the old frame until the next frame start.
+dropped as before. The open frame is closed as a short frame (its tail repeats its last line), so
+it can still be claimed as the newest complete frame. Closing it as PARTIAL instead was tried: the
+aligner then had only the frame before it to claim, and a camera cut after 12 lines of the reduced
+raster was repeated at 20,358 cycles of latency against the bound of 18,000. The cut frame is logged
+and counted as short, with its line count in LINES_PER_FRAME, FRAMES_IN counts the new frame, and
+the new frame's status goes out with event_line = 0. Without LN_ENABLE a restart cannot be seen, and
+the lines after it are stored in the old frame until the next frame start. A restart line whose CRC
+fails is dropped, and so are the lines after it, because their indices are not above the last one
+stored, until the next frame start.
 
 line_period is the number of mem_clk cycles between the SAVs of the last two consecutive lines,
 the latest value and never a filtered one. The core counts the active words of every line (12-bit
@@ -826,9 +829,11 @@ the output reset. A start time therefore never falls before the previous one and
 0. A status with lost set, the loss status or the first status after a writer restart, updates
 lost and the other fields but takes no stamp. Nor does a status that arrives in the first 16
 out_clk cycles after the channel's own output reset is released, because it may have waited in the
-handshake through the reset and its arrival says nothing about its frame's start. A status caught
-in the bundle arrives 3 to 5 cycles after the release, and one that waited behind it needs one more
-acknowledge round trip through two synchronizers, 8 to 11 cycles in all, so 16 cycles cover both.
+handshake through the reset and its arrival says nothing about its frame's start. Cycle 1 is the
+first cycle with the channel's own reset low, and a status in cycle 17 is stamped. In a simulation
+of the bundle over 20,000 random clock phases, a status caught in the bundle arrived in cycle 2 or
+3, and one that waited behind it in cycle 6 or 7 (cycle 4 and 9 at most with a late synchronizer), so
+16 cycles cover both.
 
 For example, a camera at 30 frames/s (line_period 4444, Lo = 3299) rejoins with line numbers and
 opens a frame at stored line 300. Its status arrives at now = 5,000,000, and the frame's start time
@@ -874,11 +879,13 @@ is never shown without HOLD while its latency is unknown. After a hold claim, cu
 whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops its
 stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
 256, is stale and also counts as not valid. This covers a W that seems to lag cur, because the
-frame shown can never be newer than the writer's. With cur not valid, rule 2 tests phase(W) >= S
-and rules 2 and 3 count no frames as dropped. With CH_CONTROL.ENABLE = 0 the aligner makes no claim,
+frame shown can never be newer than the writer's. A cur found not valid stays so until a claim is
+granted, so a refused hold claim cannot bring an old cur back. With cur not valid, rule 2 tests
+phase(W) >= S and rules 2 and 3 count no frames as dropped. With CH_CONTROL.ENABLE = 0 the aligner makes no claim,
 ahead of rules 1 to 4, and repeats cur as rule 4 does (REPEAT, with HOLD if cur was shown with HOLD).
-A repeat whose latency has saturated is also flagged HOLD, so a camera that keeps its clock but sends
-no usable frames is held rather than shown stale.
+Every frame whose latency has saturated is also flagged HOLD, so a camera that keeps its clock but
+sends no usable frames is held rather than shown stale. LOST follows the writer's lost at decide in
+every case, ENABLE = 0 included.
 
 At go the aligner checks again, both ways:
 
@@ -886,10 +893,11 @@ At go the aligner checks again, both ways:
   lost = 1 has been seen since decide, the decide cycle included, it claims hold before it sends
   go, and the frame is flagged HOLD and LOST. A camera that is lost and back again between decide
   and go is therefore held for one frame.
-- If the decision was flagged HOLD (a hold claim, or a repeat that keeps HOLD), a status with
-  lost = 0 has been seen since decide and the camera is
-  not lost at go, it runs the choice again with the same rules and the same T_next (claim, grant,
-  then go). HOLD and LOST clear if that claim is granted.
+- If the decision was flagged HOLD (a hold claim, a repeat that keeps HOLD, or a saturated
+  repeat), a status with lost = 0 has been seen since decide and the camera is not lost at go, it
+  runs the choice again with the same rules and the same T_next (claim, grant, then go), once per
+  decide. HOLD and LOST clear if a claim of W or C is granted. A hold claim made by the first check
+  does not arm the second, so a camera lost and back between decide and go stays held for the frame.
 
 A status that reaches the aligner in the last two cycles before decide, or later, is too late for
 the decision, and if it reports a loss or a rejoin the re-check sees it. The first check works on the losses seen since
