@@ -93,7 +93,11 @@ def extract_route_delays(routed_path, settings, request, folder):
     json.dump(request, open(request_path, "w"))
     if os.path.exists(delays_path):
         os.remove(delays_path)
-    environment = dict(os.environ, CAPTURE_BUDGET_REQUEST=request_path, CAPTURE_BUDGET_DELAYS=delays_path)
+    # nextpnr's own Python runs this file, so the folder of its shared modules goes on the path
+    search_path = os.pathsep.join(filter(None, [os.path.dirname(os.path.abspath(__file__)),
+                                                os.environ.get("PYTHONPATH")]))
+    environment = dict(os.environ, CAPTURE_BUDGET_REQUEST=request_path, CAPTURE_BUDGET_DELAYS=delays_path,
+                       PYTHONPATH=search_path)
     command = ["nextpnr-ecp5", device, "--package", package, "--speed", speed, "--json", routed_path,
                "--run", os.path.abspath(__file__), "--quiet", "--log", os.path.join(folder, "capture_delays.log")]
     try:
