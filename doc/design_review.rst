@@ -8,7 +8,8 @@ simulation or build of the design was run for it. The tables keep every finding,
 fix (or the reason there is none) and the test or run that covers it. Rows A1 to A12 come from the
 first round, B1 to B3 from the second and F1 to F14 from writing the specification. Rows R1 to R15
 come from the review of the changed specification, and rows C1 to C5 from building the RTL. Rows E1
-to E8 come from the routed builds, rows T1 to T6 from the top-level testbench, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
+to E8 come from the routed builds, rows T1 to T6 from the top-level testbench, rows V1 to V15 from the
+review of the changed loss rules, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
 models of the buffer protocol, so those were found by running tools, not by reading. Where the
 specification decides a rule, the fix names the section. Testbench cases are those of
 ``tb/README.rst`` and the directed cases of ``doc/protocol_models.rst``. A named case covers the
@@ -607,6 +608,122 @@ reference model as scoreboard. Each was fixed at the cause, and the specificatio
      - minor
      - The frame ends at the first code after that EAV, 720 line periods after line 0 (Rejoin).
      - loss_after_noln (latency report).
+
+Review of the loss, restart and rejoin change
+---------------------------------------------
+
+After the rows T1 to T6, the changed rules (soft reset as a loss, the restart without blanking, the
+provisional rejoin and the aligner's HOLD rules) were reviewed again by reading and arithmetic
+against the requirements, with the full-size raster. Rows V1 to V15 are that review's faults. The
+specification was changed for each, and the RTL and model followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - V1
+     - A one-bit error that turns a line-number word into index 0 split a frame: 464 output lines
+       repeated line 255 without a flag, and lines 1 to 256 of the next frame came from a buffer's
+       old contents under the new seq.
+     - serious
+     - A restart needs the line's CRC words, which cover the LN words, to match (Line numbering and
+       counts).
+     - restart_no_blanking covers the confirmed restart. Not yet written: a restart line with a bad
+       CRC.
+   * - V2
+     - A provisional frame whose frame end was lost closed as PARTIAL and kept its seq, so the next
+       frame's seq skipped one and looked like a writer restart to the aligner (rejoin up to 122 ms).
+     - serious
+     - Such a frame is freed and the next frame takes its seq (Writer status, Rejoin). RTL assertion
+       on consecutive status seqs.
+     - loss_after_noln, loss_mid_noln, loss_before_noln (assertion in every case). Not yet written:
+       a lost frame end after a provisional rejoin.
+   * - V3
+     - CH_CONTROL.ENABLE = 0 counted as a loss but the aligner "claims nothing and repeats", two
+       outcomes for one decide, and a saturated latency without HOLD.
+     - serious
+     - ENABLE = 0 comes ahead of rules 1 to 4 and repeats as rule 4 does, keeping HOLD (Decision
+       rules). RTL assertion: no claim while ENABLE is low.
+     - Not yet written: a testbench case with ENABLE = 0; model unit tests only.
+   * - V4
+     - A hold claim that follows a newly completed frame mid-frame had three conflicting rules for
+       SUBSTITUTED, src_seq, SHOWN_SEQ and the drop count.
+     - serious
+     - Only a provisional close moves a hold claim. Lines carry their own buffer's src_seq, neither
+       frame's lines are flagged, and flags, SHOWN_SEQ and latency stay those of the frame claimed at
+       go (Claim and grant).
+     - loss_after_noln, loss_mid_noln, loss_before_noln.
+   * - V5
+     - The interface still described the old rejoin without line numbers and named CH_STATUS.LOST.
+     - minor
+     - Rewritten (interface, camera loss and soft reset).
+     - Reading only.
+   * - V6
+     - A provisional frame whose first counted line was lost left memory line 0 unwritten but inside
+       the frame.
+     - minor
+     - first_line starts at the first line written (Rejoin).
+     - Not yet written: a provisional rejoin whose first line is lost; model unit test
+       rejoin_unwritten_first_line.
+   * - V7
+     - The start-time statements for a provisional frame were wrong or missing (early by up to 990 or
+       1,650 cycles for 720 lines or more, 120 lines early for 600 lines).
+     - minor
+     - Stated (Rejoin).
+     - Reading only.
+   * - V8
+     - A loss status in vertical blanking had no defined seq, and the rejoin frame could take the
+       same seq and never be stamped.
+     - minor
+     - The loss status carries the last announced seq (Writer status). RTL assertion.
+     - Every testbench case (assertion).
+   * - V9
+     - The 16-cycle no-stamp window had no defined cycle 1 and no derivation.
+     - minor
+     - Cycle 1 is the first with the channel's own reset low; simulated arrivals given (Writer
+       status). RTL assertion on the boundary.
+     - reset_output.
+   * - V10
+     - The hold claim followed any complete close, so a short frame cut by a restart could replace a
+       good held frame.
+     - minor
+     - Only a provisional close moves a hold claim (Claim and grant).
+     - restart_no_blanking.
+   * - V11
+     - "Never shown without HOLD while the latency is unknown" did not hold for ENABLE = 0, a camera
+       without codes, or evicted stamps.
+     - minor
+     - Every frame with a saturated latency is flagged HOLD (Decision rules). RTL assertion.
+     - Not yet written: a case that reaches 113 ms of latency; model unit test latency_saturates.
+   * - V12
+     - Rule 2 with cur not valid had no defined test or drop count (199 drops after a memory reset).
+     - minor
+     - Rule 2 tests S and counts no drops, and cur stays not valid until a grant (Decision rules).
+       RTL assertion: no DROP or REPEAT against an invalid cur.
+     - reset_memory.
+   * - V13
+     - Overlapping loss causes (clock, CH_RESET, ENABLE = 0) had no defined count or release.
+     - minor
+     - The loss is the OR of the causes, counted once, released 64 toggles after all clear
+       (interface, soft reset).
+     - Not yet written.
+   * - V14
+     - The missing-line timer could run on a stale line period right after a release.
+     - minor
+     - No missing line before the line period is measured again after a release (Line numbering and
+       counts).
+     - loss_after_noln and the other loss cases.
+   * - V15
+     - The follow of a hold claim and the provisional buffer change the buffer-ownership protocol,
+       but the Murphi models were not extended.
+     - minor
+     - Not done in this release; listed as a known issue.
+     - None.
 
 Findings of the protocol models
 -------------------------------

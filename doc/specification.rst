@@ -250,7 +250,9 @@ With LN_ENABLE set, a line's index is its line number minus 26. Without it, line
 the frame start. An active line whose SAV or EAV is lost is still counted: when no SAV is accepted
 within 1.5 line periods of the previous one, the core declares that line missing in its own time
 slot and reports it as a line without samples (line_complete = 0). A missing line therefore costs
-the queue one repeat at the time the line would have arrived, never a backlog. A line whose ending
+the queue one repeat at the time the line would have arrived, never a backlog. After a release the
+line period is measured afresh from two consecutive SAVs before any line can be declared missing,
+so a period kept from before a loss is never used. A line whose ending
 EAV is not found ends, incomplete, at the next SAV, and the line that SAV starts gets no number,
 because its place is uncertain, so both are repeated from the line before. The core ends the open
 line one cycle before it starts the next, so the queue never sees both in one cycle. With
