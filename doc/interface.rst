@@ -854,14 +854,15 @@ Event counters
 
 The counters marked ctrl above are 32 bits wide, count events of the memory
 domain and wrap. They are kept in one block RAM in the control domain: each
-event crosses as a pulse, waits as a pending count, and a scanner adds it
-during its next visit to that source, one pending event per visit, at least
-once every 4.8 us. They are cleared only by rst_n (through the control reset)
-and keep their values through memory and output resets, soft resets and
-losses. A read returns one coherent word. An event is in every read that
-starts at least 5 us after it, and a burst of k events from one source is fully
-counted k x 5 us after it. A source holds up to ten events pending, more than
-a camera produces in one line, and a further event in a burst is lost.
+event crosses as a pulse and moves a small arrival counter of its source, and a
+scanner visits every counter word once every 75 ctrl_clk cycles (1.5 us) and
+adds all arrivals since its last visit. They are cleared only by rst_n (through
+the control reset) and keep their values through memory and output resets,
+soft resets and losses. A read returns one coherent word. An event is in every
+read that starts at least 2 us after it. Between two visits a source can take
+up to 15 events (CODE_ERRORS and CODE_CORRECTIONS) or 3 events (every other
+counter), more than a camera produces in 1.5 us. A burst beyond that loses 16
+or 4 events at once.
 SHORT_LONG_FRAMES adds 1 for a short frame and 0x10000 for a long frame, so
 its low half carries into the high half when it passes 0xFFFF.
 
@@ -1081,7 +1082,7 @@ Counter reads
 A counter read returns the counter word in the block RAM at the time of the
 read. Events still pending are not in it. Suppose FRAMES_IN holds 1000 and a
 new camera frame start comes 1 us before the read: the read may return 1000 or
-1001, and a read 5 us after the frame start returns 1001.
+1001, and a read 2 us after the frame start returns 1001.
 
 Settings and frame boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

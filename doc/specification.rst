@@ -141,10 +141,11 @@ previous word, so every word is fetched one word ahead.
 The register map with every bit is in ``doc/interface.rst``. The rules that apply across it are:
 
 - The channel event counters are 32 bits, run free and wrap. They are kept in the host block, in
-  one block RAM on ctrl_clk: each event crosses from its domain as a pulse, is held as a pending
-  count and is added by a scanner that visits every source within 4.8 us and adds one pending
-  event per visit. Up to ten events of one source can wait, more than a camera produces in one
-  line. A read therefore returns one coherent value, and the counters survive a reset of the memory
+  one block RAM on ctrl_clk: each event crosses from its domain as a pulse and moves a small
+  arrival counter of its source (4 bits for the code counters, 2 bits for the others), and a
+  scanner visits every counter word every 1.5 us and adds all arrivals since its last visit. Reads
+  select the addressed word into its own register in one cycle, so the host needs no wide read
+  multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
   domain. Values that live in other domains (latency, line period, frame counts of the aligner,
   genlock status) cross as a snapshot by handshake, and read 0 while their domain's PLL is
   unlocked.
@@ -1347,7 +1348,7 @@ Blocks and multipliers per unit, against the plan's budget:
    * - Host SPI, counters, interrupts
      - 1
      - 2
-     - 2 (event counters 128 x 32, configuration read-back 256 x 32)
+     - 2 (event counters 128 x 34, configuration read-back 256 x 32)
      - 0
      - 0
    * - Camera port

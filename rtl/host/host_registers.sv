@@ -1,10 +1,9 @@
 // Host register block: SPI target, register file, interrupts and the
-// crossings to the memory and output domains. The channels' event counters
-// live here, in one block RAM that a scanner increments from synchronized
-// event pulses, so a read always returns a coherent word. Values that live in
-// another domain are read through a request/answer bundle. Configuration for
-// the output domain travels as one wide bundle whenever it changes, and the
-// output side applies it at its own frame boundaries.
+// crossings to the memory and output domains. A read captures the addressed
+// word in one cycle of its own domain into flops of that word alone, with the
+// flops of every other word held at zero, and an OR of all of them forms the
+// answer, so no wide multiplexer is built. The event counters live in one block
+// RAM and the channel settings are read back from another.
 module host_registers #(
   parameter int CHANNELS = 8
 ) (
@@ -78,11 +77,11 @@ module host_registers #(
   // Address decode
   wire        read_global  = (read_address[15:8] == 8'h00);
   wire        read_channel_space = (read_address[15:8] >= 8'h01) && (read_address[15:8] <= 8'h04);
-  wire [2:0]  read_ch      = 3'((read_address - 16'h0100) >> 7);
+  wire [2:0]  read_ch      = read_address[9:7] - 3'd2;
   wire [6:0]  read_offset  = read_address[6:0];
   wire        write_global = (write_address[15:8] == 8'h00);
   wire        write_channel_space = (write_address[15:8] >= 8'h01) && (write_address[15:8] <= 8'h04);
-  wire [2:0]  write_ch     = 3'((write_address - 16'h0100) >> 7);
+  wire [2:0]  write_ch     = write_address[9:7] - 3'd2;
   wire [6:0]  write_offset = write_address[6:0];
 
   // Local registers
@@ -279,15 +278,13 @@ module host_registers #(
     end
   end
 
-  // Remote reads: ask the owning domain, answer after its snapshot returns
-  logic        mem_read_send;
-  logic        out_read_send;
-  logic        mem_answer_valid;
-  logic [31:0] mem_answer;
-  logic        out_answer_valid;
-  logic [31:0] out_answer;
-  logic        local_valid;
-  logic [31:0] local_data;
+  // Read decode
+  logic [CHANNELS-1:0] read_channel_is;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++)
+      read_channel_is[c] = read_channel_space && read_ch == 3'(c);
+  end
 
   wire counter_owned = read_channel_space &&
                        (read_offset == 7'h0C || (read_offset >= 7'h18 && read_offset <= 7'h24) ||
@@ -297,26 +294,71 @@ module host_registers #(
                                            read_offset == 7'h10 || read_offset == 7'h14)) ||
                    (read_global && (read_address[7:0] == 8'h1C || read_address[7:0] == 8'h20 ||
                                     read_address[7:0] == 8'h28 || read_address[7:0] == 8'h2C));
+  wire read_is_readback = read_channel_space && (read_offset == 7'h00 ||
+                                                 (read_offset >= 7'h40 && read_offset <= 7'h6C));
 
   // A domain held in reset takes no request; its registers then read as zero
+  logic mem_read_send;
+  logic out_read_send;
+
   assign mem_read_send = read_request && mem_owned && mem_locked_ctrl;
   assign out_read_send = read_request && out_owned && out_locked_ctrl;
 
-  logic [CHANNELS-1:0][1:0][31:0] mem_values_wide;
+  // Memory-domain words: LINE_PERIOD and LINES_PER_FRAME of each channel
+  localparam int MEM_WORDS = 2 * CHANNELS;
+  localparam logic [MEM_WORDS-1:0][31:0] MEM_MASK = {CHANNELS{32'h0000_07FF, 32'h0000_FFFF}};
+
+  logic [MEM_WORDS-1:0][31:0] mem_words;
+  logic [MEM_WORDS-1:0]       mem_skip;
+  logic                       mem_answer_valid;
+  logic [31:0]                mem_answer;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      mem_values_wide[c][0] = {16'b0, mem_values[c][0]};
-      mem_values_wide[c][1] = {16'b0, mem_values[c][1]};
+      for (int k = 0; k < 2; k++) begin
+        mem_words[2 * c + k]  = {16'b0, mem_values[c][k]};
+        mem_skip[2 * c + k]  = !(read_channel_is[c] && read_offset == (k == 0 ? 7'h28 : 7'h2C));
+      end
     end
   end
 
-  host_bridge #(.CHANNELS(CHANNELS), .WORDS(2)) mem_bridge (
+  host_bridge #(.WORDS(MEM_WORDS), .MASK(MEM_MASK)) mem_bridge (
     .ctrl_clk, .ctrl_rst,
-    .request(mem_read_send), .channel(read_ch), .index(read_offset[2]), .global_space(1'b0),
+    .request(mem_read_send), .skip(mem_skip),
     .answer_valid(mem_answer_valid), .answer(mem_answer),
-    .remote_clk(mem_clk), .remote_rst(mem_rst),
-    .channel_words(mem_values_wide), .global_words('0)
+    .remote_clk(mem_clk), .remote_rst(mem_rst), .words(mem_words)
+  );
+
+  // Output-domain words: channel 0x04, 0x08, 0x10, 0x14 and global 0x1C, 0x20, 0x28, 0x2C
+  localparam int OUT_WORDS = 4 * CHANNELS + 4;
+  localparam logic [OUT_WORDS-1:0][31:0] OUT_MASK = {32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_001F,
+    {CHANNELS{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h007F_FFFF, 32'h0000_FF0F}}};
+  localparam logic [6:0] OUT_CHANNEL_OFFSET [4] = '{7'h04, 7'h08, 7'h10, 7'h14};
+  localparam logic [7:0] OUT_GLOBAL_ADDRESS [4] = '{8'h1C, 8'h20, 8'h28, 8'h2C};
+
+  logic [OUT_WORDS-1:0][31:0] out_words;
+  logic [OUT_WORDS-1:0]       out_skip;
+  logic                       out_answer_valid;
+  logic [31:0]                out_answer;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        out_words[4 * c + k]  = out_channel_words[c][k];
+        out_skip[4 * c + k]  = !(read_channel_is[c] && read_offset == OUT_CHANNEL_OFFSET[k]);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      out_words[4 * CHANNELS + k]  = out_global_words[k];
+      out_skip[4 * CHANNELS + k]  = !(read_global && read_address[7:0] == OUT_GLOBAL_ADDRESS[k]);
+    end
+  end
+
+  host_bridge #(.WORDS(OUT_WORDS), .MASK(OUT_MASK)) out_bridge (
+    .ctrl_clk, .ctrl_rst,
+    .request(out_read_send), .skip(out_skip),
+    .answer_valid(out_answer_valid), .answer(out_answer),
+    .remote_clk(out_clk), .remote_rst(out_rst), .words(out_words)
   );
 
   // Event counters
@@ -330,46 +372,24 @@ module host_registers #(
     .read_valid(counter_valid), .read_data(counter_data)
   );
 
-  // Output-domain words: channel 0x04, 0x08, 0x10, 0x14 and global 0x1C, 0x20, 0x28, 0x2C
-  logic [1:0] out_index;
-
-  always_comb begin
-    case (read_global ? read_address[5:2] : read_offset[5:2])
-      4'h1, 4'h7:  out_index = 2'd0;
-      4'h2, 4'h8:  out_index = 2'd1;
-      4'h4, 4'hA:  out_index = 2'd2;
-      default:     out_index = 2'd3;
-    endcase
-  end
-
-  host_bridge #(.CHANNELS(CHANNELS), .WORDS(4)) out_bridge (
-    .ctrl_clk, .ctrl_rst,
-    .request(out_read_send), .channel(read_ch), .index(out_index),
-    .global_space(read_global),
-    .answer_valid(out_answer_valid), .answer(out_answer),
-    .remote_clk(out_clk), .remote_rst(out_rst),
-    .channel_words(out_channel_words), .global_words(out_global_words)
-  );
-
   // Channel configuration read back from a block RAM copy, written beside the
-  // registers, which keeps a wide read multiplexer out of the fabric. After a
-  // reset the copy is refilled with the reset values in 104 cycles, before the
-  // first read of any SPI transaction can arrive.
+  // registers. After a reset the copy is refilled with the reset values in 104
+  // cycles, before the first read of any SPI transaction can arrive.
   logic [31:0] readback [256];
   logic [31:0] readback_data;
   logic        readback_write;
   logic [7:0]  readback_write_address;
   logic [31:0] readback_write_data;
-  logic        readback_selected;
   logic        readback_filling;
   logic [2:0]  fill_channel;
   logic [3:0]  fill_item;
 
-  wire read_is_readback = read_channel_space && (read_offset == 7'h00 ||
-                                                 (read_offset >= 7'h40 && read_offset <= 7'h6C));
-
+  // The read data is zero except in the answer cycle
   always_ff @(posedge ctrl_clk) begin
-    readback_data <= readback[{read_ch, read_offset[6:2]}];
+    if (read_request && read_is_readback)
+      readback_data <= readback[{read_ch, read_offset[6:2]}];
+    else
+      readback_data <= '0;
     if (readback_write)
       readback[readback_write_address] <= readback_write_data;
   end
@@ -416,41 +436,84 @@ module host_registers #(
     end
   end
 
-  // Local reads answer in one cycle
+  // Control-domain words captured at the read request
+  localparam int GLOBAL_WORDS = 9;
+  localparam logic [7:0] GLOBAL_ADDRESS [GLOBAL_WORDS] = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18,
+                                                          8'h24, 8'h30};
+
+  logic [GLOBAL_WORDS-1:0][31:0]  global_words;
+  logic [GLOBAL_WORDS-1:0][31:0]  global_captured;
+  logic [CHANNELS-1:0][3:0][31:0] log_words;
+  logic [CHANNELS-1:0][3:0][31:0] log_captured;
+  logic                           local_valid;
+  logic [31:0]                    local_data;
+
+  always_comb begin
+    global_words = {{24'b0, genlock_window}, {15'b0, dac_manual}, genlock_control, irq_enable, irq_status,
+                    {16'b0, lost_ctrl, 2'b0, reference_state_ctrl, out_lock_lost, mem_lock_lost,
+                     out_locked_ctrl, mem_locked_ctrl},
+                    {23'b0, control}, VERSION_VALUE, ID_VALUE};
+    for (int c = 0; c < CHANNELS; c++) begin
+      log_words[c][0] = {18'b0, log_write_index[c], 2'b0, log_read_index[c]};
+      log_words[c][1] = log_read_data[c][31:0];
+      log_words[c][2] = {5'b0, log_read_data[c][58:32]};
+      log_words[c][3] = {19'b0, log_read_data[c][76:64]};
+    end
+  end
+
   always_ff @(posedge ctrl_clk) begin
     local_valid <= read_request && !mem_read_send && !out_read_send && !counter_owned;
-    readback_selected <= read_is_readback;
-    local_data  <= '0;
-    if (read_global) begin
-      case (read_address[7:0])
-        8'h00: local_data <= ID_VALUE;
-        8'h04: local_data <= VERSION_VALUE;
-        8'h08: local_data <= {23'b0, control};
-        8'h0C: local_data <= {16'b0, lost_ctrl, 2'b0, reference_state_ctrl, out_lock_lost, mem_lock_lost,
-                              out_locked_ctrl, mem_locked_ctrl};
-        8'h10: local_data <= irq_status;
-        8'h14: local_data <= irq_enable;
-        8'h18: local_data <= genlock_control;
-        8'h24: local_data <= {15'b0, dac_manual};
-        8'h30: local_data <= {24'b0, genlock_window};
-        default: ;
-      endcase
-    end else if (read_channel_space) begin
-      case (read_offset)
-        7'h70: local_data <= {18'b0, log_write_index[read_ch], 2'b0, log_read_index[read_ch]};
-        7'h74: local_data <= log_read_data[read_ch][31:0];
-        7'h78: local_data <= log_read_data[read_ch][63:32];
-        7'h7C: local_data <= log_read_data[read_ch][95:64];
-        default: ;
-      endcase
+    for (int g = 0; g < GLOBAL_WORDS; g++) begin
+      if (read_request && read_global && read_address[7:0] == GLOBAL_ADDRESS[g])
+        global_captured[g] <= global_words[g];
+      else
+        global_captured[g] <= '0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (read_request && read_channel_is[c] && read_offset[6:2] == 5'h1C + 5'(k))
+          log_captured[c][k] <= log_words[c][k];
+        else
+          log_captured[c][k] <= '0;
+      end
     end
   end
 
   always_comb begin
-    read_valid = local_valid || mem_answer_valid || out_answer_valid || counter_valid;
-    read_data  = local_valid ? (readback_selected ? readback_data : local_data) :
-                 mem_answer_valid ? mem_answer :
-                 counter_valid ? counter_data : out_answer;
+    local_data = readback_data;
+    for (int g = 0; g < GLOBAL_WORDS; g++)
+      local_data = local_data | global_captured[g];
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 4; k++)
+        local_data = local_data | log_captured[c][k];
+  end
+
+  // Remote answers, held for one cycle. Every source is zero outside its answer
+  // cycle, so the answers are ORed. A remote answer that comes late, after a
+  // lock loss, gives way to a current one.
+  logic        counter_asked;
+  logic        remote_valid;
+  logic [31:0] mem_taken;
+  logic [31:0] out_taken;
+
+  wire remote_blocked = (read_request && !mem_read_send && !out_read_send && !counter_owned) || counter_asked;
+
+  always_ff @(posedge ctrl_clk) begin
+    counter_asked <= read_request && counter_owned;
+    remote_valid  <= (mem_answer_valid || out_answer_valid) && !remote_blocked;
+    if (mem_answer_valid && !remote_blocked)
+      mem_taken <= mem_answer;
+    else
+      mem_taken <= '0;
+    if (out_answer_valid && !mem_answer_valid && !remote_blocked)
+      out_taken <= out_answer;
+    else
+      out_taken <= '0;
+  end
+
+  always_comb begin
+    read_valid = local_valid || remote_valid || counter_valid;
+    read_data  = local_data | counter_data | mem_taken | out_taken;
   end
 
 endmodule

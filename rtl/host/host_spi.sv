@@ -41,7 +41,8 @@ module host_spi (
   // Byte assembly
   logic [2:0]  bit_count;
   logic [6:0]  shift_in;
-  logic [15:0] byte_count;
+  logic [1:0]  byte_count;
+  logic        header_done;
   logic [7:0]  command;
   logic [15:0] address;
   logic [23:0] word_in;
@@ -71,6 +72,7 @@ module host_spi (
     if (ctrl_rst || cs_n_sync) begin
       bit_count      <= '0;
       byte_count     <= '0;
+      header_done    <= 1'b0;
       spi_miso       <= 1'b0;
       word_out       <= '0;
       if (ctrl_rst)
@@ -82,11 +84,12 @@ module host_spi (
       word_out  <= {word_out[30:0], 1'b0};
 
       if (byte_done) begin
-        byte_count <= byte_count + 1'b1;
-        case (byte_count)
-          16'd0: command <= byte_in;
-          16'd1: address[15:8] <= byte_in;
-          16'd2: begin
+        byte_count <= byte_count + 2'd1;
+        case ({header_done, byte_count})
+          3'd0: command <= byte_in;
+          3'd1: address[15:8] <= byte_in;
+          3'd2: begin
+            header_done  <= 1'b1;
             address[7:0] <= byte_in;
             if (command == COMMAND_READ) begin
               read_request   <= 1'b1;
@@ -95,13 +98,13 @@ module host_spi (
           end
           default: begin
             word_in <= {word_in[15:0], byte_in};
-            if (command == COMMAND_WRITE && byte_count[1:0] == 2'd2) begin
+            if (command == COMMAND_WRITE && byte_count == 2'd2) begin
               write_strobe  <= 1'b1;
               write_address <= {address[15:2], 2'b00};
               write_data    <= {word_in[23:0], byte_in};
               address       <= address + 16'd4;
             end
-            if (command == COMMAND_READ && byte_count[1:0] == 2'd3) begin
+            if (command == COMMAND_READ && byte_count == 2'd3) begin
               // Dummy byte or last byte of a word: next word goes out now
               spi_miso       <= prefetched[31];
               word_out       <= {prefetched[30:0], 1'b0};
