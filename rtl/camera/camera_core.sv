@@ -272,9 +272,11 @@ module camera_core #(
   logic        frame_pending;
   logic        stamp_pending;
   logic [10:0] counted_index;
+  logic        index_zero;
   logic        count_known;
   logic        provisional;
   logic [10:0] lines_in_frame;
+  logic        frame_has_lines;
   logic [15:0] crc;
   logic        crc_armed;
   logic        crc_matched;
@@ -350,9 +352,11 @@ module camera_core #(
   // which cover its line-number words, so a bit error in them drops the line
   // instead. The CRC result is registered at the CRC word, about
   // (2 x CAM_LINE_CLOCKS - 2 x ACTIVE_WORDS - 8) / 2 words before this SAV.
+  // index_zero and frame_has_lines follow counted_index and lines_in_frame in
+  // every cycle, so that the restart, which clears and enables wide sets of
+  // registers, starts from flip-flops rather than from two 11-bit compares.
   assign frame_restart = seen_sav && !token_v && in_frame && count_known && !missed_eav
-                         && ln_enable && crc_matched
-                         && counted_index == '0 && lines_in_frame != '0;
+                         && ln_enable && crc_matched && index_zero && frame_has_lines;
 
   // Without line-number words a frame joined after a release is counted from
   // the first active line that follows a good EAV, as provisional line 0. The
@@ -447,6 +451,7 @@ module camera_core #(
       frame_pending    <= 1'b0;
       stamp_pending    <= 1'b0;
       counted_index    <= '1;
+      index_zero       <= 1'b0;
       count_known      <= 1'b0;
       provisional      <= 1'b0;
       finish_deferred  <= 1'b0;
@@ -460,6 +465,7 @@ module camera_core #(
         last_line_samples <= '0;
         frame_time        <= '0;
         lines_in_frame    <= '0;
+        frame_has_lines   <= 1'b0;
         frame_seen_start  <= 1'b0;
       end
     end else begin
@@ -482,10 +488,14 @@ module camera_core #(
       if (boundary) begin
         eav_position <= missed_eav ? 2'd0 : 2'd1;
         crc_matched  <= 1'b0;
+        index_zero   <= 1'b0;
         if (counted_index != '1)
           counted_index <= counted_index + 1'b1;
-        if (in_frame && !line_v && lines_in_frame != '1)
-          lines_in_frame <= lines_in_frame + 1'b1;
+        if (in_frame && !line_v) begin
+          frame_has_lines <= 1'b1;
+          if (lines_in_frame != '1)
+            lines_in_frame <= lines_in_frame + 1'b1;
+        end
         if (sav_distance != 2'd2)
           sav_distance <= sav_distance + 1'b1;
         if (missed_eav)
@@ -518,10 +528,12 @@ module camera_core #(
         frame_pending    <= frame_begin;
         stamp_pending    <= 1'b1;
         lines_in_frame   <= '0;
+        frame_has_lines  <= 1'b0;
         missing_armed    <= 1'b0;
       end
       if (frame_begin) begin
         counted_index <= '0;
+        index_zero    <= 1'b1;
         count_known   <= 1'b1;
         provisional   <= 1'b0;
       end
@@ -529,10 +541,12 @@ module camera_core #(
       if (provisional_begin) begin
         frame_start    <= 1'b1;
         stamp_pending  <= 1'b1;
-        lines_in_frame <= '0;
-        counted_index  <= '0;
-        count_known    <= 1'b1;
-        provisional    <= 1'b1;
+        lines_in_frame  <= '0;
+        frame_has_lines <= 1'b0;
+        counted_index   <= '0;
+        index_zero      <= 1'b1;
+        count_known     <= 1'b1;
+        provisional     <= 1'b1;
       end
 
       // A provisional frame ends at the next code, normally the SAV of its first
@@ -608,6 +622,7 @@ module camera_core #(
         eav_position <= 2'd2;
         if (ln_accepted) begin
           counted_index  <= ln_offset;
+          index_zero     <= (ln_value == 11'(FIRST_ACTIVE_LN));
           count_known    <= 1'b1;
           jump_check     <= in_frame && count_known;
           expected_index <= counted_index;
@@ -650,13 +665,14 @@ module camera_core #(
   assign frame_end   = finish_pending;
   assign frame_lines = lines_in_frame;
 
+  // The record register loads in every cycle and is valid only with
+  // log_write, which the timing log alone reads. An enable would hang the 72
+  // record bits on record_now, the restart decision.
   always_ff @(posedge mem_clk) begin
     log_write   <= record_now;
     short_event <= frame_restart || (finish_pending && short_frame);
     long_event  <= finish_pending && long_frame;
-    if (record_now) begin
-      log_record <= {frame_time, lines_in_frame, line_period, frame_errors | record_flags};
-    end
+    log_record  <= {frame_time, lines_in_frame, line_period, frame_errors | record_flags};
     if (mem_rst)
       last_frame_lines <= '0;
     else if (frame_closing)

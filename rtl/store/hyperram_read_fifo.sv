@@ -1,9 +1,10 @@
 // Read-data FIFO from the RWDS strobe to mem_clk.
 // The strobe runs on fabric routing, so its side holds no synchronizer and no
-// full flag, and every hop alternates edges: the LUT RAM is written on a
-// rising edge and the write pointer moves on the falling edge after it. The
-// write side never stalls, because the read side takes a word every mem_clk
-// cycle and DEPTH leaves room for the synchronizer delay.
+// full flag, and every hop alternates edges: a rising edge writes the LUT RAM
+// and publishes the gray pointer past the word, and the falling edge after it
+// takes the binary write address from that gray pointer. The write side never
+// stalls, because the read side takes a word every mem_clk cycle and DEPTH
+// leaves room for the synchronizer delay.
 module hyperram_read_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH_LOG2 = 3
@@ -46,20 +47,23 @@ module hyperram_read_fifo #(
   logic             written = 1'b0;
 
   // Write side
-  // The pointer moves only after a rising edge that wrote, so a falling
-  // strobe edge on its own (the read preamble) changes nothing.
+  // The gray pointer is published on the rising edge that writes the word, and
+  // the binary address follows it on the falling edge. A binary and a gray
+  // register on the same edge once missed hold between neighbouring tiles
+  // (0.83 ns of strobe skew), so no register of this side loads from another
+  // on its own edge. The data and the pointer leave on the same edge, and the
+  // two synchronizer stages give the data two mem_clk periods. A falling edge
+  // without a write before it (the read preamble) reloads the same address.
   always_ff @(posedge rwds) begin
     written <= write_enable;
-    if (write_enable)
+    if (write_enable) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
-  end
-
-  always_ff @(negedge rwds) begin
-    if (written) begin
-      write_binary <= write_binary + 1'b1;
-      write_gray   <= to_gray(write_binary + 1'b1);
+      write_gray <= to_gray(write_binary + 1'b1);
     end
   end
+
+  always_ff @(negedge rwds)
+    write_binary <= from_gray(write_gray);
 
   assign write_advance = written;
 

@@ -23,7 +23,8 @@ module input_line_queue #(
   // camera core
   input  logic                     line_start,
   input  logic [9:0]               line_number,
-  input  logic                     line_number_known,
+  input  logic [9:0]               line_before,
+  input  logic                     line_in_range,
   input  logic                     frame_start,
   input  logic                     sample_valid,
   input  logic [15:0]              sample,
@@ -225,7 +226,6 @@ module input_line_queue #(
   logic [1:0]            previous_slot;
   logic [9:0]            last_handed;
   logic [9:0]            next_line;
-  logic [9:0]            line_before;
   logic                  seen_valid;
   logic [9:0]            last_seen;
   logic                  provisional_armed;
@@ -250,8 +250,10 @@ module input_line_queue #(
   end
 
   // Event decode. Lines handed in a frame only ascend, so a gap exists exactly
-  // when the line before a new one is not the last handed.
-  logic line_in_range;
+  // when the line before a new one is not the last handed. line_in_range
+  // (number known and below ACTIVE_LINES) and line_before (line_number - 1)
+  // come registered beside line_number, so no carry chain of the incoming
+  // number sits in front of the frame decisions.
   logic opening;
   logic in_order;
   logic storable;
@@ -268,13 +270,11 @@ module input_line_queue #(
   logic provisional_close;
   logic cut;
 
-  assign line_in_range = line_number_known && (line_number < 10'(ACTIVE_LINES));
   assign opening       = !lost && line_start && (frame_start || (!in_frame && line_in_range));
   assign in_order      = opening || !seen_valid || (line_number > last_seen);
   assign storable      = !lost && line_start && line_in_range && (opening || in_frame) && in_order;
   assign accept        = storable && free_found && (fifo_count <= (DESCRIPTOR_DEPTH_LOG2+1)'(ACCEPT_LIMIT));
   assign next_line     = last_handed + 10'd1;
-  assign line_before   = line_number - 10'd1;
   assign gap_repeat    = storable && !opening && previous_valid && (line_before != last_handed);
   assign finish_line   = !lost && line_end && filling;
   assign hand_line     = finish_line && line_complete;
@@ -297,11 +297,13 @@ module input_line_queue #(
 
   // A frame closes after the descriptor of its last line, or at its frame end
   // after any tail repeat, in the first cycle without a line start or another
-  // descriptor
+  // descriptor. Opening and gap repeats need a line start, so they are left
+  // out of the test, which keeps the line-number compares off the close and
+  // off the synchronous clears that it drives.
   assign close_at_end  = !lost && in_frame
                          && (frame_end || ((hand_line || incomplete_repeat) && last_seen == 10'(ACTIVE_LINES - 1)));
   assign frame_close   = close_due && in_frame && !line_start
-                         && !(closing || opening || hand_line || gap_repeat || incomplete_repeat || tail_repeat);
+                         && !(closing || hand_line || incomplete_repeat || tail_repeat);
   assign provisional_close = frame_close && frame_provisional && frame_has_lines;
 
   // Descriptor to push, at most one per cycle. A line is handed only while it

@@ -86,7 +86,8 @@ module tbc_channel #(
   // Camera port
   logic        line_start;
   logic [9:0]  line_number;
-  logic        line_number_known;
+  logic [9:0]  line_before;
+  logic        line_in_range;
   logic        cam_frame_start;
   logic        sample_valid;
   logic [15:0] sample;
@@ -132,11 +133,14 @@ module tbc_channel #(
   );
 
   // One register stage between the camera core and the frame store, so that
-  // no path runs from one unit's decode through the other's queue logic
+  // no path runs from one unit's decode through the other's queue logic. The
+  // queue's compares of the incoming line number alone are made here, a cycle
+  // early, and registered beside the number.
   always_ff @(posedge mem_clk) begin
     line_start        <= camera_line_start && !mem_rst;
     line_number       <= camera_line_number;
-    line_number_known <= camera_line_number_known;
+    line_before       <= camera_line_number - 10'd1;
+    line_in_range     <= camera_line_number_known && (camera_line_number < 10'(ACTIVE_LINES));
     cam_frame_start   <= camera_frame_start && !mem_rst;
     sample_valid      <= camera_sample_valid && !mem_rst;
     sample            <= camera_sample;
@@ -207,7 +211,7 @@ module tbc_channel #(
     .BUFFER_STRIDE_WORDS(BUFFER_STRIDE_WORDS)
   ) store (
     .mem_clk, .mem_rst,
-    .line_start, .line_number, .line_number_known, .frame_start(cam_frame_start),
+    .line_start, .line_number, .line_before, .line_in_range, .frame_start(cam_frame_start),
     .sample_valid, .sample, .line_end, .line_complete, .frame_end, .lost(store_lost), .line_period,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length,
     .wdata_request, .wdata, .rdata_valid, .rdata, .done(burst_done), .ready_for_command,
