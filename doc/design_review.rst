@@ -633,23 +633,25 @@ specification was changed for each, and the RTL and model followed.
      - serious
      - A restart needs the line's CRC words, which cover the LN words, to match (Line numbering and
        counts).
-     - restart_no_blanking covers the confirmed restart. Not yet written: a restart line with a bad
-       CRC.
+     - restart_no_blanking (confirmed restart), restart_bad_crc (a bad CRC on a restart line, and
+       a bit error that makes a line read as line 0).
    * - V2
      - A provisional frame whose frame end was lost closed as PARTIAL and kept its seq, so the next
        frame's seq skipped one and looked like a writer restart to the aligner (rejoin up to 122 ms).
      - serious
      - Such a frame is freed and the next frame takes its seq (Writer status, Rejoin). RTL assertion
        on consecutive status seqs.
-     - loss_after_noln, loss_mid_noln, loss_before_noln (assertion in every case). Not yet written:
-       a lost frame end after a provisional rejoin.
+     - loss_after_noln, loss_mid_noln, loss_before_noln (assertion in every case). A lost frame end
+       cannot be produced: the first good code of any later blanking line ends the frame
+       (provisional_end_lost shows it one line late). Not yet written: a loss during a provisional
+       frame.
    * - V3
      - CH_CONTROL.ENABLE = 0 counted as a loss but the aligner "claims nothing and repeats", two
        outcomes for one decide, and a saturated latency without HOLD.
      - serious
      - ENABLE = 0 comes ahead of rules 1 to 4 and repeats as rule 4 does, keeping HOLD (Decision
        rules). RTL assertion: no claim while ENABLE is low.
-     - Not yet written: a testbench case with ENABLE = 0; model unit tests only.
+     - enable_off, and model unit tests.
    * - V4
      - A hold claim that follows a newly completed frame mid-frame had three conflicting rules for
        SUBSTITUTED, src_seq, SHOWN_SEQ and the drop count.
@@ -668,8 +670,7 @@ specification was changed for each, and the RTL and model followed.
        the frame.
      - minor
      - first_line starts at the first line written (Rejoin).
-     - Not yet written: a provisional rejoin whose first line is lost; model unit test
-       rejoin_unwritten_first_line.
+     - provisional_first_line_lost, and model unit test rejoin_unwritten_first_line.
    * - V7
      - The start-time statements for a provisional frame were wrong or missing (early by up to 990 or
        1,650 cycles for 720 lines or more, 120 lines early for 600 lines).

@@ -269,8 +269,10 @@ raster was repeated at 20,358 cycles of latency against the bound of 18,000. The
 and counted as short, with its line count in LINES_PER_FRAME, FRAMES_IN counts the new frame, and
 the new frame's status goes out with event_line = 0. Without LN_ENABLE a restart cannot be seen, and
 the lines after it are stored in the old frame until the next frame start. A restart line whose CRC
-fails is dropped, and so are the lines after it, because their indices are not above the last one
-stored, until the next frame start.
+fails is dropped, and so are the restarted raster's lines whose indices are not above the last one
+stored. Its later lines are above that index and are stored in the old frame, which then holds
+lines of two camera frames without a flag. This needs a restart and a CRC error on the same line,
+and it is listed as a known weakness.
 
 line_period is the number of mem_clk cycles between the SAVs of the last two consecutive lines,
 the latest value and never a filtered one. The core counts the active words of every line (12-bit
@@ -1187,9 +1189,10 @@ provisionally and numbered backwards.
 - The frame ends at the first code after the EAV of the first line with V = 1, normally the SAV of
   the first blanking line, about 720 line periods after the SAV of line 0. The m lines counted are taken to end at line 719. The frame is
   closed as COMPLETE with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719,
-  and the status announces it with event_line = 720 and lost = 0. If the frame end was lost, the
-  next frame start frees the buffer and the new frame takes its seq, so the rejoin then waits for
-  that frame start (69.0 ms and 81.7 ms, as without backward numbering). A loss frees it the same way.
+  and the status announces it with event_line = 720 and lost = 0. A loss before that close frees
+  the buffer and the next frame takes its seq. A frame start cannot end the frame first, because a
+  frame start needs a line with V = 1, whose first good code already ends the frame, one line late
+  at worst when the first blanking line's codes are lost.
 - Lines that were counted but not written (a first line whose SAV was lost, for example) are not
   part of the frame: first_line is the memory line of the first line written, plus line_offset.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
@@ -1438,9 +1441,6 @@ These limits are not met by the design as specified, or the design is not yet bu
    * - Rejoin without line-number words at 25 frames/s
      - 72.4 ms worst to the first whole rejoined frame against 66.67 ms. Rejoined lines appear
        after 40.3 ms. Not reachable by any design without line numbers (72.1 ms by arithmetic).
-   * - Rejoin without line-number words when the frame end is lost
-     - The rejoin waits for the next camera frame start: 69.0 ms at 29.7 frames/s and 81.7 ms at
-       24.75 frames/s against 66.67 ms.
    * - Output enable acts at once
      - CONTROL.OUTPUT_ENABLE reaches the formatters in the cycle the output settings arrive, not at
        a frame boundary, so a segment in progress can be cut short when it changes.

@@ -644,7 +644,6 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
       }
       next.line_number_known = line_usable;
       next.frame_start = frame_pending_before || frame_begin || frame_restart;
-      next.restart = frame_restart;
       c.start_deferred = deferred;
       c.deferred_known = next.line_number_known;
       c.frame_pending = false;

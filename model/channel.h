@@ -35,8 +35,6 @@ struct CorePulses {
   bool frame_start = false;
   // Line number counted from the first complete line after a release without line numbers
   bool provisional = false;
-  // Frame start of a raster restarted without blanking: the open frame is cut
-  bool restart = false;
   bool line_end = false;
   bool line_complete = false;
   bool frame_end = false;
@@ -103,7 +101,7 @@ struct Descriptor {
   bool release_valid = false;
   uint8_t release_slot = 0;
   bool provisional = false;
-  // The open frame is closed as PARTIAL before this open (restart without blanking)
+  // The open frame is provisional and is freed before this open
   bool cut = false;
   LineData data;
 };
@@ -121,6 +119,8 @@ struct QueueState {
   bool seen_valid = false;
   uint16_t last_seen = 0;
   bool frame_opened = false;
+  // A provisionally numbered frame closed in the last cycle and is announced now
+  bool provisional_closed = false;
   bool open_early_possible = false;
   bool open_provisional = false;
   uint8_t frame_seq = 0;
@@ -191,9 +191,6 @@ struct TableState {
   uint8_t grant_seq = 0;
   bool grant_complete = false;
   std::array<std::vector<LineData>, 3> memory;
-  // A provisionally numbered frame was closed and is to be announced
-  bool announce = false;
-  uint8_t announce_seq = 0;
   uint64_t frames_written = 0;
   uint64_t partial_frames = 0;
 };
@@ -380,6 +377,8 @@ struct AlignerState {
 
   bool go_pending = false;
   bool recheck_armed = false;
+  // The hold claim of the loss check at go, which arms no re-run
+  bool recheck_claim = false;
   bool claim_send = false;
   bool claim_hold = false;
   uint8_t claim_seq = 0;
@@ -616,8 +615,7 @@ class ChannelSim {
   int64_t core_step_ = -2;
   bool q_frame_opened_ = false;
   bool q_opened_provisional_ = false;
-  bool announce_visible_ = false;
-  uint8_t announce_seq_visible_ = 0;
+  bool q_provisional_closed_ = false;
   uint8_t queue_seq_visible_ = 0;
   uint8_t complete_seq_visible_ = 0;
   bool complete_valid_visible_ = false;

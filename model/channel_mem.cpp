@@ -69,7 +69,7 @@ void ChannelSim::mem_reset_enter(int64_t cycle) {
   core_staged_ = CorePulses();
   q_frame_opened_ = false;
   q_opened_provisional_ = false;
-  announce_visible_ = false;
+  q_provisional_closed_ = false;
   queue_seq_visible_ = 0;
   complete_seq_visible_ = 0;
   complete_valid_visible_ = false;
@@ -423,7 +423,7 @@ void ChannelSim::mem_step(int64_t k) {
 
   bool push = closing || opening || hand_line || gap_repeat || incomplete_repeat || tail_repeat || frame_close;
   Descriptor entry;
-  entry.kind = closing ? ((q.frame_ended || q.close_due) ? KIND_END : KIND_CLOSE)
+  entry.kind = closing ? (((q.frame_ended || q.close_due) && !q.open_provisional) ? KIND_END : KIND_CLOSE)
                : opening ? KIND_OPEN : frame_close ? KIND_END : KIND_LINE;
   entry.slot = hand_line ? q.filling_slot : q.previous_slot;
   entry.first_line = hand_line ? q.last_seen : next_line;
@@ -433,7 +433,7 @@ void ChannelSim::mem_step(int64_t k) {
   entry.release_slot = q.previous_slot;
   entry.data = hand_line ? p.data : q.slot_data[q.previous_slot];
   entry.provisional = opening && p.provisional;
-  entry.cut = opening && p.restart && q.in_frame;
+  entry.cut = opening && q.in_frame && q.open_provisional;
 
   // Writer, combinational part
   WriterState& w = writer_;
@@ -707,7 +707,8 @@ void ChannelSim::mem_step(int64_t k) {
     q.pending = push;
     q.pending_entry = entry;
     q.frame_opened = opening;
-    if (closing && (q.frame_ended || q.close_due) && q.frame_has_lines) {
+    q.provisional_closed = frame_close && q.open_provisional && q.frame_has_lines;
+    if (closing && (q.frame_ended || q.close_due) && !q.open_provisional && q.frame_has_lines) {
       q.announced_complete_valid = true;
       q.announced_complete_seq = q.frame_seq;
     }
@@ -735,7 +736,7 @@ void ChannelSim::mem_step(int64_t k) {
                       static_cast<long long>(mem_ps(k)));
         notes_.push_back(text);
         bool reuse = was_in_frame && provisional_open;
-        if (was_in_frame && had_lines && !p.restart && !reuse) {
+        if (was_in_frame && had_lines && !reuse) {
           q.announced_complete_valid = true;
           q.announced_complete_seq = q.frame_seq;
         } else if (static_cast<uint8_t>(q.frame_seq + 1 - q.announced_complete_seq) >= STALE_DISTANCE) {
@@ -786,6 +787,8 @@ void ChannelSim::mem_step(int64_t k) {
       q.in_frame = false;
       q.filling = false;
       q.previous_valid = false;
+      if (q.provisional_closed)
+        q.event_line = static_cast<uint16_t>(lines_);
       if (had_lines) {
         q.announced_complete_valid = true;
         q.announced_complete_seq = q.frame_seq;
@@ -811,10 +814,11 @@ void ChannelSim::mem_step(int64_t k) {
     }
     // A status goes out at every frame open and when a loss is declared; the lost flag falls
     // only with the status of the frame that follows. A provisionally numbered frame is
-    // announced at its close instead of its open, with event_line at the end of the frame.
+    // announced when the input queue closes it, with event_line at the end of the frame. The
+    // writer's table close comes later, after the descriptors ahead of the close.
     bool loss_declared = s.lost_now && !s.lost_before;
     bool opened = q_frame_opened_ && !q_opened_provisional_;
-    s.send = opened || loss_declared || announce_visible_;
+    s.send = opened || loss_declared || q_provisional_closed_;
     if (s.send) {
       s.fields.seq = queue_seq_visible_;
       s.fields.line_period = store_period;
@@ -825,19 +829,11 @@ void ChannelSim::mem_step(int64_t k) {
       s.fields.complete_valid = complete_valid_visible_;
       s.fields.event_line = event_line_visible_;
       s.fields.early_possible = opened && queue_.open_early_possible;
-      if (announce_visible_ && !opened && !loss_declared) {
-        s.fields.seq = announce_seq_visible_;
-        s.fields.complete_seq = announce_seq_visible_;
-        s.fields.complete_valid = true;
-        s.fields.event_line = static_cast<uint16_t>(lines_);
-      }
     }
     s.lost_before = s.lost_now;
     s.lost_now = lost;
   }
-  announce_visible_ = table_.announce && !mem_rst;
-  announce_seq_visible_ = table_.announce_seq;
-  table_.announce = false;
+  q_provisional_closed_ = queue_.provisional_closed && !mem_rst;
   q_opened_provisional_ = queue_.frame_opened && queue_.open_provisional;
   q_frame_opened_ = queue_.frame_opened;
   queue_seq_visible_ = queue_.frame_seq;
@@ -956,7 +952,8 @@ void ChannelSim::mem_step(int64_t k) {
                 (rd.step == ReaderState::IDLE && (rd.go_pending || (rd.active && rd.settle > 0) ||
                                                   (rd.active && write_ready))) ||
                 scheduler_.phase == SchedulerState::COMMAND || write_line_pending_ ||
-                (status_.waiting && k + 1 >= status_.busy_until) || announce_visible_ || table_.announce;
+                (status_.waiting && k + 1 >= status_.busy_until) || q_provisional_closed_ ||
+                queue_.provisional_closed;
   if (table_.grant_send)
     send_grant(k);
   if (active)
@@ -1143,8 +1140,6 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
             v.last_line[wb] = static_cast<uint16_t>(lines_ - 1);
             v.line_offset[wb] = offset;
             v.provisional[wb] = false;
-            t.announce = true;
-            t.announce_seq = v.seq[wb];
             // A standing hold claim moves to the rejoined frame at once
             if (v.claimed_valid && v.claim_hold) {
               v.claimed_buffer = wb;

@@ -354,8 +354,6 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
         x.decide_have_status = a.have_status;
         x.decide_resync = a.resync;
         x.decide_writer_known = lookup_hit;
-        const StampEntry& complete_stamp = a.stamps[a.complete_seq & 3];
-        x.decide_complete_known = complete_stamp.valid && complete_stamp.seq == a.complete_seq;
         x.decide_enable = settings.enable;
         // Bit 7 of guard and band is ignored
         x.decide_guard = settings.guard_lines & 0x7F;
@@ -370,6 +368,7 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
         }
         x.rerun = !decide;
         x.recheck_armed = false;
+        x.recheck_claim = false;
         x.hold_armed = false;
         x.state = AlignerState::SCALE;
       } else if (a.go_pending) {
@@ -380,6 +379,7 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
           x.next_hold = true;
           x.next_lost = true;
           x.rerun = false;
+          x.recheck_claim = true;
           x.state = AlignerState::CLAIM;
           x.pending.claimed = true;
           x.pending.claim_hold = true;
@@ -391,10 +391,14 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       }
       break;
 
-    case AlignerState::SCALE:
+    case AlignerState::SCALE: {
+      // The newest complete frame is looked up one cycle after decide
+      const StampEntry& complete_stamp = a.stamps[a.decide_complete_seq & 3];
+      x.decide_complete_known = complete_stamp.valid && complete_stamp.seq == a.decide_complete_seq;
       x.phase = a.next_start - a.decide_time;
       x.state = AlignerState::EXCESS;
       break;
+    }
 
     case AlignerState::EXCESS:
       x.accumulator = 0;
@@ -431,12 +435,16 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       break;
 
     case AlignerState::CHOOSE:
-      // A re-run clears HOLD and LOST only through a granted claim
       // A repeat keeps HOLD when the frame shown now has it, and so does ENABLE = 0, which
-      // makes no claim ahead of every rule
+      // makes no claim ahead of every rule. A shown frame found not valid stays so until a
+      // claim is granted, and a re-run changes the flags only through a granted claim.
       if (!a.rerun) {
         x.next_lost = a.decide_lost;
         x.next_hold = a.decide_enable ? (choose_hold || (choose_repeat && a.cur_held)) : a.cur_held;
+        if (!previous_valid) {
+          x.next_valid = false;
+          x.next_repeat = false;
+        }
       }
       x.recheck_armed = a.decide_enable && !choose_hold;
       x.claim_hold = choose_hold;
@@ -510,11 +518,12 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       x.next_latency = latency_clip(a.latency_cycles, a.next_valid && a.next_time_known);
       if (a.latency_cycles >> 23)
         x.next_time_known = false;
-      // A repeat with a saturated latency is held rather than shown stale
-      if (a.next_repeat && x.next_latency == LATENCY_UNKNOWN)
+      // A frame with a saturated latency is held rather than shown stale
+      if (x.next_latency == LATENCY_UNKNOWN)
         x.next_hold = true;
-      // The re-check at go runs the choice again for every decision flagged HOLD
-      if (!a.rerun)
+      // Only the decide pass arms the re-run at go, once for a decision flagged HOLD, and the
+      // hold claim of the loss check at go does not arm it
+      if (!a.rerun && !a.recheck_claim)
         x.hold_armed = x.next_hold;
       x.state = AlignerState::IDLE;
       // Latency values for every landing of the stamp still open

@@ -96,6 +96,8 @@ module camera_generator #(
     bit v = !line_is_active(line_number);
     int eav_mask = tb_code_plan(CAMERA, frame_index, line_number, 1);
     int sav_mask = tb_code_plan(CAMERA, frame_index, line_number, 0);
+    int ln_mask = tb_code_plan(CAMERA, frame_index, line_number, 2);
+    int crc_mask = tb_code_plan(CAMERA, frame_index, line_number, 3);
     byte unsigned eav = timing_code(v, 1'b1);
     byte unsigned sav = timing_code(v, 1'b0);
     byte unsigned ln0 = {~line_number[6], line_number[6:0]};
@@ -121,9 +123,9 @@ module camera_generator #(
     line_bytes[2] = 8'h00;
     line_bytes[3] = eav ^ 8'(eav_mask);
     if (send_ln != 0) begin
-      line_bytes[4] = ln0;
+      line_bytes[4] = ln0 ^ 8'(ln_mask);
       line_bytes[5] = ln1;
-      line_bytes[6] = {~crc[6], crc[6:0]};
+      line_bytes[6] = {~crc[6], crc[6:0]} ^ 8'(crc_mask);
       line_bytes[7] = {~crc[13], crc[13:7]};
     end
     line_bytes[sav_slot - 4] = 8'hFF;
@@ -141,7 +143,9 @@ module camera_generator #(
     line_active = !v;
     line_frame = frame_index;
     line_stored = line_number - FIRST_ACTIVE_LN;
-    line_sav_good = !uncorrectable(sav_mask);
+    // A case plants a line-number error only where the wrong number is not above the last line
+    // stored, so the receiver drops the line and it is reported lost
+    line_sav_good = !uncorrectable(sav_mask) && !(send_ln != 0 && ln_mask != 0);
   endfunction
 
   // Step to the next line of the raster

@@ -258,6 +258,8 @@ module tb #(
 
   string case_name;
   int    run_frames;
+  logic [31:0] crc_errors_before;
+  logic [31:0] dropped_before;
 
   task automatic case_steady();
     run_frames = 8;
@@ -444,6 +446,139 @@ module tb #(
     run_frames = 6;
   endtask
 
+  // Camera 4: a restart whose restart line fails its CRC, and a line-number error that reads as
+  // line 0 in mid-frame. Neither may start a frame.
+  task automatic case_restart_bad_crc();
+    int first = FIRST_ACTIVE_LN;
+    host.read_register(16'(channel_base(4) + 16'h24), crc_errors_before);
+    host.read_register(16'(channel_base(4) + 16'h18), dropped_before);
+    tb_plan_frame(4, 3, -1, ACTIVE_LINES / 2);
+    tb_plan_code(4, 4, first, 3, 32'h01);
+    tb_plan_code(4, 6, first + 8, 2, 32'h08);
+    checker_disturb(8'h10, now_ps(), 0);
+    fork
+      begin
+        wait_output_frames(10);
+        checker_undisturb(8'h10, now_ps(), SETTLE_FRAMES);
+      end
+    join_none
+    run_frames = 14;
+  endtask
+
+  task automatic check_crc_counters();
+    logic [31:0] crc_errors;
+    logic [31:0] dropped;
+    logic [31:0] frames;
+    host.read_register(16'(channel_base(4) + 16'h24), crc_errors);
+    host.read_register(16'(channel_base(4) + 16'h18), dropped);
+    host.read_register(16'(channel_base(4) + 16'h0C), frames);
+    crc_errors -= crc_errors_before;
+    dropped -= dropped_before;
+    checker_info($sformatf("channel 4: CRC_ERRORS +%0d, DROPPED_LINES +%0d, FRAMES_IN %0d", crc_errors, dropped,
+                           frames));
+    // The restart line and the 11 lines after it are not above line 11 of the cut frame, and the
+    // line that reads as line 0 is dropped too
+    if (crc_errors != 2 || dropped < ACTIVE_LINES / 2 + 1)
+      checker_error("registers", $sformatf("channel 4: CRC_ERRORS +%0d (2 planted), DROPPED_LINES +%0d (at least %0d)",
+                                           crc_errors, dropped, ACTIVE_LINES / 2 + 1));
+    else
+      checker_pass("registers", 1);
+  endtask
+
+  // CH_CONTROL.ENABLE of channel 2 cleared for one output frame: a loss without a clock stop
+  task automatic case_enable_off();
+    int          c = 2;
+    logic [31:0] losses_before;
+    logic [31:0] losses;
+    logic [31:0] status;
+    logic [31:0] shown;
+    logic [31:0] value;
+    wait_output_frames(4);
+    host.read_register(16'(channel_base(c) + 16'h30), losses_before);
+    host.write_register(16'h0010, 32'hFFFF_FFFF);
+    wait_output_line(ACTIVE_LINES / 2);
+    host.read_register(16'(channel_base(c) + 16'h04), shown);
+
+    // The model interface carries no ENABLE, so the capture hold goes to the model as a soft
+    // reset, which it holds by rule 1 where the aligner repeats without a claim
+    checker_disturb(1 << c, now_ps(), 0);
+    checker_control(c, 1, 1, GUARD_LINES, 16, now_ps());
+    host.write_register(16'(channel_base(c)), 32'h0010_0A02);
+    host.read_register(16'h000C, status);
+    if (status[8 + c] !== 1'b1)
+      checker_error("registers", $sformatf("STATUS reads 0x%08h with ENABLE of channel %0d cleared", status, c));
+    else
+      checker_pass("registers", 1);
+
+    // The decide after the write repeats the frame shown, without a claim
+    wait_output_frames(1);
+    wait_output_line(2);
+    host.read_register(16'(channel_base(c) + 16'h04), value);
+    checker_info($sformatf("channel %0d: CH_STATUS 0x%08h before ENABLE = 0, 0x%08h after", c, shown, value));
+    if (value[1:0] !== 2'b11 || value[3] !== shown[3] || value[15:8] !== shown[15:8])
+      checker_error("registers", $sformatf({"channel %0d: CH_STATUS 0x%08h with ENABLE = 0 after 0x%08h, expected ",
+                                            "REPEAT, LOST, HOLD and SHOWN_SEQ kept"}, c, value, shown));
+    else
+      checker_pass("registers", 1);
+
+    wait_output_line(ACTIVE_LINES / 2);
+    host.write_register(16'(channel_base(c)), 32'h0010_0A03);
+    checker_control(c, 0, 1, GUARD_LINES, 16, now_ps());
+    checker_undisturb(1 << c, now_ps(), SETTLE_FRAMES);
+
+    wait_output_frames(2);
+    host.read_register(16'(channel_base(c) + 16'h30), losses);
+    host.read_register(16'h000C, status);
+    host.read_register(16'h0010, value);
+    checker_info($sformatf("channel %0d: LOSSES %0d -> %0d, STATUS 0x%08h, IRQ_STATUS 0x%08h", c, losses_before,
+                           losses, status, value));
+    if (losses - losses_before != 1)
+      checker_error("registers", $sformatf("channel %0d: LOSSES went from %0d to %0d", c, losses_before, losses));
+    else
+      checker_pass("registers", 1);
+    if (status[15:8] !== 8'h00)
+      checker_error("registers", $sformatf("STATUS reads 0x%08h after ENABLE returned", status));
+    else
+      checker_pass("registers", 1);
+    if (value[23:8] !== 16'((32'h10100 << c) >> 8))
+      checker_error("registers", $sformatf("IRQ_STATUS reads 0x%08h, expected LOSS and REJOIN of channel %0d only",
+                                           value, c));
+    else
+      checker_pass("registers", 1);
+    run_frames = 5;
+  endtask
+
+  // Camera 1 without line numbers stops and returns in mid-frame. end_lost: the first blanking
+  // line of the frame after the return has its EAV and SAV uncorrectable. Otherwise the SAV of
+  // the first line numbered after the capture release is uncorrectable.
+  task automatic case_provisional(input bit end_lost);
+    int resume_line = FIRST_ACTIVE_LN + ACTIVE_LINES / 2;
+    int resumed_frame;
+    // The capture leaves reset 64 heartbeat toggles (1024 camera clocks) after the return, so
+    // the first EAV after that begins this line
+    int release_line = resume_line + 1024 / LINE_CLOCKS_30 + 1;
+    checker_watch_loss(1);
+    host.write_register(16'(channel_base(1)), 32'h0010_0A01);
+    checker_control(1, 0, 0, GUARD_LINES, 16, now_ps());
+    wait_output_frames(4);
+    wait_output_line(ACTIVE_LINES / 2);
+    checker_disturb(8'h02, now_ps(), 0);
+    camera_resume_line[1] = resume_line;
+    camera_stop[1] = 1'b1;
+    wait_ns(1.5 * FRAME_NS);
+    resumed_frame = camera[1].generator.frame_index + 1;
+    if (end_lost) begin
+      tb_plan_code(1, resumed_frame, FIRST_ACTIVE_LN + ACTIVE_LINES, 1, 32'h21);
+      tb_plan_code(1, resumed_frame, FIRST_ACTIVE_LN + ACTIVE_LINES, 0, 32'h21);
+    end else begin
+      tb_plan_code(1, resumed_frame, release_line, 0, 32'h21);
+    end
+    checker_info($sformatf("camera 1 resumes frame %0d at line %0d", resumed_frame, resume_line));
+    camera_stop[1] = 1'b0;
+    checker_undisturb(8'h02, now_ps(), SETTLE_FRAMES);
+    run_frames = 6;
+  endtask
+
   task automatic case_corrupted_codes();
     int first = FIRST_ACTIVE_LN;
     // Camera 3: two corrected codes and two uncorrectable ones inside frame 3
@@ -559,6 +694,10 @@ module tb #(
       "loss_before_noln": case_loss("before", 1'b0);
       "loss_mid_noln": case_loss("mid", 1'b0);
       "corrupted_codes": case_corrupted_codes();
+      "restart_bad_crc": case_restart_bad_crc();
+      "enable_off": case_enable_off();
+      "provisional_end_lost": case_provisional(1'b1);
+      "provisional_first_line_lost": case_provisional(1'b0);
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
@@ -566,6 +705,8 @@ module tb #(
     wait_output_frames(run_frames);
     if (case_name == "corrupted_codes")
       check_code_counters();
+    if (case_name == "restart_bad_crc")
+      check_crc_counters();
     wait_output_frames(1);
 
     -> finishing;

@@ -646,21 +646,30 @@ int main(int argc, char** argv) {
   });
 
   // Camera frame 3 restarts its raster after 10 active lines, with line numbers and a
-  // matching CRC. The cut frame h + 1 closes PARTIAL and counts as short, and because it never
-  // becomes the newest complete frame, frame 4 repeats h (W = h + 2 fails the banded phase and
-  // C is h). Frame 5 takes h + 2 with one frame dropped. With the CRC word after the line
-  // number 0 in error (a corrected EAV), the restart is not seen: the lines numbered 0 to 9
-  // are dropped, the rest go into the old frame, which closes COMPLETE and counts as long.
-  run_test("restart_without_blanking_cuts_frame", [](Result& r) {
+  // matching CRC. The cut frame h + 1 closes as a short COMPLETE frame and counts as short, so
+  // at the decide of frame 4 it is the newest complete frame and is claimed by rule 3: its
+  // lines 10 to 23 repeat its line 9. Frame 5 takes the restarted frame h + 2 with nothing
+  // dropped, 20 lines (6,000 cycles) later in the camera raster, so within 2 x 9,000 cycles.
+  // With the CRC word after the line number 0 in error (a corrected EAV), the restart is not
+  // seen: the lines numbered 0 to 9 are dropped, the rest go into the old frame, which closes
+  // COMPLETE and counts as long.
+  run_test("restart_without_blanking_closes_short", [](Result& r) {
     DriverRun run = run_driver("restart", std::string(kSteadyCi) + "restart 0 3 10\nrun 8\n");
     if (!ran(r, run, 8))
       return;
-    int held = run.frames[3].seq;
-    r.equal("frame 4 seq", run.frames[4].seq, held);
-    r.truth("frame 4 --R- (got " + run.frames[4].flags + ")", run.frames[4].flags == "--R-");
-    r.equal("frame 5 seq", run.frames[5].seq, held + 2);
-    r.equal("frame 5 dropped", run.frames[5].dropped, 1);
-    r.equal("partial_frames", run.counters["partial_frames"], 1);
+    int cut = run.frames[3].seq + 1;
+    std::string name = "seq " + std::to_string(cut);
+    r.equal("frame 4 seq (cut frame)", run.frames[4].seq, cut);
+    r.truth("frame 4 ---- (got " + run.frames[4].flags + ")", run.frames[4].flags == "----");
+    r.truth("frame 4 lines 0-9 " + name + " and a tail ending 23 " + name + " at -14 (got " + run.frames[4].lines + ")",
+            run.frames[4].lines.rfind("0-9 " + name + ", 10 " + name + " at -1", 0) == 0 &&
+                run.frames[4].lines.find("23 " + name + " at -14") != std::string::npos &&
+                run.frames[4].lines.find("subst") == std::string::npos);
+    r.equal("frame 5 seq", run.frames[5].seq, cut + 1);
+    r.truth("frame 5 ---- (got " + run.frames[5].flags + ")", run.frames[5].flags == "----");
+    r.within("frame 5 latency", run.frames[5].latency, kCiPhaseLow + 6000, kCiPhaseHigh + 6000);
+    r.equal("partial_frames", run.counters["partial_frames"], 0);
+    r.equal("frames_written", run.counters["frames_written"], 8);
     r.equal("short_frames", run.counters["short_frames"], 1);
     r.equal("long_frames", run.counters["long_frames"], 0);
     r.equal("frames_in", run.counters["frames_in"], 8);
@@ -675,6 +684,57 @@ int main(int argc, char** argv) {
     r.equal("long_frames", run.counters["long_frames"], 1);
     r.equal("crc_errors", run.counters["crc_errors"], 1);
     r.equal("frames_in", run.counters["frames_in"], 7);
+  });
+
+  // ENABLE = 0 from now 30,000 holds the capture as a loss, and the memory reset from 440 us
+  // to 442 us restarts the writer, whose first status (seq 0) does not follow the shown seq 3.
+  // The decide of frame 4 finds cur not valid and, with ENABLE = 0, claims nothing: cur stays
+  // not valid, so frames 4 and 5 show no frame, with no REPEAT, a saturated latency and
+  // therefore HOLD, and LOST from the writer. ENABLE = 1 from now 48,000 lets the decide of
+  // frame 6 claim W, and the granted claim of a camera frame clears HOLD and LOST.
+  run_test("cur_not_valid_stays_until_grant", [](Result& r) {
+    DriverRun run = run_driver("cur_not_valid",
+                               std::string(kSteadyCi) + "settings 0 30000 enable 0\nsettings 0 48000 enable 1\n"
+                                                        "mem_reset 440000000 442000000\nrun 8\n");
+    if (!ran(r, run, 8))
+      return;
+    r.equal("frame 3 seq", run.frames[3].seq, 3);
+    for (int k = 4; k < 6; ++k) {
+      std::string at = "frame " + std::to_string(k);
+      r.truth(at + " shows no frame", !run.frames[k].valid);
+      r.truth(at + " H--L (got " + run.frames[k].flags + ")", run.frames[k].flags == "H--L");
+      r.equal(at + " latency (saturated)", run.frames[k].latency, 8388607);
+      r.truth(at + " lines black (got " + run.frames[k].lines + ")", run.frames[k].lines == "0-23 black");
+    }
+    r.equal("frame 6 seq", run.frames[6].seq, 1);
+    r.truth("frame 6 ---- (got " + run.frames[6].flags + ")", run.frames[6].flags == "----");
+    r.equal("frame 7 seq", run.frames[7].seq, 2);
+    r.equal("repeated_frames", run.counters["repeated_frames"], 0);
+    r.equal("losses (ENABLE = 0)", run.counters["losses"], 1);
+  });
+
+  // Full raster. The decide of frame 3 (now 7,326,000) comes before the clock stop at
+  // 98.7 ms, so it claims W = h + 1 without HOLD. The loss status lands at about now
+  // 7,328,660, and the clock returns at 98.9 ms at camera line 300, so the rejoined frame
+  // opens at stored line 275 and its status (lost = 0) lands at about now 7,348,660, both
+  // before go at now 7,411,800. The first check at go claims hold, and that hold claim does not
+  // arm the second check, so frame 3 stays held (H-RL) although the camera is back. Frame 4
+  // takes the newest frame with the PARTIAL and the rejoined frame dropped.
+  run_test("hold_claim_at_go_does_not_arm_rerun", [](Result& r) {
+    DriverRun run = run_driver("hold_at_go",
+                               "raster full\nchannels 1\ncamera 0 line_clocks 3300 start 0 line 1 resume 300\n"
+                               "stop 0 98700000000 98900000000\nprint notes\nrun 6\n");
+    if (!ran(r, run, 6))
+      return;
+    int held = run.frames[2].seq;
+    r.truth("hold claimed at go", run.text.find("loss after decide, hold claimed again at go") != std::string::npos);
+    r.truth("no re-run at go", run.text.find("decided again at go") == std::string::npos);
+    r.equal("frame 3 seq (held)", run.frames[3].seq, held);
+    r.truth("frame 3 H-RL (got " + run.frames[3].flags + ")", run.frames[3].flags == "H-RL");
+    r.equal("frame 4 seq", run.frames[4].seq, held + 3);
+    r.truth("frame 4 -D-- (got " + run.frames[4].flags + ")", run.frames[4].flags == "-D--");
+    r.equal("frame 4 dropped", run.frames[4].dropped, 2);
+    r.truth("frame 5 ---- (got " + run.frames[5].flags + ")", run.frames[5].flags == "----");
   });
 
   std::printf("%d passed, %d failed\n", passed, failed);
