@@ -196,7 +196,9 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
    * - rwds to mem_clk
      - read words
      - eight-entry gray-pointer FIFO, written only while the read gate is open, two-flop
-       synchronizers
+       synchronizers. The gray pointer moves on the rising strobe edge that writes the word and
+       the binary address follows on the falling edge, so no register on the strobe loads from
+       another on the same edge
      - each pointer bit below 10 ns; data registers below two mem_clk periods
    * - mem_clk to rwds
      - read gate
@@ -291,8 +293,10 @@ Reset tree
      - rst_n or memory PLL not locked
      - three-stage synchronizer on mem_clk, then one register per channel. The mem_clk_90 enable
        register follows a mem_clk register that this reset clears, so CK idles low within two
-       cycles. The rwds-domain FIFO write pointers reset asynchronously and are released while
-       the strobe is quiet, since no burst runs until the PHY's power-up has finished.
+       cycles. The rwds-domain FIFO write pointers are never reset: they start from their
+       configuration value, and the reader takes the write pointer afresh (flush) at every burst.
+       The read gate closes on the third mem_clk edge after CK stops, from a history of CK that no
+       reset touches, so it never closes while the strobe still toggles.
    * - out_clk, out_fwd_clk
      - rst_n or output PLL not locked
      - three-stage synchronizer on out_clk, then one register per channel. The out_fwd_clk enable

@@ -604,9 +604,10 @@ each further 32  MOSI or MISO  next word at address + 4 (wraps at 0xFFFF)
 
 A write of a word takes effect in the ctrl_clk cycle after its 32nd bit has
 been sampled. A word cut short by CS# rising is discarded. An unknown command
-is ignored up to CS# rising. MISO is 0 while CS# is high and carries read data
-during the data words of a read. Outside them, while CS# is low, its value has
-no meaning.
+is ignored up to CS# rising. MISO is 0 while CS# is high and through the
+command and address bytes, and carries read data during the data words of a
+read. A read cut short by a PLL lock loss returns 0 when no word has been read
+since the control reset.
 
 A read takes a snapshot. The first word is asked for when the last address bit
 has been sampled, and each further word when the word before it starts, so
@@ -1009,10 +1010,11 @@ resource, and what happens. Cycle figures are in the clock of the resource.
      - The W1C clears it. The event is still counted in its counter.
    * - Camera loss and the output frame decision
      - A writer status counts for decide only if it reached the aligner at
-       least two out_clk cycles before decide. If the decision was not
-       flagged HOLD, a loss reported after that, up to the go event 4 lines
-       before the frame, makes the aligner claim hold, and the frame is
-       flagged HOLD and LOST even if the camera is back by go. If the
+       least two out_clk cycles before decide. If the decision did not
+       claim hold (a claim of W or C, or a repeat), a loss reported after
+       that, up to the go event 4 lines before the frame, makes the aligner
+       claim hold, and the frame is flagged HOLD and LOST even if the camera
+       is back by go. If the
        decision was flagged HOLD, a rejoin reported in that time with the
        camera still running at go makes the aligner decide again at go.
        Later changes take effect one frame later, with missing lines

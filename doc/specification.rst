@@ -898,8 +898,8 @@ At go the aligner checks again, both ways:
   lost = 1 has been seen since decide, the decide cycle included, it claims hold before it sends
   go, and the frame is flagged HOLD and LOST. A camera that is lost and back again between decide
   and go is therefore held for one frame.
-- If the decision was flagged HOLD (a hold claim, a repeat that keeps HOLD, or a saturated
-  repeat), a status with lost = 0 has been seen since decide and the camera is not lost at go, it
+- If the decision was flagged HOLD (a hold claim, a repeat that keeps HOLD, or a frame whose
+  latency has saturated), a status with lost = 0 has been seen since decide and the camera is not lost at go, it
   runs the choice again with the same rules and the same T_next (claim, grant, then go), once per
   decide. HOLD and LOST clear if a claim of W or C is granted. A hold claim made by the first check
   does not arm the second, so a camera lost and back between decide and go stays held for the frame.
@@ -1187,7 +1187,10 @@ provisionally and numbered backwards.
   wait for a measured line period. Line q is stored at memory line q, and the input queue drops
   q >= 720. The opening frame start is not counted in FRAMES_IN.
 - The frame ends at the first code after the EAV of the first line with V = 1, normally the SAV of
-  the first blanking line, about 720 line periods after the SAV of line 0. The m lines counted are taken to end at line 719. The frame is
+  the first blanking line, about 720 line periods after the SAV of line 0. The frame is announced
+  when the input queue closes it, not when the writer closes its buffer. Counting the mem_clk cycle
+  in which the core takes that code as cycle 0, the status request toggles at the end of cycle 6,
+  one cycle later than for a frame opened at a SAV, and the status arrives like any other. The m lines counted are taken to end at line 719. The frame is
   closed as COMPLETE with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719,
   and the status announces it with event_line = 720 and lost = 0. A loss before that close frees
   the buffer and the next frame takes its seq. A frame start cannot end the frame first, because a
@@ -1305,6 +1308,8 @@ single-domain reset:
    * - Memory (all channels)
      - board reset, memory PLL lock lost
      - CS# returns high and CK idles, ending any burst, and the PHY repeats its power-up sequence.
+       The read gate closes on the third mem_clk edge after CK stops, 30 ns after the reset edge,
+       once the strobe is quiet.
        The buffer tables return to FREE, so all stored frames are lost. The pin sides are held in
        reset. The output side keeps its raster: no line arrives in the output line queues, so every
        segment is sent black with LATE until the first go after the release restarts the read
