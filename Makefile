@@ -8,7 +8,7 @@ RTL_FILES := $(shell cat flow/rtl.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
 LINT_WAIVERS := -Wno-PROCASSINIT -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD -Irtl/output
 
-.PHONY: ci lint pins flowcheck routed-test model-gate sim-gate sim-quick faults synth pack model pnr clean
+.PHONY: ci lint pins flowcheck routed-test model-gate sim-gate sim-quick faults synth pack model pnr clean coverage
 
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint pins flowcheck routed-test model-gate pack sim-gate fourstate faults
@@ -56,6 +56,19 @@ sim-gate: tb-build
 	  --logs $(TB_DIR)/logs --jobs $(TB_JOBS) --seed $(TB_SEED) > $(TB_DIR)/run.txt; \
 	  cat $(TB_DIR)/run.txt
 	python3 scripts/known_misses.py tb $(TB_DIR)/run.txt
+
+# Line coverage of the RTL over the CI case list (outside CI): one coverage file per case,
+# merged, and judged against the 90 % of the requirements
+COVERAGE_RUNS := $(BUILD)/coverage
+coverage: tb-coverage
+	rm -rf $(COVERAGE_RUNS) && mkdir -p $(COVERAGE_RUNS)
+	grep -v '^#' tests/cases/tb/ci.list | awk 'NF {print $$1}' > $(COVERAGE_RUNS)/cases.txt
+	xargs -P $(TB_JOBS) -I{} sh -c '$(TB_DIR)/coverage/Vtb +case={} +seed=$(TB_SEED) \
+	  +verilator+coverage+file+$(COVERAGE_RUNS)/{}.dat > $(COVERAGE_RUNS)/{}.log 2>&1' < $(COVERAGE_RUNS)/cases.txt
+	for name in $$(cat $(COVERAGE_RUNS)/cases.txt); do \
+	  test -s $(COVERAGE_RUNS)/$$name.dat || { echo "coverage: no coverage file from $$name"; exit 1; }; done
+	verilator_coverage --write $(COVERAGE_RUNS)/merged.dat $(COVERAGE_RUNS)/*.dat
+	python3 scripts/coverage_summary.py $(COVERAGE_RUNS)/merged.dat
 
 # Steady case alone, the check that planted RTL faults must fail
 sim-quick: tb-build
