@@ -45,7 +45,22 @@ module async_fifo_gray #(
   endfunction
 
   sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_write (.clk(read_clk), .d(write_gray), .q(write_gray_sync));
-  sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_sync));
+  // On a fabric-routed write clock the skew between neighbouring tiles can
+  // exceed the hold margin of a direct flop-to-flop hop, so the second stage of
+  // the read pointer's synchronizer takes the falling edge there.
+  if (WRITE_ON_FALLING_EDGE) begin : fabric_sync
+    logic [DEPTH_LOG2:0] read_gray_first;
+    (* async_reg = "true" *) logic [DEPTH_LOG2:0] read_gray_second;
+
+    sync_bits #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_first));
+
+    always_ff @(negedge write_clk)
+      read_gray_second <= read_gray_first;
+
+    assign read_gray_sync = read_gray_second;
+  end else begin : clock_sync
+    sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_sync));
+  end
 
   // Write side
   assign full = (write_gray == {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]});

@@ -107,18 +107,36 @@ module input_line_queue #(
 
   logic [ADDRESS_WIDTH-1:0] store_address;
   logic                     store_enable;
-  logic [BANK_WIDTH-1:0]    store_bank;
   logic [BANK_WIDTH-1:0]    read_bank;
   logic [BANK_WIDTH-1:0]    read_bank_first;
   logic [BANK_WIDTH-1:0]    read_bank_second;
   logic [BANKS-1:0][15:0]   bank_stage;
 
   if (BANKS > 1) begin : split_address
-    assign store_bank = BANK_WIDTH'(store_address >> OFFSET_WIDTH);
     assign read_bank  = BANK_WIDTH'(read_address >> OFFSET_WIDTH);
   end else begin : single_bank
-    assign store_bank = '0;
     assign read_bank  = '0;
+  end
+
+  // Write stage
+  // The block RAMs sit far from the line logic, so the write is registered once
+  // before them. A slot is read only after its line descriptor has passed the
+  // descriptor FIFO, several cycles after its last word is written.
+  logic                     write_valid;
+  logic [ADDRESS_WIDTH-1:0] write_address;
+  logic [15:0]              write_word;
+  logic [BANK_WIDTH-1:0]    write_bank;
+
+  always_ff @(posedge mem_clk) begin
+    write_valid   <= !mem_rst && store_enable;
+    write_address <= store_address;
+    write_word    <= sample;
+  end
+
+  if (BANKS > 1) begin : split_write
+    assign write_bank = BANK_WIDTH'(write_address >> OFFSET_WIDTH);
+  end else begin : single_write
+    assign write_bank = '0;
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : bank
@@ -128,8 +146,8 @@ module input_line_queue #(
     logic [15:0] data;
 
     always_ff @(posedge mem_clk) begin
-      if (store_enable && store_bank == BANK_WIDTH'(k))
-        storage[store_address[OFFSET_WIDTH-1:0]] <= sample;
+      if (write_valid && write_bank == BANK_WIDTH'(k))
+        storage[write_address[OFFSET_WIDTH-1:0]] <= write_word;
     end
 
     always_ff @(posedge mem_clk)
