@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 
 namespace tbc_ref {
 
@@ -29,7 +30,20 @@ Ps CameraSynth::eav_to_sav() const {
   return static_cast<Ps>(std::llround((line_clocks() - raster_.active_words - 2) * cam_period()));
 }
 
-void CameraSynth::emit_eav(Ps eav_ps, bool v, int line_number, const Sink& sink) const {
+const CameraSynth::Code* CameraSynth::reported_code(Ps ps, bool eav) const {
+  Ps window = static_cast<Ps>(period_ps_ / 4);
+  for (const Code& entry : codes_)
+    if (entry.eav == eav && std::llabs(entry.ps - ps) < window)
+      return &entry;
+  return nullptr;
+}
+
+uint8_t CameraSynth::blank_xy(Ps ps, bool eav) const {
+  const Code* entry = reported_code(ps, eav);
+  return entry ? entry->xy : timing_code(true, eav);
+}
+
+void CameraSynth::emit_eav(Ps eav_ps, bool v, int line_number, bool crc_match, const Sink& sink) const {
   Ps period = static_cast<Ps>(cam_period());
   CameraToken token;
   token.cam_period_ps = period;
@@ -38,7 +52,7 @@ void CameraSynth::emit_eav(Ps eav_ps, bool v, int line_number, const Sink& sink)
   token.ps = eav_ps - period;
   sink(token);
   token.kind = CameraToken::CODE;
-  token.xy = timing_code(v, true);
+  token.xy = v ? blank_xy(eav_ps, true) : timing_code(false, true);
   token.ps = eav_ps;
   sink(token);
   token.kind = CameraToken::WORD;
@@ -46,7 +60,7 @@ void CameraSynth::emit_eav(Ps eav_ps, bool v, int line_number, const Sink& sink)
   token.ps = eav_ps + period;
   sink(token);
   token.word = 0x8010;
-  token.crc_match = true;
+  token.crc_match = crc_match;
   token.ps = eav_ps + 2 * period;
   sink(token);
 }
@@ -61,7 +75,7 @@ void CameraSynth::emit_sav(Ps sav_ps, bool v, bool good, const LineData& data, c
   token.ps = sav_ps - period;
   sink(token);
   token.kind = CameraToken::CODE;
-  token.xy = static_cast<uint8_t>(timing_code(v, false) ^ (good ? 0 : BAD_CODE_MASK));
+  token.xy = v ? blank_xy(sav_ps, false) : static_cast<uint8_t>(timing_code(false, false) ^ (good ? 0 : BAD_CODE_MASK));
   token.ps = sav_ps;
   sink(token);
   token.kind = CameraToken::DATA;
@@ -78,7 +92,7 @@ void CameraSynth::frame_start(Ps sav_ps, int64_t frame, int first_line, const Si
   if (phase_ == BLANK) {
     // Blanking codes up to the line before this one; the rhythm's own guess of this line is dropped
     blank_before(sav_ps - period / 2, sink);
-    emit_eav(eav_ps, false, first + first_line, sink);
+    emit_eav(eav_ps, false, first + first_line, true, sink);
   } else if (phase_ == UNKNOWN || phase_ == ACTIVE || phase_ == STOPPED) {
     // No rhythm to go on: the blanking lines just before the frame, after any clock return
     Ps floor = std::max<Ps>(return_ps_, emitted_);
@@ -87,12 +101,12 @@ void CameraSynth::frame_start(Ps sav_ps, int64_t frame, int first_line, const Si
       Ps sav = sav_ps - j * period;
       Ps eav = sav - eav_to_sav();
       if (eav > floor)
-        emit_eav(eav, true, std::max(1, first + first_line - j), sink);
+        emit_eav(eav, true, std::max(1, first + first_line - j), true, sink);
       if (sav > floor)
         emit_sav(sav, true, true, LineData(), sink);
     }
     if (eav_ps > floor)
-      emit_eav(eav_ps, false, first + first_line, sink);
+      emit_eav(eav_ps, false, first + first_line, true, sink);
   }
   frame_ = frame;
   first_line_ = first_line;
@@ -103,10 +117,14 @@ void CameraSynth::frame_start(Ps sav_ps, int64_t frame, int first_line, const Si
   emitted_ = std::max(emitted_, eav_ps + 3 * static_cast<Ps>(cam_period()));
 }
 
-void CameraSynth::line(Ps sav_ps, Ps end_ps, int64_t frame, int line, bool good, const Sink& sink) {
+void CameraSynth::line(Ps sav_ps, Ps end_ps, int64_t frame, int line, bool good, int line_number, bool crc_match,
+                       const Sink& sink) {
   const int first = raster_.first_active_ln;
   if (eav_pending_)
-    emit_eav(eav_ps_, false, first + line, sink);
+    emit_eav(eav_ps_, false, line_number >= 0 ? line_number : first + line, crc_match, sink);
+  // A line that is bad only because the blanking EAV after it was changed keeps its SAV
+  if (!good && reported_code(end_ps, true))
+    good = true;
   if (last_sav_ >= 0 && line == last_line_ + 1 && frame == frame_ && sav_ps > last_sav_)
     period_ps_ = static_cast<double>(sav_ps - last_sav_);
   frame_ = frame;
@@ -125,11 +143,11 @@ void CameraSynth::line(Ps sav_ps, Ps end_ps, int64_t frame, int line, bool good,
   emitted_ = std::max(emitted_, sav_ps + raster_.active_words * static_cast<Ps>(cam_period()));
 }
 
-void CameraSynth::frame_end(Ps eav_ps, int64_t frame, int lines_sent, int how, const Sink& sink) {
+void CameraSynth::frame_end(Ps eav_ps, int64_t frame, int lines_sent, int how, bool crc_match, const Sink& sink) {
   const int first = raster_.first_active_ln;
   (void)frame;
   if (how == 0) {
-    emit_eav(eav_ps, true, first + lines_sent, sink);
+    emit_eav(eav_ps, true, first + lines_sent, crc_match, sink);
     phase_ = BLANK;
     blank_eav_ps_ = eav_ps;
     blank_sav_next_ = true;
@@ -137,7 +155,7 @@ void CameraSynth::frame_end(Ps eav_ps, int64_t frame, int lines_sent, int how, c
     blank_line_number_ = first + (lines_in_frame_ > 0 ? last_line_ + 1 : first_line_ + lines_sent);
     blank_index_ = 1;
   } else if (how == 1) {
-    emit_eav(eav_ps, false, first, sink);
+    emit_eav(eav_ps, false, first, crc_match, sink);
     phase_ = RESTART;
     blank_eav_ps_ = eav_ps;
   } else {
@@ -164,7 +182,7 @@ void CameraSynth::clock(Ps ps, bool running, const Sink& sink, const ClockSink& 
     } else if (eav_pending_ && eav_ps_ < ps) {
       int next = last_line_ + 1;
       bool active = next < raster_.active_lines;
-      emit_eav(eav_ps_, !active, first + next, sink);
+      emit_eav(eav_ps_, !active, first + next, true, sink);
       if (eav_ps_ + to_sav < ps) {
         data.line = next;
         emit_sav(eav_ps_ + to_sav, !active, true, active ? data : LineData(), sink);
@@ -206,7 +224,7 @@ void CameraSynth::blank_before(Ps until, const Sink& sink) {
         break;
       blank_line_number_ = blank_line_number_ >= raster_.out_total_lines ? 1 : blank_line_number_ + 1;
       blank_index_++;
-      emit_eav(eav, true, blank_line_number_, sink);
+      emit_eav(eav, true, blank_line_number_, true, sink);
       blank_eav_ps_ = eav;
       blank_sav_next_ = true;
       emitted_ = std::max(emitted_, eav);
@@ -296,7 +314,7 @@ void CameraSynth::extrapolate(Ps until, const Sink& sink, const ClockSink& clock
       frame++;
     }
     bool is_active = position < active;
-    emit_eav(eav, !is_active, number, sink);
+    emit_eav(eav, !is_active, number, true, sink);
     if (eav + to_sav <= until)
       emit_sav(eav + to_sav, !is_active, true, is_active ? data_of(frame, position) : LineData(), sink);
     eav += period;

@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <functional>
+#include <vector>
 
 #include "model.h"
 
@@ -22,9 +23,14 @@ class CameraSynth {
   CameraSynth(int camera, const Raster& raster, double out_period_ps);
 
   void frame_start(Ps sav_ps, int64_t frame, int first_line, const Sink& sink);
-  void line(Ps sav_ps, Ps end_ps, int64_t frame, int line, bool good, const Sink& sink);
-  void frame_end(Ps eav_ps, int64_t frame, int lines_sent, int how, const Sink& sink);
+  // line_number is the number sent after the EAV that began the line (-1: its own number),
+  // crc_match whether the CRC words after that EAV matched
+  void line(Ps sav_ps, Ps end_ps, int64_t frame, int line, bool good, int line_number, bool crc_match,
+            const Sink& sink);
+  void frame_end(Ps eav_ps, int64_t frame, int lines_sent, int how, bool crc_match, const Sink& sink);
   void clock(Ps ps, bool running, const Sink& sink, const ClockSink& clock_sink);
+  // A blanking code sent with a changed XY byte, which replaces the code the rhythm gives
+  void code(Ps ps, bool eav, uint8_t xy) { codes_.push_back({ps, eav, xy}); }
   // Blanking codes whose time has come, while the camera is between frames
   void fill_blank(Ps until, const Sink& sink);
   // Tokens up to `until` as a regular camera would send them from here on
@@ -43,8 +49,17 @@ class CameraSynth {
   int line_clocks() const;
   double cam_period() const { return period_ps_ / line_clocks(); }
   Ps eav_to_sav() const;
-  void emit_eav(Ps eav_ps, bool v, int line_number, const Sink& sink) const;
+  void emit_eav(Ps eav_ps, bool v, int line_number, bool crc_match, const Sink& sink) const;
   void emit_sav(Ps sav_ps, bool v, bool good, const LineData& data, const Sink& sink) const;
+  // XY of a blanking code as sent: the reported one within a quarter line of its time, or
+  // the regular code
+  struct Code {
+    Ps ps;
+    bool eav;
+    uint8_t xy;
+  };
+  const Code* reported_code(Ps ps, bool eav) const;
+  uint8_t blank_xy(Ps ps, bool eav) const;
   // Blanking codes whose SAV, or whose line's SAV, comes before `until`
   void blank_before(Ps until, const Sink& sink);
 
@@ -67,6 +82,7 @@ class CameraSynth {
   // Blanking lines begun since the frame end, the frame end's own line counting as the first
   int blank_index_ = 0;
   Ps return_ps_ = -1;
+  std::vector<Code> codes_;
   Ps emitted_ = 0;
   Ps latest_ = 0;
 };

@@ -28,6 +28,7 @@ class TbChannel : public tbc_model::ChannelModel {
   void camera_line(const tbc_model::CameraLine& event) override;
   void camera_frame_end(const tbc_model::CameraFrameEnd& event) override;
   void camera_clock(const tbc_model::ClockEvent& event) override;
+  void camera_code(const tbc_model::CameraCode& event) override;
   void control(const tbc_model::ControlEvent& event) override;
   void memory_reset(const tbc_model::DomainReset& event) override;
   void output_reset(const tbc_model::DomainReset& event) override;
@@ -179,14 +180,22 @@ void TbChannel::camera_frame_start(const tbc_model::CameraFrameStart& event) {
 
 void TbChannel::camera_line(const tbc_model::CameraLine& event) {
   synth_.line(camera_time(event.sav_time_ps), camera_time(event.end_time_ps), event.frame_index, event.line,
-              event.good, sink(*sim_));
+              event.good, event.line_number, event.crc_match, sink(*sim_));
 }
 
 void TbChannel::camera_frame_end(const tbc_model::CameraFrameEnd& event) {
   if (trace_)
     std::printf("model %d frame end %lld frame %u lines %d how %d\n", channel_, static_cast<long long>(event.time_ps),
                 event.frame_index, event.lines_sent, event.how);
-  synth_.frame_end(camera_time(event.time_ps), event.frame_index, event.lines_sent, event.how, sink(*sim_));
+  synth_.frame_end(camera_time(event.time_ps), event.frame_index, event.lines_sent, event.how, event.crc_match,
+                   sink(*sim_));
+}
+
+void TbChannel::camera_code(const tbc_model::CameraCode& event) {
+  if (trace_)
+    std::printf("model %d code %s %02x at %lld\n", channel_, event.eav ? "EAV" : "SAV", event.xy,
+                static_cast<long long>(event.time_ps));
+  synth_.code(camera_time(event.time_ps), event.eav, event.xy);
 }
 
 // The testbench reports a stop after the last falling edge and a return at the first rising edge
@@ -217,13 +226,17 @@ void TbChannel::camera_clock(const tbc_model::ClockEvent& event_in) {
                [&sim, toggle](Ps ps, bool running) { sim.push_clock(ps, running, toggle); });
 }
 
+// ENABLE holds the capture as a loss in the memory domain, and the aligner reads it at decide
 void TbChannel::control(const tbc_model::ControlEvent& event) {
   Ps effect = event.soft_reset && !mem_settings_.soft_reset ? event.time_ps + SPI_WRITE_PS
                                                            : event.time_ps - SPI_AFTER_PS;
   mem_settings_.soft_reset = event.soft_reset;
+  mem_settings_.enable = event.enable;
   mem_settings_.ln_enable = event.ln_enable;
   sim_->push_mem_settings(std::max<Ps>(0, effect), mem_settings_);
-  if (event.guard_lines != out_settings_.guard_lines || event.band_lines != out_settings_.band_lines) {
+  if (event.guard_lines != out_settings_.guard_lines || event.band_lines != out_settings_.band_lines ||
+      event.enable != out_settings_.enable) {
+    out_settings_.enable = event.enable;
     out_settings_.guard_lines = event.guard_lines;
     out_settings_.band_lines = event.band_lines;
     int64_t index = sim_->out_anchored() ? sim_->out_after(effect) : 0;

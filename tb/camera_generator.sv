@@ -17,6 +17,15 @@ module camera_generator #(
 
   import tb_dpi::*;
 
+  // Line reports with the codes and words as sent, for the reference model
+  import "DPI-C" function void checker_cam_line_sent(input int camera, input int frame, input int line,
+                                                     input int stored, input int codes_good, input int line_number,
+                                                     input int crc_match, input longint sav, input longint pixel,
+                                                     input longint line_end);
+  import "DPI-C" function void checker_cam_frame_end_sent(input int camera, input int frame, input int how,
+                                                          input int crc_match, input longint t);
+  import "DPI-C" function void checker_cam_code(input int camera, input int eav, input int xy, input longint t);
+
   localparam real NOMINAL_PERIOD_NS = 1000.0 / 74.25;
   localparam int TRAILING_LINES = TOTAL_LINES - (FIRST_ACTIVE_LN - 1) - ACTIVE_LINES;
 
@@ -51,12 +60,22 @@ module camera_generator #(
   int     line_frame;
   int     line_stored;
   bool_t  line_sav_good;
+  bool_t  line_sav_sent_good;
+  int     line_number_sent;
+  bool_t  line_crc_match;
+  int     line_eav_mask;
+  int     line_sav_mask;
+  byte unsigned line_eav_xy;
+  byte unsigned line_sav_xy;
   longint line_sav_ps;
   longint line_pixel_ps;
   bool_t  ending_pending;
   int     ending_frame;
   int     ending_stored;
   bool_t  ending_sav_good;
+  bool_t  ending_sav_sent_good;
+  int     ending_number_sent;
+  bool_t  ending_crc_match;
   longint ending_sav_ps;
   longint ending_pixel_ps;
   bool_t  eav_good;
@@ -146,6 +165,16 @@ module camera_generator #(
     // A case plants a line-number error only where the wrong number is not above the last line
     // stored, so the receiver drops the line and it is reported lost
     line_sav_good = !uncorrectable(sav_mask) && !(send_ln != 0 && ln_mask != 0);
+    line_sav_sent_good = !uncorrectable(sav_mask);
+
+    // Words and blanking codes as sent, for the model. The CRC was computed over the correct
+    // bytes, so any change to the EAV, LN0 or CR0 makes it fail.
+    line_number_sent = send_ln != 0 ? int'({ln1[3:0], line_bytes[4][6:0]}) : -1;
+    line_crc_match = send_ln == 0 || (eav_mask == 0 && ln_mask == 0 && crc_mask == 0);
+    line_eav_mask = eav_mask;
+    line_sav_mask = sav_mask;
+    line_eav_xy = line_bytes[3];
+    line_sav_xy = line_bytes[sav_slot - 1];
   endfunction
 
   // Step to the next line of the raster
@@ -188,17 +217,22 @@ module camera_generator #(
   // Reports to the checker, at the edge that sends the byte
   function automatic void slot_events(input int slot);
     if (slot == 3) begin
+      if (!line_active && line_eav_mask != 0)
+        checker_cam_code(CAMERA, 1, int'(line_eav_xy), now_ps());
       if (ending_pending) begin
-        checker_cam_line(CAMERA, ending_frame, ending_stored, int'(ending_sav_good && eav_good),
-                         ending_sav_ps, ending_pixel_ps, now_ps());
+        checker_cam_line_sent(CAMERA, ending_frame, ending_stored, int'(ending_sav_good && eav_good),
+                              int'(ending_sav_sent_good && eav_good), ending_number_sent, int'(ending_crc_match),
+                              ending_sav_ps, ending_pixel_ps, now_ps());
         ending_pending = 1'b0;
       end
       if (eav_ends_frame) begin
-        checker_cam_frame_end(CAMERA, eav_closes_frame, eav_close_how, now_ps());
+        checker_cam_frame_end_sent(CAMERA, eav_closes_frame, eav_close_how, int'(line_crc_match), now_ps());
         eav_ends_frame = 1'b0;
         frame_open = 1'b0;
       end
     end
+    if (slot == sav_slot - 1 && !line_active && line_sav_mask != 0)
+      checker_cam_code(CAMERA, 0, int'(line_sav_xy), now_ps());
     if (slot == sav_slot - 1 && line_active) begin
       line_sav_ps = now_ps();
       if (frame_start_pending) begin
@@ -248,7 +282,7 @@ module camera_generator #(
         if (stop_request) begin
           checker_cam_clock(CAMERA, 0, now_ps());
           if (frame_open)
-            checker_cam_frame_end(CAMERA, frame_index, 2, now_ps());
+            checker_cam_frame_end_sent(CAMERA, frame_index, 2, 1, now_ps());
           frame_open = 1'b0;
           ending_pending = 1'b0;
           eav_ends_frame = 1'b0;
@@ -271,6 +305,9 @@ module camera_generator #(
         ending_frame = line_frame;
         ending_stored = line_stored;
         ending_sav_good = line_sav_good;
+        ending_sav_sent_good = line_sav_sent_good;
+        ending_number_sent = line_number_sent;
+        ending_crc_match = line_crc_match;
         ending_sav_ps = line_sav_ps;
         ending_pixel_ps = line_pixel_ps;
       end

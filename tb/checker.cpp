@@ -127,28 +127,28 @@ void Checker::camera_frame_start(int camera, uint32_t frame, int first_line, boo
     ch.model->camera_frame_start({t, frame, first_line});
 }
 
-void Checker::camera_line(int camera, uint32_t frame, int line, bool good, int64_t sav, int64_t pixel,
-                          int64_t end) {
+void Checker::camera_line(int camera, uint32_t frame, int line, bool stored, bool codes_good, int line_number,
+                          bool crc_match, int64_t sav, int64_t pixel, int64_t end) {
   now_ps_ = end;
   Channel& ch = channels_[camera];
   if (line >= active_lines_)
     ch.long_frame = true;
-  if (!good)
+  if (!stored)
     camera_event(camera, sav, end, "bad line");
   auto found = ch.frames.find(frame);
   if (found == ch.frames.end() || line < 0 || line >= active_lines_)
     return;
   CameraLine& entry = found->second.lines[line];
   entry.sent = true;
-  entry.good = good;
+  entry.good = stored;
   entry.sav_ps = sav;
   entry.pixel_ps = pixel;
   entry.end_ps = end;
   if (ch.model)
-    ch.model->camera_line({sav, end, frame, line, good});
+    ch.model->camera_line({sav, end, frame, line, codes_good, line_number, crc_match});
 }
 
-void Checker::camera_frame_end(int camera, uint32_t frame, int how, int64_t t) {
+void Checker::camera_frame_end(int camera, uint32_t frame, int how, bool crc_match, int64_t t) {
   now_ps_ = t;
   Channel& ch = channels_[camera];
   auto found = ch.frames.find(frame);
@@ -166,7 +166,7 @@ void Checker::camera_frame_end(int camera, uint32_t frame, int how, int64_t t) {
   else if (sent < active_lines_ || ch.long_frame)
     camera_event(camera, t, t, sent < active_lines_ ? "short frame end" : "long frame end");
   if (ch.model)
-    ch.model->camera_frame_end({t, frame, sent, how});
+    ch.model->camera_frame_end({t, frame, sent, how, crc_match});
 }
 
 void Checker::camera_clock(int camera, bool running, int64_t t) {
@@ -186,11 +186,19 @@ void Checker::camera_clock(int camera, bool running, int64_t t) {
     ch.model->camera_clock({t, running});
 }
 
-void Checker::control(int channel, bool soft_reset, bool ln_enable, int guard, int band, int64_t t) {
+// A blanking code sent bad moves the frame end or start that the forecast expects
+void Checker::camera_code(int camera, bool eav, int xy, int64_t t) {
+  now_ps_ = t;
+  camera_event(camera, t, t, eav ? "changed EAV in blanking" : "changed SAV in blanking");
+  if (channels_[camera].model)
+    channels_[camera].model->camera_code({t, eav, static_cast<uint8_t>(xy)});
+}
+
+void Checker::control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t) {
   now_ps_ = t;
   camera_event(channel, t - CONTROL_BEFORE_PS, t + CONTROL_AFTER_PS, soft_reset ? "soft reset" : "control change");
   if (channels_[channel].model)
-    channels_[channel].model->control({t, soft_reset, ln_enable, guard, band});
+    channels_[channel].model->control({t, soft_reset, enable, ln_enable, guard, band});
 }
 
 // Domain resets go to every channel's model. A memory reset also takes away the lines that the
@@ -445,12 +453,18 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
   }
 
   // Tie the writer's sequence numbers to camera frames the first time, and again once
-  // after a disturbance (a reset or loss can renumber the frames)
+  // after a disturbance (a reset or loss can renumber the frames). A seq keeps its camera
+  // frame to the end of an output frame, so that a frame holding lines of two camera frames
+  // under one seq fails here.
   std::vector<uint8_t> expected;
   int64_t source = map_seq(c, src_seq);
+  auto held = tracked ? frame.seq_frames.find(src_seq) : frame.seq_frames.end();
+  bool fixed = held != frame.seq_frames.end();
+  if (fixed)
+    source = held->second;
   bool match = source >= 0 && expected_line(c, static_cast<uint32_t>(source), line, expected) &&
                expected == payload;
-  if (!match && (!ch.anchored || ch.disturbed || sav_ps < ch.reanchor_until_ps)) {
+  if (!match && !fixed && (!ch.anchored || ch.disturbed || sav_ps < ch.reanchor_until_ps)) {
     int candidates = 0;
     int64_t found_frame = -1;
     for (auto it = ch.frames.rbegin(); it != ch.frames.rend(); ++it) {
@@ -471,6 +485,15 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     }
   }
   if (!match) {
+    // The line's source for the model is the one camera frame whose line it equals, if any
+    if (tracked) {
+      int64_t equal = -2;
+      for (auto it = ch.frames.rbegin(); it != ch.frames.rend() && equal != -3; ++it)
+        if (expected_line(c, it->first, line, expected) && expected == payload)
+          equal = equal == -2 ? static_cast<int64_t>(it->first) : -3;
+      record_line(frame, line, equal == -3 ? -2 : equal, substituted);
+    }
+
     // Describe the difference against the mapped frame, or the closest recent one
     int64_t closest = source;
     int differing = -1;
@@ -506,8 +529,10 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     return;
   }
   pass("segment payload");
-  if (tracked)
+  if (tracked) {
     record_line(frame, line, source, substituted);
+    frame.seq_frames[src_seq] = source;
+  }
 
   // Substituted lines come from an older frame than the one shown
   if (substituted) {
@@ -1033,12 +1058,25 @@ void checker_cam_frame_start(int camera, int frame, int first_line, int mid_fram
 }
 
 void checker_cam_line(int camera, int frame, int line, int good, long long sav, long long pixel, long long end) {
-  tb::checker().camera_line(camera, static_cast<uint32_t>(frame), line, good != 0, sav, pixel, end);
+  tb::checker().camera_line(camera, static_cast<uint32_t>(frame), line, good != 0, good != 0, -1, true, sav, pixel,
+                            end);
+}
+
+void checker_cam_line_sent(int camera, int frame, int line, int stored, int codes_good, int line_number,
+                           int crc_match, long long sav, long long pixel, long long end) {
+  tb::checker().camera_line(camera, static_cast<uint32_t>(frame), line, stored != 0, codes_good != 0, line_number,
+                            crc_match != 0, sav, pixel, end);
 }
 
 void checker_cam_frame_end(int camera, int frame, int how, long long t) {
-  tb::checker().camera_frame_end(camera, static_cast<uint32_t>(frame), how, t);
+  tb::checker().camera_frame_end(camera, static_cast<uint32_t>(frame), how, true, t);
 }
+
+void checker_cam_frame_end_sent(int camera, int frame, int how, int crc_match, long long t) {
+  tb::checker().camera_frame_end(camera, static_cast<uint32_t>(frame), how, crc_match != 0, t);
+}
+
+void checker_cam_code(int camera, int eav, int xy, long long t) { tb::checker().camera_code(camera, eav != 0, xy, t); }
 
 void checker_cam_clock(int camera, int running, long long t) { tb::checker().camera_clock(camera, running != 0, t); }
 
@@ -1069,7 +1107,12 @@ void checker_watch_gap(int mask) { tb::checker().watch_gap(mask); }
 void checker_watch_loss(int camera) { tb::checker().watch_loss(camera); }
 
 void checker_control(int channel, int soft_reset, int ln_enable, int guard, int band, long long t) {
-  tb::checker().control(channel, soft_reset != 0, ln_enable != 0, guard, band, t);
+  tb::checker().control(channel, soft_reset != 0, true, ln_enable != 0, guard, band, t);
+}
+
+void checker_channel_control(int channel, int soft_reset, int enable, int ln_enable, int guard, int band,
+                             long long t) {
+  tb::checker().control(channel, soft_reset != 0, enable != 0, ln_enable != 0, guard, band, t);
 }
 
 void checker_mem_reset(int asserted, long long t) { tb::checker().memory_reset(asserted != 0, t); }

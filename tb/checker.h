@@ -60,6 +60,7 @@ struct OutputFrame {
   int black = 0;
   int64_t shown = -1;  // camera frame index of the non-substituted lines, -1 none
   int header_seq = -1;  // src_seq of the first line without SUBSTITUTED
+  std::map<int, int64_t> seq_frames;  // camera frame that each seq has shown in this frame
   bool shown_mixed = false;
   double last_line_gap_lines = 1e9;
   bool last_line_gap_valid = false;
@@ -155,10 +156,13 @@ class Checker {
   void set_verbose(bool on) { verbose_ = on; }
 
   void camera_frame_start(int camera, uint32_t frame, int first_line, bool mid_frame, int64_t t);
-  void camera_line(int camera, uint32_t frame, int line, bool good, int64_t sav, int64_t pixel,
-                   int64_t end);
-  void camera_frame_end(int camera, uint32_t frame, int how, int64_t t);
+  // stored: the line reaches its place in the frame store (good codes, its own line number);
+  // codes_good, line_number and crc_match are what the camera sent, for the model
+  void camera_line(int camera, uint32_t frame, int line, bool stored, bool codes_good, int line_number,
+                   bool crc_match, int64_t sav, int64_t pixel, int64_t end);
+  void camera_frame_end(int camera, uint32_t frame, int how, bool crc_match, int64_t t);
   void camera_clock(int camera, bool running, int64_t t);
+  void camera_code(int camera, bool eav, int xy, int64_t t);
 
   void out_frame_start(int port, int64_t t);
   void out_resync(int port, int64_t t);
@@ -174,7 +178,7 @@ class Checker {
       if (mask & (1 << c)) channels_[c].gap_watch = true;
   }
   void watch_loss(int camera) { channels_[camera].loss.enabled = true; }
-  void control(int channel, bool soft_reset, bool ln_enable, int guard, int band, int64_t t);
+  void control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t);
   void memory_reset(bool asserted, int64_t t);
   void output_reset(bool asserted, int64_t t);
 

@@ -31,6 +31,8 @@ struct Shown {
   int substituted_line = -1;    // a line sent SUBSTITUTED from `substitute_from`
   int substitute_from = -1;
   int black_line = -1;          // a black line without SUBSTITUTED
+  int splice_line = -1;         // this line and the later ones carry `splice_from` under the same seq
+  int splice_from = -1;
 };
 
 int64_t frame_start_ps(size_t index, const Shown& shown) {
@@ -57,6 +59,7 @@ class ScriptedModel : public tbc_model::ChannelModel {
   void camera_line(const tbc_model::CameraLine&) override {}
   void camera_frame_end(const tbc_model::CameraFrameEnd&) override {}
   void camera_clock(const tbc_model::ClockEvent&) override {}
+  void camera_code(const tbc_model::CameraCode&) override {}
   void control(const tbc_model::ControlEvent&) override {}
   void memory_reset(const tbc_model::DomainReset&) override {}
   void output_reset(const tbc_model::DomainReset&) override {}
@@ -113,9 +116,9 @@ struct Run {
       checker.camera_frame_start(0, f, 0, false, start);
       for (int n = 0; n < LINES; n++) {
         int64_t sav = start + n * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS);
-        checker.camera_line(0, f, n, true, sav, sav + 100, sav + 9000);
+        checker.camera_line(0, f, n, true, true, 4 + n, true, sav, sav + 100, sav + 9000);
       }
-      checker.camera_frame_end(0, f, 0, start + LINES * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS));
+      checker.camera_frame_end(0, f, 0, true, start + LINES * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS));
     }
   }
 
@@ -143,8 +146,9 @@ struct Run {
           source = shown.substitute_from;
           flags |= tb::FLAG_SUBSTITUTED;
         }
+        int content = shown.splice_line >= 0 && n >= shown.splice_line ? shown.splice_from : source;
         for (int k = 0; k < 2 * WORDS; k++) {
-          int value = (source < 0 || n == shown.black_line) ? tb::black_byte(k) : tb::pattern_byte(0, source, n, k);
+          int value = (source < 0 || n == shown.black_line) ? tb::black_byte(k) : tb::pattern_byte(0, content, n, k);
           if (n == shown.bad_byte_line && k == 3)
             value = value == 0xFE ? 0x01 : value + 1;
           checker.payload_byte(0, 0, k, value);
@@ -233,6 +237,11 @@ int main() {
   expect("substituted from a newer frame", [](std::vector<Shown>& f, Run&) {
     f[3].substituted_line = 1;
     f[3].substitute_from = 4;
+  }, "segment payload");
+  expect("frame spliced from two camera frames while disturbed", [](std::vector<Shown>& f, Run& run) {
+    run.checker.disturb(0x01, 2 * FRAME_PS, false);
+    f[3].splice_line = 1;
+    f[3].splice_from = 4;
   }, "segment payload");
   expect("missing line", [](std::vector<Shown>& f, Run&) { f[3].drop_line = 1; }, "complete frames");
   expect("frame going back", [](std::vector<Shown>& f, Run&) { f[4].frame = 2; }, "frame order");

@@ -32,22 +32,36 @@ struct CameraFrameStart {
 };
 
 // One active line, reported when its ending EAV has left the camera pins. good is false
-// when its SAV or ending EAV was sent uncorrectable.
+// when its SAV or ending EAV was sent uncorrectable. line_number and crc_match describe the
+// words after the EAV that began the line: the line number as sent (-1 when the camera sends
+// no line-number words) and whether its CRC words match the bytes they cover.
 struct CameraLine {
   int64_t sav_time_ps;
   int64_t end_time_ps;
   uint32_t frame_index;
   int line;
   bool good;
+  int line_number;
+  bool crc_match;
 };
 
 // End of a camera frame: how = 0 at the EAV of the first blanking line, 1 when the next
-// frame restarted without blanking, 2 when the clock stopped inside the frame.
+// frame restarted without blanking, 2 when the clock stopped inside the frame. crc_match
+// tells whether the CRC words after that EAV match (for how = 1 those of the restart line).
 struct CameraFrameEnd {
   int64_t time_ps;
   uint32_t frame_index;
   int lines_sent;
   int how;
+  bool crc_match;
+};
+
+// A timing code of a blanking line sent with a changed XY byte, reported as the byte leaves
+// the pins. The EAV that ends a frame is reported before its frame end.
+struct CameraCode {
+  int64_t time_ps;
+  bool eav;
+  uint8_t xy;
 };
 
 // Camera clock stopped (running = false) at its last edge, or returned at its first edge
@@ -56,10 +70,12 @@ struct ClockEvent {
   bool running;
 };
 
-// Channel control written over SPI and the per-channel soft reset
+// Channel control written over SPI and the per-channel soft reset. A soft reset is reported
+// before its write, a change of CH_CONTROL (ENABLE, LN_ENABLE, guard or band lines) after it.
 struct ControlEvent {
   int64_t time_ps;
   bool soft_reset;
+  bool enable;
   bool ln_enable;
   int guard_lines;
   int band_lines;
@@ -112,6 +128,7 @@ class ChannelModel {
   virtual void camera_line(const CameraLine& event) = 0;
   virtual void camera_frame_end(const CameraFrameEnd& event) = 0;
   virtual void camera_clock(const ClockEvent& event) = 0;
+  virtual void camera_code(const CameraCode& event) = 0;
   virtual void control(const ControlEvent& event) = 0;
   virtual void memory_reset(const DomainReset& event) = 0;
   virtual void output_reset(const DomainReset& event) = 0;

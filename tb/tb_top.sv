@@ -190,6 +190,11 @@ module tb #(
   import "DPI-C" function void checker_mem_reset(input int asserted, input longint t);
   import "DPI-C" function void checker_out_reset(input int asserted, input longint t);
 
+  // Channel control for the checker and the model: soft reset, ENABLE, LN_ENABLE, guard and band
+  import "DPI-C" function void checker_channel_control(input int channel, input int soft_reset, input int enable,
+                                                       input int ln_enable, input int guard, input int band,
+                                                       input longint t);
+
   always @(dut.mem_rst)
     checker_mem_reset(int'(dut.mem_rst), now_ps());
 
@@ -304,11 +309,11 @@ module tb #(
     logic [31:0] control;
     wait_output_line(ACTIVE_LINES / 2);
     checker_disturb(1 << c, now_ps(), 0);
-    checker_control(c, 1, 1, GUARD_LINES, 16, now_ps());
+    checker_channel_control(c, 1, 1, 1, GUARD_LINES, 16, now_ps());
     host.write_register(16'h0008, 32'h100 | (1 << c));
     wait_ns(lines * LINE_NS);
     host.write_register(16'h0008, 32'h100);
-    checker_control(c, 0, 1, GUARD_LINES, 16, now_ps());
+    checker_channel_control(c, 0, 1, 1, GUARD_LINES, 16, now_ps());
     // Read straight after the soft reset reaches the memory domain
     wait (dut.mem_soft_reset[c] == 1'b0);
     host.read_register(16'h0008, control);
@@ -433,7 +438,7 @@ module tb #(
     checker_watch_loss(1);
     if (!line_numbers) begin
       host.write_register(16'(channel_base(1)), 32'h0010_0A01);
-      checker_control(1, 0, 0, GUARD_LINES, 16, now_ps());
+      checker_channel_control(1, 0, 1, 0, GUARD_LINES, 16, now_ps());
     end
     wait_output_frames(4);
     wait_output_line(loss_line);
@@ -499,11 +504,9 @@ module tb #(
     wait_output_line(ACTIVE_LINES / 2);
     host.read_register(16'(channel_base(c) + 16'h04), shown);
 
-    // The model interface carries no ENABLE, so the capture hold goes to the model as a soft
-    // reset, which it holds by rule 1 where the aligner repeats without a claim
     checker_disturb(1 << c, now_ps(), 0);
-    checker_control(c, 1, 1, GUARD_LINES, 16, now_ps());
     host.write_register(16'(channel_base(c)), 32'h0010_0A02);
+    checker_channel_control(c, 0, 0, 1, GUARD_LINES, 16, now_ps());
     host.read_register(16'h000C, status);
     if (status[8 + c] !== 1'b1)
       checker_error("registers", $sformatf("STATUS reads 0x%08h with ENABLE of channel %0d cleared", status, c));
@@ -523,7 +526,7 @@ module tb #(
 
     wait_output_line(ACTIVE_LINES / 2);
     host.write_register(16'(channel_base(c)), 32'h0010_0A03);
-    checker_control(c, 0, 1, GUARD_LINES, 16, now_ps());
+    checker_channel_control(c, 0, 1, 1, GUARD_LINES, 16, now_ps());
     checker_undisturb(1 << c, now_ps(), SETTLE_FRAMES);
 
     wait_output_frames(2);
@@ -559,7 +562,7 @@ module tb #(
     int release_line = resume_line + 1024 / LINE_CLOCKS_30 + 1;
     checker_watch_loss(1);
     host.write_register(16'(channel_base(1)), 32'h0010_0A01);
-    checker_control(1, 0, 0, GUARD_LINES, 16, now_ps());
+    checker_channel_control(1, 0, 1, 0, GUARD_LINES, 16, now_ps());
     wait_output_frames(4);
     wait_output_line(ACTIVE_LINES / 2);
     checker_disturb(8'h02, now_ps(), 0);

@@ -11,6 +11,7 @@
 
 #include <sys/wait.h>
 
+#include "camera_synth.h"
 #include "genlock.h"
 #include "model.h"
 
@@ -684,6 +685,69 @@ int main(int argc, char** argv) {
     r.equal("long_frames", run.counters["long_frames"], 1);
     r.equal("crc_errors", run.counters["crc_errors"], 1);
     r.equal("frames_in", run.counters["frames_in"], 7);
+  });
+
+  // The testbench adapter's synthesizer passes on what the camera sent. A restart reported with
+  // a failed CRC gives crc_match = 0 on the CRC word after the line number of index 0 (line 4),
+  // a line with a changed line number carries it, and the blanking EAV and SAV reported with a
+  // changed XY replace the codes of the rhythm. The line before that EAV, reported bad only
+  // because of it, keeps a good SAV.
+  run_test("synth_passes_sent_words_and_codes", [](Result& r) {
+    Raster raster = Raster::ci();
+    const double period = 13468.0;
+    const Ps line_ps = static_cast<Ps>(raster.out_line_clocks * period);
+    CameraSynth synth(0, raster, period);
+    std::vector<CameraToken> tokens;
+    auto sink = [&tokens](const CameraToken& token) { tokens.push_back(token); };
+    Ps sav = 10 * line_ps;
+    synth.frame_start(sav, 0, 0, sink);
+    for (int n = 0; n < 3; n++) {
+      Ps end = sav + line_ps - 20 * static_cast<Ps>(period);
+      synth.line(sav, end, 0, n, true, n == 2 ? 4 : -1, n != 2, sink);
+      sav += line_ps;
+    }
+    Ps restart = sav - 20 * static_cast<Ps>(period);
+    synth.frame_end(restart, 0, 3, 1, false, sink);
+    auto word_after = [&tokens](Ps code_ps, int offset) -> const CameraToken* {
+      for (size_t i = 0; i < tokens.size(); i++)
+        if (tokens[i].kind == CameraToken::CODE && tokens[i].ps == code_ps && i + offset < tokens.size())
+          return &tokens[i + offset];
+      return nullptr;
+    };
+    const CameraToken* crc = word_after(restart, 2);
+    r.truth("restart CRC word with crc_match = 0", crc && crc->kind == CameraToken::WORD && !crc->crc_match);
+    const CameraToken* number = word_after(sav - line_ps - 20 * static_cast<Ps>(period), 1);
+    r.truth("line 2 begins with the line number 4 as sent",
+            number && number->kind == CameraToken::WORD && number->word == line_number_word(4));
+
+    tokens.clear();
+    CameraSynth blank(1, raster, period);
+    sav = 10 * line_ps;
+    blank.frame_start(sav, 0, 0, sink);
+    Ps end = 0;
+    for (int n = 0; n < raster.active_lines; n++) {
+      end = sav + line_ps - 20 * static_cast<Ps>(period);
+      if (n == raster.active_lines - 1) {
+        blank.code(end, true, 0x97);
+        blank.code(end + line_ps - static_cast<Ps>((raster.active_words + 1) * period), false, 0xAA ^ 0x21);
+      }
+      blank.line(sav, end, 0, n, n != raster.active_lines - 1, -1, true, sink);
+      sav += line_ps;
+    }
+    blank.frame_end(end, 0, raster.active_lines, 0, false, sink);
+    blank.fill_blank(end + 3 * line_ps, sink);
+    int changed = 0;
+    bool last_sav_good = false;
+    for (const CameraToken& token : tokens) {
+      if (token.kind != CameraToken::CODE)
+        continue;
+      if (token.xy == 0x97 || token.xy == (0xAA ^ 0x21))
+        changed++;
+      if (token.ps < end && token.ps > end - line_ps && token.xy == timing_code(false, false))
+        last_sav_good = true;
+    }
+    r.equal("blanking codes replaced", changed, 2);
+    r.truth("last active line keeps a good SAV", last_sav_good);
   });
 
   // ENABLE = 0 from now 30,000 holds the capture as a loss, and the memory reset from 440 us
