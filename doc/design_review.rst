@@ -8,7 +8,7 @@ simulation or build of the design was run for it. The tables keep every finding,
 fix (or the reason there is none) and the test or run that covers it. Rows A1 to A12 come from the
 first round, B1 to B3 from the second and F1 to F14 from writing the specification. Rows R1 to R15
 come from the review of the changed specification, and rows C1 to C5 from building the RTL. Rows E1
-to E8 come from the routed builds, rows T1 to T6 from the top-level testbench, rows V1 to V15 from the
+to E13 come from the routed builds, rows T1 to T6 from the top-level testbench, rows V1 to V15 from the
 review of the changed loss rules, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
 models of the buffer protocol, so those were found by running tools, not by reading. Where the
 specification decides a rule, the fix names the section. Testbench cases are those of
@@ -545,7 +545,45 @@ found it and the run that covers the fix.
        setup margin.
      - serious
      - Its DELAYG is set to 20 steps (0.5 ns), a parameter of tbc_top (Pin-side capture).
-     - Found in runs/05-release-four-seeds. Capture budget of the next routed build.
+     - Found in runs/05-release-four-seeds. Capture budget of runs 6 and 7: the bit is positive on
+       every seed that was checked.
+
+   * - E9
+     - mem_clk missed on three of four seeds (90.84 to 99.17 MHz): the input queue's frame logic
+       behind the line-number carry chains, and the camera core's log-record logic, both with 7 to 9
+       ns of routing.
+     - serious
+     - The register stage computes the line-number compares a cycle early; the core keeps flags for
+       its wide compares and loads its log record every cycle.
+     - Found in runs/06-loss-rules-four-seeds; runs/07-timing-stage-four-seeds.
+   * - E10
+     - Hold miss on HyperRAM 7's fabric-routed strobe, from the read FIFO's binary pointer to its gray
+       copy on the same edge, with 0.83 ns of skew between neighbouring tiles.
+     - serious
+     - The gray pointer moves on the writing edge and the binary address follows on the other edge
+       (Clocks and resets, crossings).
+     - Found in runs/06-loss-rules-four-seeds; no strobe hold miss in runs 7 and 8.
+   * - E11
+     - The capture budget crashed inside nextpnr on every routed build after its shared netlist module
+       was split out, because nextpnr's Python did not find the module; the self-test reads
+       pre-computed delays and never ran that path.
+     - serious
+     - flow/ is put on nextpnr's Python path.
+     - runs/06-loss-rules-four-seeds (rerun of the check), runs 7 and 8.
+   * - E12
+     - mem_clk missed at 94.53 MHz on a path from a channel's lost register through the queue's store
+       enable to a block RAM write enable (9.27 ns of routing).
+     - serious
+     - The queue registers its block RAM writes.
+     - Found in runs/07-timing-stage-four-seeds; runs/08-write-stage-four-seeds.
+   * - E13
+     - Hold misses in the camera FIFO on the fabric-routed camera clock: the read-pointer
+       synchronizer's direct hop (run 7, 0.87 ns of skew), then the write pointer into the falling-edge
+       write slot register (run 8, 0.98 ns of skew).
+     - serious
+     - The synchronizer's second stage takes the falling edge. The write-slot hop is open: every
+       same-edge hop in a fabric-clocked domain needs the same treatment.
+     - runs/07-timing-stage-four-seeds, runs/08-write-stage-four-seeds.
 
 Faults found by the top-level testbench
 ---------------------------------------
