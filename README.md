@@ -12,27 +12,29 @@ as channel-tagged lines. A host controls the image over SPI.
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | Behaviour of every unit, with the derived rates, sizes, phases, latencies and timelines |
+| doc/specification.rst | Behaviour of every unit, with the derived rates, sizes, phases, latencies and timelines, and its open items |
 | doc/interface.rst | Pins, camera stream, output line format, SPI protocol and register map |
 | doc/pin_plan.rst | Ball and bank plan (the LPF follows it, and the pin check compares the two) |
 | doc/clocks_resets.rst | Clocks, PLL settings, clock crossings, reset tree |
 | doc/design_review.rst | Review findings, their fixes and the tests that cover them |
 | doc/protocol_models.rst | Murphi models of buffer ownership and the aligner pipeline |
-| runs/ | Records of the runs that decided something |
+| tb/README.rst | The top-level testbench, its checks and cases |
+| model/README.rst | The bit-exact model and its testbench adapter |
+| runs/ | Records of the place-and-route runs, each with its commit and placement picture |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog of the image (lib, host, camera, store, output, top) |
+| rtl/ | SystemVerilog of the image (lib, host, camera, store, output, genlock, top) |
 | sim/ecp5/ | The project's simulation models of the ECP5 primitives it instantiates |
-| tb/ | Top-level testbench for Verilator |
+| tb/ | Top-level testbench for Verilator, with the model as scoreboard |
 | model/ | Bit-exact C++ model of one channel and of the genlock loop |
 | formal/murphi/ | Protocol models |
 | constraints/ | LPF |
-| flow/ | Synthesis, place-and-route and report scripts |
-| scripts/ | Checks (pins, planted faults, protocol models) |
-| tests/cases/ | Test inputs written for this project |
+| flow/ | Synthesis, place-and-route, netlist and four-state runs, report scripts |
+| scripts/ | Checks (pins, listed misses, planted faults, coverage, protocol models) |
+| tests/ | Test inputs written for this project, the model's unit tests and the listed misses |
 
 ## Build and test
 
@@ -40,10 +42,15 @@ The test command that `.ci/run` calls is
 
     make ci
 
-It lints the RTL, runs the pin check with its planted bad cases,
-synthesizes the whole design with Yosys (`synth_ecp5`), traces LUTs, blocks
-and multipliers per unit against the budget, and runs the nextpnr-ecp5 packer
-for the device with the global-clock check.
+It runs nine gates side by side: lint of the whole RTL; the pin check with its
+planted bad cases; the flow settings check and the listed-miss gate's planted
+runs; the routed-check self-tests; the model's unit tests; synthesis of the
+whole design (`synth_ecp5` with `read_slang`), the per-unit LUT, block RAM and
+multiplier trace against the budget, and the nextpnr-ecp5 packer with the
+global-clock check; the 22 reduced-raster testbench cases with the model as
+scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
+in Icarus with its planted fault; and five planted RTL, pin and flow faults,
+each of which must be caught.
 
 Other targets:
 
@@ -51,8 +58,15 @@ Other targets:
 |---|---|
 | `make synth` | Synthesis and per-unit budget (build/synth/) |
 | `make pack` | nextpnr packer and global-clock check |
-| `make pnr SEED=n` | Full-size place and route on one seed, timing summary, placement picture, bitstream (build/pnr/) |
-| `make model` | Protocol models in Murphi (needs the Debian package rumur; outside CI) |
+| `make pnr SEED=n` | Full-size place and route on one seed with the LPF, global-clock check, routed timing of every clock with hold, capture budgets, crossing check, placement picture and ecppack (build/pnr/) |
+| `make sim` | The CI case list alone (build/tb/logs) |
+| `make sim-full` | The full 1280 x 720 raster, tests/cases/tb/full.list (hours) |
+| `make tb-selftest` | The checker against planted bad streams, and the steady case with planted testbench faults |
+| `make coverage` | RTL line coverage over the CI case list, judged against 90 % |
+| `make fourstate` | Four-state run after reset (Icarus), with its planted fault |
+| `make netlist-sim` | The steady case on the synthesized reduced-raster netlist (about 50 minutes) |
+| `make model` | Protocol models in Murphi (needs the Debian package rumur) |
+| `make model-test` | The bit-exact model's unit tests |
 
 `build/` holds every result and is not committed. A stage is redone when the
 content of its inputs changes (flow/run_stage.py).
@@ -66,27 +80,36 @@ Figures below come from the runs named beside them; each run folder in
 
 | Item | Figure | Source |
 |---|---|---|
-| Resources | 38,169 LUT4 of 83,640; 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/05-release-four-seeds |
-| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 107.67 MHz (100), out_clk 97.46 (74.25), ctrl_clk 65.10 (50), mem_clk_90 163.29 (100), cameras and strobes at least 203 (75 and 100), no hold violation; seed 3 likewise (mem_clk 101.41) | runs/05-release-four-seeds |
-| Global clocks | the five system clocks on globals, no camera clock or strobe | runs/02 to 04, `make pack` |
-| Capture budgets | every camera and HyperRAM bit positive on seeds 1 and 3: worst setup 0.894 ns, worst hold 0.550 ns (assumed source timing) | runs/05-release-four-seeds |
-| Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/04 seed 3, runs/05 seeds 1 and 3 |
-| Bitstream | packs | runs/05-release-four-seeds, seeds 1 and 3 |
+| Testbench | 19 of 22 reduced-raster cases pass; every output frame's seq, flags and latency and every line's source and SUBSTITUTED flag agree with the bit-exact model in all 22; the other three are listed misses | `make sim`, commit 361ae4d, seed 1 |
+| Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
+| Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
+| Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
+| Resources | 38,851 TRELLIS_COMB of 83,640 (37,669 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/08-write-stage-four-seeds |
+| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 111.35 MHz (100), out_clk 89.41 (74.25), ctrl_clk 83.36 (50), mem_clk_90 218.82 (100), cameras at least 128.8 (75), strobes at least 146.4 (100), no hold violation; seed 3 likewise (mem_clk 111.96) | runs/08-write-stage-four-seeds |
+| Global clocks | the five system clocks on globals, no camera clock or strobe | every run in runs/, `make pack` |
+| Capture budgets | every camera and HyperRAM bit positive on seeds 1 and 3: worst setup 1.039 ns, worst hold 0.337 ns (assumed source timing) | runs/08-write-stage-four-seeds |
+| Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/08-write-stage-four-seeds |
+| Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
+| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | `make synth`, commit 6f916a4 |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
-| CI | all eight gates pass on a clean clone in 13 minutes; five planted faults caught | clean-clone run of commit 7669986 |
+| CI | all nine gates pass on a clean clone in 11 min 13 s; five planted faults caught | clean-clone run of commit 361ae4d (the RTL of run 8) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Seeds 2 and 4 of run 5 | seed 2 misses mem_clk at 97.99 MHz (input queue occupancy path); seed 4 fails the capture budget by 0.062 ns on HyperRAM 1's DQ0 (no DELAYG trim) |
-| mem_clk margin of a third | 1.4 % to 7.7 % on the passing seeds |
-| Testbench | 8 of 18 CI cases pass; the other 10 are listed misses |
-| Model as the testbench's scoreboard | the checker recomputes every payload from the camera pattern; the bit-exact model is not yet linked into it |
-| Full-length run, one full-size frame per channel, coverage, netlist smoke test, four-state run | not yet run |
-| Rejoin without line-number words within two frames | provisional numbering is not built (specification, Open items) |
-| DELAYG trim | every data delay is 0 |
+| Whole-frame hold after a loss | 33.51 ms worst against one frame (33.33 ms); loss_before_ln and loss_before_noln fail their hold-time check on the reduced raster (125.3 us against 121.2 us). Lines are held from 2.82 us (specification, Open items) |
+| Rejoin without line-number words at 25 frames/s | 72.4 ms worst against 66.67 ms, by arithmetic no design can do better (specification, Open items) |
+| Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
+| Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
+| mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
+| Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules (`make synth`, commit 6f916a4); the design total is 37,549 |
+| Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
+| Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
+| Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes; the reduced-raster cases cover those |
+| Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
+| Genlock loop in the testbench | reference inputs tied low; the loop has its own unit bench only |
 | Second house reference with failover | next release; reference B's pins are placed |
 
 ## Known issues
@@ -94,16 +117,30 @@ Figures below come from the runs named beside them; each run folder in
 Every listed miss of `tests/known_misses.txt` is a known issue; its reason is
 given there and printed by CI. Others:
 
-* The host register block uses 4,192 LUTs against its share of 2,000, because
-  of the readback and snapshot multiplexers; the design total stays well under
-  49,000.
+* A provisionally numbered frame (rejoin without line numbers) takes its
+  line_offset from its last written line, so a frame whose last active line
+  lost its SAV is placed one line low.
+* A provisional frame's status names it as the newest complete frame a few
+  mem_clk cycles (up to one line write) before the buffer table shows it
+  COMPLETE; a claim in that gap would find the buffer still being written. No
+  case hits it.
+* The hold-claim follow and the provisional buffer change the buffer-ownership
+  protocol, and the Murphi models were not extended for them (review row V15).
+* A hold claim whose grant names a frame more than one past cur counts the
+  frames in between as dropped; the specification describes drops for rules 2
+  and 3 only.
+* The event counters take up to 15 events (code counters) or 3 (others) per
+  1.5 us scan; a larger burst loses 16 or 4 events at once.
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
   synchronizers, so a read in the cycle of a state change can return a mixed
   code.
-* The DELAYG values are all zero; the capture budget of run 4 passes with
-  0.47 ns of hold at the thinnest bit (0.20 ns in run 2), and no per-pin trim
-  has been set.
+* The HyperRAM model keeps driving RWDS after RESET# falls, and Verilator
+  resolves the bus in two states, so bus contention is not seen.
+* The four-state run simulates a Yosys-elaborated copy of the RTL, because the
+  RTL does not compile in Icarus directly.
+* No case sets a saturated latency (113 ms) or a loss while a provisional frame
+  is open; those rules are covered by RTL assertions and model unit tests.
 * HyperRAM data timing (latency counted from the third command clock) and all
   device timing figures are assumed from the datasheet class, not measured.
 * The static placer stalled on block RAM overlap at 25.6 %, so the flow uses
-  HeAP (runs/01-first-full-build).
+  HeAP (runs/01-first-full-build); placement now takes 15 to 29 minutes a seed.
