@@ -91,7 +91,7 @@ Figures below come from the runs named beside them; each run folder in
 | Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/08-write-stage-four-seeds |
 | Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
-| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | `make synth`, commit 6f916a4 |
+| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb) |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
 | CI | all nine gates pass on a clean clone in 11 min 13 s; five planted faults caught | clean-clone run of commit 361ae4d (the RTL of run 8) |
 
@@ -104,7 +104,7 @@ Figures below come from the runs named beside them; each run folder in
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
 | mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
-| Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules (`make synth`, commit 6f916a4); the design total is 37,549 |
+| Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules; the design total is 37,669 (synthesis of runs/08-write-stage-four-seeds) |
 | Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes; the reduced-raster cases cover those |
