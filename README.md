@@ -107,7 +107,7 @@ Figures below come from the runs named beside them; each run folder in
 | Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules; the design total is 37,669 (synthesis of runs/08-write-stage-four-seeds) |
 | Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
-| Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes; the reduced-raster cases cover those |
+| Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
 | Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
 | Genlock loop in the testbench | reference inputs tied low; the loop has its own unit bench only |
 | Second house reference with failover | next release; reference B's pins are placed |
