@@ -17,15 +17,6 @@ module camera_generator #(
 
   import tb_dpi::*;
 
-  // Line reports with the codes and words as sent, for the reference model
-  import "DPI-C" function void checker_cam_line_sent(input int camera, input int frame, input int line,
-                                                     input int stored, input int codes_good, input int line_number,
-                                                     input int crc_match, input longint sav, input longint pixel,
-                                                     input longint line_end);
-  import "DPI-C" function void checker_cam_frame_end_sent(input int camera, input int frame, input int how,
-                                                          input int crc_match, input longint t);
-  import "DPI-C" function void checker_cam_code(input int camera, input int eav, input int xy, input longint t);
-
   localparam real NOMINAL_PERIOD_NS = 1000.0 / 74.25;
   localparam int TRAILING_LINES = TOTAL_LINES - (FIRST_ACTIVE_LN - 1) - ACTIVE_LINES;
 

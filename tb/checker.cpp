@@ -1057,19 +1057,10 @@ void checker_cam_frame_start(int camera, int frame, int first_line, int mid_fram
   tb::checker().camera_frame_start(camera, static_cast<uint32_t>(frame), first_line, mid_frame != 0, t);
 }
 
-void checker_cam_line(int camera, int frame, int line, int good, long long sav, long long pixel, long long end) {
-  tb::checker().camera_line(camera, static_cast<uint32_t>(frame), line, good != 0, good != 0, -1, true, sav, pixel,
-                            end);
-}
-
 void checker_cam_line_sent(int camera, int frame, int line, int stored, int codes_good, int line_number,
                            int crc_match, long long sav, long long pixel, long long end) {
   tb::checker().camera_line(camera, static_cast<uint32_t>(frame), line, stored != 0, codes_good != 0, line_number,
                             crc_match != 0, sav, pixel, end);
-}
-
-void checker_cam_frame_end(int camera, int frame, int how, long long t) {
-  tb::checker().camera_frame_end(camera, static_cast<uint32_t>(frame), how, true, t);
 }
 
 void checker_cam_frame_end_sent(int camera, int frame, int how, int crc_match, long long t) {
@@ -1105,10 +1096,6 @@ void checker_undisturb(int mask, long long t, int settle_frames) { tb::checker()
 void checker_watch_gap(int mask) { tb::checker().watch_gap(mask); }
 
 void checker_watch_loss(int camera) { tb::checker().watch_loss(camera); }
-
-void checker_control(int channel, int soft_reset, int ln_enable, int guard, int band, long long t) {
-  tb::checker().control(channel, soft_reset != 0, true, ln_enable != 0, guard, band, t);
-}
 
 void checker_channel_control(int channel, int soft_reset, int enable, int ln_enable, int guard, int band,
                              long long t) {

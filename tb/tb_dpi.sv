@@ -30,10 +30,14 @@ package tb_dpi;
   import "DPI-C" function void checker_verbose(input int on);
   import "DPI-C" function void checker_cam_frame_start(input int camera, input int frame, input int first_line,
                                                        input int mid_frame, input longint t);
-  import "DPI-C" function void checker_cam_line(input int camera, input int frame, input int line, input int good,
-                                                input longint sav, input longint pixel, input longint line_end);
-  import "DPI-C" function void checker_cam_frame_end(input int camera, input int frame, input int how,
-                                                     input longint t);
+  // Line reports with the codes and words as sent, for the reference model
+  import "DPI-C" function void checker_cam_line_sent(input int camera, input int frame, input int line,
+                                                     input int stored, input int codes_good, input int line_number,
+                                                     input int crc_match, input longint sav, input longint pixel,
+                                                     input longint line_end);
+  import "DPI-C" function void checker_cam_frame_end_sent(input int camera, input int frame, input int how,
+                                                          input int crc_match, input longint t);
+  import "DPI-C" function void checker_cam_code(input int camera, input int eav, input int xy, input longint t);
   import "DPI-C" function void checker_cam_clock(input int camera, input int running, input longint t);
   import "DPI-C" function void checker_out_frame_start(input int port, input longint t);
   import "DPI-C" function void checker_out_resync(input int port, input longint t);
@@ -48,8 +52,12 @@ package tb_dpi;
   import "DPI-C" function void checker_undisturb(input int mask, input longint t, input int settle_frames);
   import "DPI-C" function void checker_watch_gap(input int mask);
   import "DPI-C" function void checker_watch_loss(input int camera);
-  import "DPI-C" function void checker_control(input int channel, input int soft_reset, input int ln_enable,
-                                               input int guard, input int band, input longint t);
+  // Channel control for the checker and the model: soft reset, ENABLE, LN_ENABLE, guard and band
+  import "DPI-C" function void checker_channel_control(input int channel, input int soft_reset, input int enable,
+                                                       input int ln_enable, input int guard, input int band,
+                                                       input longint t);
+  import "DPI-C" function void checker_mem_reset(input int asserted, input longint t);
+  import "DPI-C" function void checker_out_reset(input int asserted, input longint t);
   import "DPI-C" function void checker_error(input string check, input string message);
   import "DPI-C" function void checker_pass(input string check, input int count);
   import "DPI-C" function void checker_require(input string check);

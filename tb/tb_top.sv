@@ -187,14 +187,6 @@ module tb #(
 
   // Domain resets for the reference model, from the DUT's own reset nets, so that a PLL lock
   // loss is reported like a board reset
-  import "DPI-C" function void checker_mem_reset(input int asserted, input longint t);
-  import "DPI-C" function void checker_out_reset(input int asserted, input longint t);
-
-  // Channel control for the checker and the model: soft reset, ENABLE, LN_ENABLE, guard and band
-  import "DPI-C" function void checker_channel_control(input int channel, input int soft_reset, input int enable,
-                                                       input int ln_enable, input int guard, input int band,
-                                                       input longint t);
-
   always @(dut.mem_rst)
     checker_mem_reset(int'(dut.mem_rst), now_ps());
 
