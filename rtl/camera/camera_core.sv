@@ -550,9 +550,9 @@ module camera_core #(
       end
 
       // A provisional frame ends at the next code, normally the SAV of its first
-      // blanking line. That SAV comes exactly ACTIVE_LINES line periods after
-      // the SAV of the frame's line 0, so the status sent at the close gives
-      // the aligner the right start time.
+      // blanking line, about ACTIVE_LINES line periods after the SAV of the
+      // frame's line 0, which the status sent at the close gives the aligner as
+      // the frame's start time.
       if (finish_deferred && is_code) begin
         finish_pending  <= 1'b1;
         finish_deferred <= 1'b0;

@@ -8,9 +8,10 @@
 // closed as complete once its last line is handed or its frame end is seen.
 // A frame start without a line start marks the next frame as provisionally
 // numbered: it is announced at its close, where the writer places its lines.
-// A frame start that finds a frame open before its end was seen cuts it: the
-// writer closes it as partial, or frees it if it is provisional, and a freed
-// provisional frame passes its unannounced sequence number on to the next frame.
+// A frame start that finds a provisional frame still open cuts it: the writer
+// closes it as partial, the buffer table frees it, and its unannounced sequence
+// number passes on to the next frame. Any other frame open at a frame start (a
+// raster restart) closes as a short frame.
 module input_line_queue #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
