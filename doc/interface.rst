@@ -438,8 +438,7 @@ that arrives at its head with a number up to half a frame behind the line last
 asked for, the late line included, and keeps a line that is ahead of it.
 
 LATE segments are expected only in the first output frame after an output
-reset, after a memory reset until the read engines restart at the next go,
-and after CONTROL.OUTPUT_ENABLE returns to 1 (below).
+reset and after a memory reset until the read engines restart at the next go.
 A passing run shows no other LATE segment.
 
 Every other payload byte has passed the proc amp of its channel (see `Proc
@@ -452,16 +451,17 @@ decide). The channel then repeats the frame it showed last, with REPEAT set
 and its latency counting up to saturation, and lines of that frame that were
 never written come from the newest other complete frame or are black.
 
-CONTROL.OUTPUT_ENABLE = 0 makes every line of all four ports a blanking line
-(the EAV FF 00 00 B6 and fill), so no segment is sent and no output queue is
-read. The raster, the forwarded clocks and the aligners run on, and each read
-engine stops once its queue is full. The bit reaches the formatters with the
-output settings, within about 0.5 us of the write, and acts in the out_clk
-cycle in which it arrives, not at a frame boundary. A change during an active
-line can therefore cut a segment short, and after it returns to 1 the queues
-still hold the lines fetched before, so segments can be LATE until the read
-engines have caught up with the raster. Change it only while the ports' output
-is not in use.
+CONTROL.OUTPUT_ENABLE acts on whole output frames. The value that the output
+domain holds at frame_start (v = 0, h = 0) applies to every line of that frame.
+In a frame taken with the bit at 0, every line of all four ports is a blanking
+line, the EAV FF 00 00 B6 followed by fill, so no SAV, header or payload is
+sent. The raster, the forwarded clocks, the output queues, the read engines and
+the aligners run on as if the ports were enabled, and so do the frame flags,
+SHOWN_SEQ, LATENCY and the counters. A write whose last data bit is clocked in
+at least 1 us before a frame start acts from that frame, and one clocked in
+after it acts from the next. The first frame sent after the bit returns to 1 is
+an ordinary frame, without LATE segments. The specification (Output enable)
+gives the timing and an example.
 
 Genlock
 -------
@@ -663,8 +663,9 @@ output domain takes them at its own frame boundaries: the proc amp registers at
 the output frame start, and CH_CONTROL.ENABLE, GUARD_LINES and BAND_LINES at
 the aligner's decide. The genlock loop takes its gains, ENABLE and JAM_ENABLE
 at the next accepted line pulse, and REF_SELECT, GENLOCK_WINDOW and DAC_MANUAL
-at once, and the formatters take CONTROL.OUTPUT_ENABLE at once. The output
-domain keeps the last values it received through its own reset.
+at once, and the formatters take CONTROL.OUTPUT_ENABLE at the output frame
+start. The output domain keeps the last values it received through its own
+reset.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -693,7 +694,7 @@ CONTROL (0x0008)
 Bits  Name           Access  Reset  Meaning
 ====  =============  ======  =====  ===========================================================
 7:0   CH_RESET       RW      0      bit c = 1 holds channel c's capture in soft reset
-8     OUTPUT_ENABLE  RW      1      0 = every line of every port is a blanking line, see below
+8     OUTPUT_ENABLE  RW      1      0 = every line of every port is a blanking line, from the next output frame start
 31:9  reserved
 ====  =============  ======  =====  ===========================================================
 
@@ -869,7 +870,11 @@ its low half carries into the high half when it passes 0xFFFF.
 
 DROPPED_FRAMES grows at each output frame start by the number of camera frames
 skipped before the frame shown, and REPEATED_FRAMES by one for each output
-frame that shows the camera frame of the previous one. Both are kept in the
+frame that shows the camera frame of the previous one. A frame granted to a
+hold claim is counted the same way, so a hold that lands two or more frames
+past the frame shown before counts the frames in between as dropped and sets
+DROP together with HOLD. The specification (Frame counts) gives the table and
+a worked example. Both are kept in the
 aligner, restart at 0 after an output reset and read 0 while the output PLL is
 unlocked. LINE_PERIOD and LINES_PER_FRAME are 0 after a memory reset.
 

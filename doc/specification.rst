@@ -151,9 +151,9 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
   unlocked.
 - Configuration for the output domain is held in shadow registers, crosses as one bundle whenever
   it is written, and is taken at a frame boundary: proc amp coefficients and offsets at the output
-  frame start, guard and band lines and the channel enable at the aligner's decide.
-  CONTROL.OUTPUT_ENABLE travels in the same bundle but acts in the cycle it arrives, so it can cut
-  a segment short (see `Open items`_). The memory domain takes the channel enable, LN_ENABLE and
+  frame start, guard and band lines and the channel enable at the aligner's decide, and
+  CONTROL.OUTPUT_ENABLE at the output frame start (see `Output enable`_). The memory domain takes
+  the channel enable, LN_ENABLE and
   the soft reset bits through two-flop synchronizers and applies them at once.
 - IRQ_STATUS bits are set by events and cleared by writing 1. irq_n is asserted (low) while any bit
   that IRQ_ENABLE enables is set. Each channel has a latency bit (set at every output frame start
@@ -870,6 +870,7 @@ status registers, and the later steps of the decision work only on that copy, so
 arrives while they run cannot mix into the choice. The choice, in order:
 
 1. The status says lost, or no status has arrived since the output reset: claim hold, flag HOLD.
+   The granted frame is counted like any other claim (see `Frame counts`_).
 2. W is newer than cur (or cur is not valid), its start time is known, and either W = cur + 1 and
    phase(W) >= S, or W - cur > 1 and phase(W) >= max(S, 30 x 3300) + BAND: claim W. W - cur - 1
    frames are counted as dropped.
@@ -923,6 +924,69 @@ W - cur alternate between 2 and 0 and drops and repeats in turn. With a jitter o
 max(S, 30 lines). The same camera now settles one frame behind: whenever W - cur is 2, W fails the
 banded test and C = cur + 1 is claimed, so each output frame moves on by exactly one camera frame.
 A move by one frame still needs S only, so the guard is never weakened.
+
+Frame counts
+~~~~~~~~~~~~
+
+The DROP and REPEAT flags and the two frame counters depend only on the frame that the next output
+frame shows, g, against cur, never on the rule that chose g. A hold claim is counted exactly like a
+claim of W or C, so DROPPED_FRAMES counts every camera frame that the shown frame passes over,
+whether it was never complete, closed PARTIAL by a loss or simply overtaken. With d = g - cur
+modulo 256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Frame shown next
+     - Flags
+     - DROPPED_FRAMES
+     - REPEATED_FRAMES
+   * - d = 0: a repeat by rule 4, ENABLE = 0, a refused claim, or any claim granted cur
+     - REPEAT
+     - unchanged
+     - + 1
+   * - d = 1
+     - neither
+     - unchanged
+     - unchanged
+   * - 2 <= d < 64, by any claim, hold claims included
+     - DROP
+     - + (d - 1)
+     - unchanged
+   * - d >= 128, a frame older than cur (a hold granted W - 1 after W was lost, BO-4)
+     - neither
+     - unchanged
+     - unchanged
+   * - cur not valid (after an output reset, a writer restart or a stale cur)
+     - neither
+     - unchanged
+     - unchanged
+
+cur is the frame shown in the current output frame, the one claimed at go, so a hold claim that
+followed a provisional close within the frame does not move it. When the re-check at go makes a
+claim, its grant replaces the decide's in this count, and a re-run that repeats keeps the decide's
+grant, because the frame store still holds it. The flags go into the header of every line of the
+next output frame, and CH_STATUS (with SHOWN_SEQ) and both counters change with them, in the out_clk
+cycle of frame_start. A d from 64 to 127 cannot occur, because g is never newer than W and a cur 64
+or more behind W is not valid.
+
+Between two output or memory resets, and with no step back to an older frame, this gives a check
+that needs no knowledge of the rules: DROPPED_FRAMES plus the number of output frames whose
+SHOWN_SEQ differs from the frame before equals the distance that SHOWN_SEQ has moved, and
+REPEATED_FRAMES counts the output frames that show the camera frame of the frame before.
+
+For example, a channel shows camera frame 40 and its camera stops while frame 41 is being written,
+so 41 is closed PARTIAL. The next decide finds the loss and claims hold, the newest complete frame
+40 is granted, and the next output frame shows 40 with HOLD, LOST and REPEAT (REPEATED_FRAMES + 1).
+The clock returns, without line-number words, and the provisional frame 42 closes COMPLETE in the
+middle of an output frame. The hold claim follows it, so lines of 42 leave the port, but cur stays
+40. The camera stops again before the next decide. That decide claims hold and is granted 42, the
+newest complete frame. d = 42 - 40 = 2, so frame 41 is counted as dropped: at the following
+frame_start SHOWN_SEQ becomes 42, the header flags are HOLD, DROP and LOST with REPEAT clear,
+DROPPED_FRAMES grows by 1 and REPEATED_FRAMES is unchanged. With line-number words the same case
+needs the rejoined frame 42 to close at its line 719 and the camera to be lost again before the
+decide that would have claimed 42 by rule 2.
 
 Safe phase and guard
 ~~~~~~~~~~~~~~~~~~~~
@@ -1133,6 +1197,41 @@ segment, each framed by its own SAV and EAV and carrying a 12-byte header, and f
 blanking codes. The byte layout, the header's 66-bit field and its check byte are defined in
 ``doc/interface.rst``. The header flags are LATE, SUBSTITUTED, HOLD, DROP, REPEAT and LOST. The last
 active line may be stretched by a jam, and the formatter sends fill for every slot past 6600.
+
+Output enable
+~~~~~~~~~~~~~
+
+CONTROL.OUTPUT_ENABLE switches all four ports between video and blanking. Each formatter registers
+the bit in the cycle of frame_start (v = 0, h = 0) and keeps that value for the whole output frame,
+lines 0 to 749 and any line added by a jam. In a frame taken with the bit at 0, every line is a
+blanking line: the EAV FF 00 00 B6 at byte offsets 0 to 3 and fill at every other offset, with no
+SAV, header or payload. Lines 720 to 749 are blanking lines either way, so a change is seen at the
+ports from byte offset 4 of line 0 of the first frame that takes it (the EAV of line 0 is the
+blanking EAV in a disabled frame and the active EAV FF 00 00 9D otherwise). A change can never cut
+a segment short or leave part of a frame on a port.
+
+The formatter keeps asking its two queues for every line, reads each granted line and releases it
+at the usual point, and only the bytes at the pins are replaced. The output line queues, the read
+engines, the aligners and every register (flags, SHOWN_SEQ, LATENCY, DROPPED_FRAMES,
+REPEATED_FRAMES, SUBSTITUTED_LINES) therefore run exactly as they would with the output enabled, and
+the first frame after the bit returns to 1 is an ordinary frame, with no LATE segment. Had the
+formatter stopped reading, the queues would still hold the four lines fetched at the go before the
+disable when the output came back. Line 0 of the new frame would then be taken from the old frame,
+and the lines after it would be LATE until the read engines had caught up.
+
+The bit reaches the output domain with the bundle of output settings. Counting from the rising SCK
+edge that clocks in the last bit of the CONTROL word, the bundle arrives within 0.5 us (a sync of
+SCK, the register write, a wait of at most one transfer already in flight and the two-flop request
+synchronizer, about 0.3 us in all). A write whose last bit is clocked in 1 us or more before an
+output frame start therefore acts from that frame, and one clocked in after the frame start acts
+from the next frame. A write in between acts from one of the two. CONTROL reads back the written
+value at once, whichever frame the ports have reached.
+
+For example, with the output enabled, the host clears the bit in the middle of channel B's segment
+of line 300. Line 300 and lines 301 to 749 of that frame go out complete, and the next frame is
+blanking from line 0. When the host sets the bit again 2 ms before a later frame start, that frame
+shows segments from line 0, with the same headers and payload that the ports would have carried if
+the bit had never been cleared.
 
 
 Loss, hold and rejoin
