@@ -1545,6 +1545,3 @@ These limits are not met by the design as specified, or the design is not yet bu
    * - Rejoin without line-number words at 25 frames/s
      - 72.4 ms worst to the first whole rejoined frame against 66.67 ms. Rejoined lines appear
        after 40.3 ms. Not reachable by any design without line numbers (72.1 ms by arithmetic).
-   * - Output enable acts at once
-     - CONTROL.OUTPUT_ENABLE reaches the formatters in the cycle the output settings arrive, not at
-       a frame boundary, so a segment in progress can be cut short when it changes.

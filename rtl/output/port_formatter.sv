@@ -16,7 +16,9 @@ module port_formatter #(
   input  logic [CLOCK_BITS-1:0] h,
   input  logic [9:0]       v,
   input  logic [15:0]      frame_number,
+  input  logic             frame_start,
   input  logic             line_active,
+  input  logic             output_enable,
 
   input  logic [1:0][3:0]  source_flags,
   input  logic [1:0][22:0] latency,
@@ -74,6 +76,22 @@ module port_formatter #(
   function automatic logic in_range(input logic [CLOCK_BITS-1:0] position, input int first, input int count);
     return position >= CLOCK_BITS'(first) && position < CLOCK_BITS'(first + count);
   endfunction
+
+  // Output enable, taken for a whole frame
+  // The queues are still asked, read and released while the port sends
+  // blanking, so they keep pace with the raster and the first frame after
+  // the port comes back is not served from lines fetched before it stopped.
+  logic send_frame;
+  logic send;
+
+  always_ff @(posedge out_clk) begin
+    if (out_rst)
+      send_frame <= 1'b0;
+    else if (frame_start)
+      send_frame <= output_enable;
+  end
+
+  assign send = frame_start ? output_enable : send_frame;
 
   // Queue requests and answers
   logic [1:0] answer;
@@ -143,7 +161,7 @@ module port_formatter #(
     decode_valid   <= !out_rst && (decode_valid || h == '0);
     eav_first      <= h == '0;
     eav_second     <= h == CLOCK_BITS'(1);
-    blank_line     <= !line_active;
+    blank_line     <= !(line_active && send);
     sav_first      <= 1'b0;
     sav_second     <= 1'b0;
     header_slot    <= 1'b0;
@@ -151,7 +169,7 @@ module port_formatter #(
     trailer_first  <= 1'b0;
     trailer_second <= 1'b0;
     slot_channel   <= h >= CLOCK_BITS'(SEGMENT_B);
-    if (line_active) begin
+    if (line_active && send) begin
       for (int c = 0; c < 2; c++) begin
         if (h == CLOCK_BITS'(segment_start(c)))
           sav_first <= 1'b1;

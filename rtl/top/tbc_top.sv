@@ -161,20 +161,7 @@ module tbc_top #(
   logic [CHANNELS-1:0][95:0]       log_read_data;
   logic [CHANNELS-1:0][5:0]        log_write_index;
 
-  // Ports send timing codes and fill only while OUTPUT_ENABLE is 0. The
-  // setting is taken at a frame start, so a segment is never cut short.
   logic output_enable;
-  logic port_enable;
-  logic port_gate;
-
-  always_ff @(posedge out_clk) begin
-    if (out_rst)
-      port_enable <= 1'b0;
-    else if (frame_start)
-      port_enable <= output_enable;
-  end
-
-  assign port_gate = frame_start ? output_enable : port_enable;
 
   // MISO is released whenever the host deselects the target
   logic spi_miso_data;
@@ -239,7 +226,7 @@ module tbc_top #(
   for (genvar p = 0; p < PORTS; p++) begin : port
     port_formatter #(.PORT(p), .ACTIVE_WORDS(ACTIVE_WORDS), .OUT_LINE_CLOCKS(OUT_LINE_CLOCKS)) formatter (
       .out_clk, .out_fwd_clk, .out_rst,
-      .h(clock_count), .v(10'(line_count)), .frame_number, .line_active(line_active && port_gate),
+      .h(clock_count), .v(10'(line_count)), .frame_number, .frame_start, .line_active, .output_enable,
       .source_flags({frame_flags[2*p+1], frame_flags[2*p]}),
       .latency({latency[2*p+1], latency[2*p]}),
       .queue_request(queue_request[2*p +: 2]), .queue_line_number(queue_line_number[p]),
