@@ -225,6 +225,10 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - channel events for the counters
      - toggle pulse synchronizer per event
      - single bit, none
+   * - mem_clk, PLL lock to ctrl_clk
+     - lost flag of each channel, PLL lock (STATUS)
+     - two-flop synchronizer per bit, each bit a flag of its own
+     - single bits, none
    * - mem_clk to ctrl_clk
      - timing log
      - dual-clock DP16KD, 6-bit gray write index
@@ -233,11 +237,18 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - latency, genlock status, aligner counters
      - snapshot bundle once per frame
      - data bits below the request path plus one ctrl_clk period
-   * - ctrl_clk to mem_clk, out_clk
-     - configuration, soft resets, counter snapshot requests
-     - shadow registers and bundles, applied at a frame boundary; soft reset through a two-flop
-       synchronizer
+   * - out_clk to ctrl_clk
+     - genlock state (STATUS.REF_STATE)
+     - request and acknowledge bundle, sent whenever the state differs from the last value sent
+     - data bits below the request path plus one ctrl_clk period
+   * - ctrl_clk to out_clk
+     - output configuration, counter snapshot requests
+     - shadow registers and bundles, applied at a frame boundary
      - data bits below the request path plus one destination period
+   * - ctrl_clk to mem_clk
+     - CH_RESET, ENABLE and LN_ENABLE of each channel
+     - two-flop synchronizer per bit, each bit a setting of its own, applied at once
+     - single bits, none
    * - out_clk to out_fwd_clk
      - forwarded-clock enable
      - falling-edge register (related clocks)
@@ -254,6 +265,18 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - lock status
      - reset synchronizers and a two-flop synchronizer into ctrl_clk
      - none
+
+A value of more than one bit crosses only as a gray code or through a bundle, never through plain
+synchronizers, which could show a mix of the old and the new value for a cycle. The state of the
+genlock loop (two bits, whose ACQUIRING, LOCKED and HOLDOVER codes cannot all be one bit apart)
+used to reach STATUS through two plain synchronizers and now crosses in a bundle of its own. The
+crossing check finds every register that has two or more bits in plain synchronizers into one
+clock and fails unless the register is listed as independent bits. Two are listed, both of
+host settings that apply to one channel each: CONTROL.CH_RESET and the ENABLE and LN_ENABLE bits
+of CH_CONTROL. Run as ``python3 flow/crossing_check.py`` on the routed netlist of seed 1 of
+runs/08-write-stage-four-seeds (commit 40031bb, the RTL before the bundle), the check fails with
+``multi-bit register genlock_loop.state crosses into osc_50m through 2 plain synchronizers``, and
+``scripts/test_routed_checks.sh`` keeps a planted case of it (multibit_plain_sync).
 
 A bundle's source holds its data stable from the request edge until the acknowledge returns. The
 destination samples the data when the synchronized request changes, which is two to three

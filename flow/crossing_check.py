@@ -24,6 +24,17 @@ KNOWN_TYPES = set(SEQUENTIAL_INPUTS) | COMBINATIONAL | set(CLOCK_BUFFERS) | {"DP
 # SPI SCK, CS# and MOSI are oversampled together, so their routed skew is bounded
 PIN_GROUP_SKEW_NS = {"host.spi.pins": 5.0}
 
+# Registers whose bits may cross through plain two-flop synchronizers, because
+# every bit is a setting of its own. Any other register with two or more bits
+# in plain synchronizers into one clock is a multi-bit value and fails: it must
+# cross as a gray code or through a handshake.
+INDEPENDENT_BITS = {
+    "host.control": "CH_RESET, one soft reset per channel",
+    "host.channel_control": "ENABLE and LN_ENABLE, each applied on its own",
+}
+
+FLOP_SUFFIX = r"(_TRELLIS_FF_Q(_\d+)?|\$.*)$"
+
 
 class CheckError(Exception):
     pass
@@ -281,6 +292,7 @@ def main():
     origin = launch_domains(design)
     groups = {}
     failures = []
+    plain_bits = {}
     for sink, port, bit in sequential_sinks(design):
         clocking = design.clock_of(sink, port)
         if clocking is None or clocking[0] is None:
@@ -292,6 +304,10 @@ def main():
             continue
         sources = foreign_sources(design, origin, bit, foreign)
         kind, instance = classify(design, sink, port, sources, clock_bit)
+        if kind == "synchronized bits":
+            for source, _ in sources:
+                register = re.sub(FLOP_SUFFIX, "", source)
+                plain_bits.setdefault((register, capture_root), set()).add(sink)
         launch_roots = {o[1] for o in foreign if o[0] == "clock"}
         window = None
         if kind == "unsynchronized" and len(launch_roots) == 1:
@@ -396,6 +412,16 @@ def main():
               f" {skew:7.3f} {limit_text:>18} {margin_text}  {instance}")
 
     print()
+    for (register, capture_root), sinks in sorted(plain_bits.items(), key=lambda item: item[0][0]):
+        if len(sinks) < 2:
+            continue
+        capture = short(design.net_name(capture_root)[0])
+        if register in INDEPENDENT_BITS:
+            print(f"plain synchronizers, {len(sinks)} bits of {register} into {capture}: independent bits, "
+                  f"{INDEPENDENT_BITS[register]}")
+        else:
+            failures.append(f"multi-bit register {register} crosses into {capture} through {len(sinks)} plain "
+                            "synchronizers, not as a gray code or a handshake")
     print("crossings by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counted.items())))
     print("not covered: data written into LUT RAM or block RAM on one clock and read on another, "
           "which has no net between the two domains")

@@ -105,10 +105,30 @@ module host_registers #(
   logic [CHANNELS-1:0] lost_ctrl;
   logic [1:0]          reference_state_ctrl;
 
-  sync_bits #(.WIDTH(2 + CHANNELS + 2)) status_sync (
+  sync_bits #(.WIDTH(2 + CHANNELS)) status_sync (
     .clk(ctrl_clk),
-    .d({mem_locked, out_locked, mem_lost, out_reference_state}),
-    .q({mem_locked_ctrl, out_locked_ctrl, lost_ctrl, reference_state_ctrl})
+    .d({mem_locked, out_locked, mem_lost}),
+    .q({mem_locked_ctrl, out_locked_ctrl, lost_ctrl})
+  );
+
+  // Genlock state by handshake, so a read never sees half of a state change.
+  // The sent copy has no reset: after an output reset the state differs from
+  // it and the reset value goes across.
+  logic [1:0] reference_state_sent = '0;
+  logic       reference_state_busy;
+  wire        reference_state_send = out_reference_state != reference_state_sent;
+
+  always_ff @(posedge out_clk) begin
+    if (reference_state_send && !reference_state_busy && !out_rst)
+      reference_state_sent <= out_reference_state;
+  end
+
+  handshake_bundle #(.WIDTH(2)) reference_state_bundle (
+    .src_clk(out_clk), .src_rst(out_rst),
+    .src_send(reference_state_send), .src_data(out_reference_state),
+    .src_busy(reference_state_busy), .src_done(),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
+    .dst_valid(), .dst_data(reference_state_ctrl)
   );
 
   // Interrupt events into ctrl_clk

@@ -163,6 +163,18 @@ def build():
     crossing("channel[0].path.aligner.state_TRELLIS_FF_Q", "$glbnet$out_clk", "posedge $glbnet$out_clk",
              "channel[0].path.aligner.state_next_TRELLIS_FF_Q", "$glbnet$out_clk", "posedge $glbnet$out_clk", 0.9)
 
+    # Plain synchronizers: two bits of one register of independent settings,
+    # and one bit of a two-bit state whose other bit stays at home
+    for i in range(2):
+        crossing(f"host.control_TRELLIS_FF_Q_{i}", "$glbnet$out_clk", "posedge $glbnet$out_clk",
+                 f"host.mem_config_sync.chain[0]_TRELLIS_FF_Q_{24 + i}", "$glbnet$mem_clk",
+                 "posedge $glbnet$mem_clk", 0.8 + 0.1 * i)
+    crossing("genlock_loop.state_TRELLIS_FF_Q", "$glbnet$out_clk", "posedge $glbnet$out_clk",
+             "host.status_sync.chain[0]_TRELLIS_FF_Q_12", "$glbnet$mem_clk", "posedge $glbnet$mem_clk", 1.0)
+    run.flop("genlock_loop.state_TRELLIS_FF_Q_1", "$glbnet$out_clk", "genlock_loop.state_TRELLIS_FF_Q_1$d")
+    crossing("channel[0].path.camera.u_core.lost_TRELLIS_FF_Q", "$glbnet$out_clk", "posedge $glbnet$out_clk",
+             "host.status_sync.chain[0]_TRELLIS_FF_Q_13", "$glbnet$mem_clk", "posedge $glbnet$mem_clk", 1.1)
+
     routed = {"creator": "tests/cases/routed/make_run.py",
               "modules": {"top": {"settings": settings, "attributes": {"top": "00000000000000000000000000000001"},
                                   "ports": run.ports, "cells": run.cells, "netnames": run.netnames}}}
