@@ -101,6 +101,19 @@ pin-side reset synchronizer, which alternates edges (see `Resets`_). Each such h
 75 MHz, against that skew. The routed report of every build is checked for hold on the camera
 clocks like any other clock.
 
+The third kind missed hold in the fourth seed of run 8: the write pointer into the slot register
+of the falling-edge write, a direct hop between two rising-edge flip-flops in neighbouring tiles
+with 0.98 ns of clock skew. The FIFO now takes the LUT-RAM address from the write pointer itself
+(the slot just behind it) and the write enable from one rising-edge register, both half a period
+ahead of the falling-edge write, so no slot register is left. The full flag went with it. It was
+the only path from the read pointer's synchronizer into the write side, and the flag closed a
+same-edge loop through the pointer. The reader takes a word in every mem_clk cycle, 100 MHz
+against at most 75 MHz of words, so the FIFO never holds more than a few, and the simulation
+asserts that no more than eight are ever waiting. The hops that remain on one camera-clock edge
+are the feedback of the two counters (the write pointer and the heartbeat divider) through their
+own incrementer LUTs, and the IDDRX1F outputs, the heartbeat and the pointer leave the domain only
+on the other edge or through a synchronizer.
+
 PLL settings
 ------------
 
@@ -181,9 +194,10 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - Bound on routed delays
    * - cam_clk to mem_clk
      - captured words
-     - 16-entry LUT-RAM FIFO beside the pins, 5-bit gray pointers, two-flop synchronizers both ways
-     - each pointer bit below one source period (13.3 ns and 10 ns); LUT-RAM write to read-side
-       register below two mem_clk periods
+     - 16-entry LUT-RAM FIFO beside the pins, 5-bit gray write pointer, two-flop synchronizer into
+       mem_clk. No read pointer crosses back, because the FIFO has no full flag (see below).
+     - each pointer bit below one source period (13.3 ns); LUT-RAM write to read-side register
+       below two mem_clk periods
    * - cam_clk to mem_clk
      - heartbeat
      - free-running toggle, two-flop synchronizer, timeout counter

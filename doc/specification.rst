@@ -174,12 +174,13 @@ Pin-side capture
 
 Each data pin has a DELAYG and an IDDRX1F clocked by the camera clock straight from its pad (fabric
 routing, no global). The IDDRX1F presents the rising-edge byte and the falling-edge byte together,
-and the pair is written as one word {rising byte, falling byte} into a 16-entry LUT-RAM FIFO with
-gray pointers, read on mem_clk. Every hop from the IDDRX1F outputs into the FIFO's LUT RAM goes from
+and the pair is written as one word {rising byte, falling byte} into a 16-entry LUT-RAM FIFO with a
+gray write pointer, read on mem_clk. Every hop from the IDDRX1F outputs into the FIFO's LUT RAM goes from
 one edge of the camera clock to the other, which gives it half a clock period against the skew of
 the fabric-routed clock. That skew reached 1.53 ns between an IDDRX1F and the FIFO in the second
 routed build. The FIFO
-drains at mem_clk, 100 MHz, against 74.25 MHz (+1 %) in, so it never holds more than a few words.
+drains at mem_clk, 100 MHz, against 74.25 MHz (+1 %) in, so it never holds more than a few words
+and needs no full flag.
 The core's line events reach the frame store through one register stage, which keeps the code
 decode and the input line queue's frame logic in separate mem_clk cycles.
 

@@ -94,7 +94,8 @@ module camera_capture #(
     .empty       (empty)
   );
 
-  // full never rises, because mem_clk reads every word faster than cam_clk writes
+  // The FIFO has no full flag on a fabric clock; mem_clk reads every word
+  // faster than cam_clk writes
   logic unused;
   assign unused = full;
 

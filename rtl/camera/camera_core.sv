@@ -13,6 +13,7 @@ module camera_core #(
 ) (
   input  logic        mem_clk,
   input  logic        mem_rst,
+  input  logic        mem_rst_early,
   input  logic [31:0] mem_time,
   input  logic        ln_enable,
   input  logic        soft_reset,
@@ -86,6 +87,7 @@ module camera_core #(
   // verilator lint_off SYNCASYNCNET
   logic       holding;
   // verilator lint_on SYNCASYNCNET
+  logic       holding_next;
   logic       loss_event;
 
   sync_bits #(.WIDTH(1)) u_heartbeat_sync (.clk(mem_clk), .d(heartbeat), .q(heartbeat_sync));
@@ -107,15 +109,15 @@ module camera_core #(
       idle_count <= idle_count + 1'b1;
   end
 
+  assign holding_next = mem_rst || stopped || soft_reset
+                        || (holding && !(heartbeat_toggle && toggle_count == 7'(REJOIN_TOGGLES - 1)));
+
   always_ff @(posedge mem_clk) begin
-    if (mem_rst || stopped || soft_reset) begin
-      holding      <= 1'b1;
+    holding <= holding_next;
+    if (mem_rst || stopped || soft_reset)
       toggle_count <= '0;
-    end else if (holding && heartbeat_toggle) begin
+    else if (holding && heartbeat_toggle)
       toggle_count <= toggle_count + 1'b1;
-      if (toggle_count == 7'(REJOIN_TOGGLES - 1))
-        holding <= 1'b0;
-    end
 
     if (mem_rst || stopped || soft_reset)
       lost <= 1'b1;
@@ -412,9 +414,17 @@ module camera_core #(
   // Line and frame decoder
   // While the pin side is held every stream state is cleared. An open line is
   // closed as incomplete, and an open frame leaves its record one cycle later.
+  // The clear is a register of its own that equals mem_rst || holding in every
+  // cycle, loaded from the values both will take. The wide clear then starts
+  // at one flip-flop beside the decoder instead of the channel's reset and the
+  // pin-side hold, which spread over the whole channel and cost routing.
   logic crc_error_event;
   logic code_error_event;
   logic code_corrected_event;
+  (* keep *) logic decode_clear;
+
+  always_ff @(posedge mem_clk)
+    decode_clear <= mem_rst_early || holding_next;
 
   always_ff @(posedge mem_clk) begin
     line_start           <= 1'b0;
@@ -434,7 +444,7 @@ module camera_core #(
     holding_last         <= holding;
     period_count         <= period_count + 1'b1;
 
-    if (mem_rst || holding) begin
+    if (decode_clear) begin
       line_end         <= !mem_rst && active_line;
       close_pending    <= !mem_rst && !holding_last && in_frame;
       if (mem_rst)
@@ -765,6 +775,8 @@ module camera_core #(
         else $error("camera_core: line start and line end in one cycle");
       assert (!(start_deferred && (frame_start || line_number_known)))
         else $error("camera_core: deferred line start carries a frame start or a line number");
+      assert (decode_clear == (mem_rst || holding))
+        else $error("camera_core: decoder clear differs from the reset and the hold");
     end
   end
 `endif

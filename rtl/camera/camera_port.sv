@@ -11,6 +11,7 @@ module camera_port #(
 
   input  logic        mem_clk,
   input  logic        mem_rst,
+  input  logic        mem_rst_early,
   input  logic [31:0] mem_time,
   input  logic        ln_enable,
   input  logic        soft_reset,
@@ -78,6 +79,7 @@ module camera_port #(
   ) u_core (
     .mem_clk              (mem_clk),
     .mem_rst              (mem_rst),
+    .mem_rst_early        (mem_rst_early),
     .mem_time             (mem_time),
     .ln_enable            (ln_enable),
     .soft_reset           (soft_reset),

@@ -29,7 +29,6 @@ module async_fifo_gray #(
   logic [DEPTH_LOG2:0] read_binary = '0;
   logic [DEPTH_LOG2:0] read_gray = '0;
   logic [DEPTH_LOG2:0] write_gray_sync;
-  logic [DEPTH_LOG2:0] read_gray_sync;
   logic [DEPTH_LOG2:0] write_binary_sync;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
@@ -45,27 +44,26 @@ module async_fifo_gray #(
   endfunction
 
   sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_write (.clk(read_clk), .d(write_gray), .q(write_gray_sync));
-  // On a fabric-routed write clock the skew between neighbouring tiles can
-  // exceed the hold margin of a direct flop-to-flop hop, so the second stage of
-  // the read pointer's synchronizer takes the falling edge there.
-  if (WRITE_ON_FALLING_EDGE) begin : fabric_sync
-    logic [DEPTH_LOG2:0] read_gray_first;
-    (* async_reg = "true" *) logic [DEPTH_LOG2:0] read_gray_second;
-
-    sync_bits #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_first));
-
-    always_ff @(negedge write_clk)
-      read_gray_second <= read_gray_first;
-
-    assign read_gray_sync = read_gray_second;
-  end else begin : clock_sync
-    sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_sync));
-  end
 
   // Write side
-  assign full = (write_gray == {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]});
+  // On a fabric-routed write clock the FIFO has no full flag. The flag would
+  // close a same-edge loop from the write pointer back into itself and the
+  // pending write, and the skew of a fabric clock between neighbouring tiles
+  // can exceed the hold margin of such a hop. Its reader must therefore take
+  // words faster than they come, which the simulation asserts.
+  wire push;
 
-  wire push = write_enable && !full && !write_hold;
+  if (WRITE_ON_FALLING_EDGE) begin : fabric_write_side
+    assign full = 1'b0;
+    assign push = write_enable && !write_hold;
+  end else begin : clock_write_side
+    logic [DEPTH_LOG2:0] read_gray_sync;
+
+    sync_bits #(.WIDTH(DEPTH_LOG2+1)) sync_read (.clk(write_clk), .d(read_gray), .q(read_gray_sync));
+
+    assign full = (write_gray == {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]});
+    assign push = write_enable && !full && !write_hold;
+  end
 
   always_ff @(posedge write_clk) begin
     if (push) begin
@@ -77,22 +75,21 @@ module async_fifo_gray #(
   // On a fabric-routed write clock the LUT RAM's write clock and the pointer
   // flops see different clock delays, enough to break hold on the write
   // address and data. WRITE_ON_FALLING_EDGE writes the storage half a period
-  // after the pointer step, with the slot taken at that step and the data word
-  // that the write side presents after it; the words keep their order. The
+  // after the pointer step, into the slot just behind the stepped pointer and
+  // with the data word that the write side presents after the step; the words
+  // keep their order. Address, enable and data all come from rising-edge
+  // flops, so no slot register sits on the same edge as the pointer. The
   // reader cannot reach the slot before the write, because the pointer needs
   // two read-clock edges to cross and the write lands half a write period later.
   if (WRITE_ON_FALLING_EDGE) begin : falling_write
-    logic                  write_pending = 1'b0;
-    logic [DEPTH_LOG2-1:0] write_slot;
+    logic write_pending = 1'b0;
 
-    always_ff @(posedge write_clk) begin
+    always_ff @(posedge write_clk)
       write_pending <= push;
-      write_slot    <= write_binary[DEPTH_LOG2-1:0];
-    end
 
     always_ff @(negedge write_clk) begin
       if (write_pending)
-        storage[write_slot] <= write_data;
+        storage[write_binary[DEPTH_LOG2-1:0] - 1'b1] <= write_data;
     end
   end else begin : rising_write
     always_ff @(posedge write_clk) begin
@@ -115,5 +112,16 @@ module async_fifo_gray #(
       read_gray   <= to_gray(read_binary + 1'b1);
     end
   end
+
+`ifndef SYNTHESIS
+  // Without a full flag the writer must never come near the reader
+  wire [DEPTH_LOG2:0] words_waiting = write_binary_sync - read_binary;
+
+  always_ff @(posedge read_clk) begin
+    if (WRITE_ON_FALLING_EDGE && !read_flush)
+      assert (words_waiting <= (DEPTH_LOG2+1)'(DEPTH / 2))
+        else $error("async_fifo_gray: %0d words waiting, the reader is too slow", words_waiting);
+  end
+`endif
 
 endmodule

@@ -73,12 +73,16 @@ module tbc_channel #(
 );
 
   // Local copies of the domain resets; one register per channel keeps the
-  // shared reset nets short, and keep stops synthesis from merging the copies
+  // shared reset nets short, and keep stops synthesis from merging the copies.
+  // The camera core has a copy of its own, so its reset stays inside the core.
   (* keep *) logic mem_rst;
+  (* keep *) logic camera_rst;
   (* keep *) logic out_rst;
 
-  always_ff @(posedge mem_clk)
-    mem_rst <= mem_rst_in;
+  always_ff @(posedge mem_clk) begin
+    mem_rst    <= mem_rst_in;
+    camera_rst <= mem_rst_in;
+  end
 
   always_ff @(posedge out_clk)
     out_rst <= out_rst_in;
@@ -119,7 +123,7 @@ module tbc_channel #(
     .LOSS_TIMEOUT(LOSS_TIMEOUT), .DATA_DELAY(CAM_DATA_DELAY)
   ) camera (
     .cam_clk, .cam_data,
-    .mem_clk, .mem_rst, .ln_enable, .soft_reset,
+    .mem_clk, .mem_rst(camera_rst), .mem_rst_early(mem_rst_in), .ln_enable, .soft_reset,
     .line_start(camera_line_start), .line_number(camera_line_number),
     .line_number_known(camera_line_number_known), .frame_start(camera_frame_start),
     .sample_valid(camera_sample_valid), .sample(camera_sample), .line_end(camera_line_end),
