@@ -24,8 +24,11 @@ function automatic logic [15:0] line_period_out(input logic [15:0] period);
   return 16'(product >> LINE_SCALE_SHIFT);
 endfunction
 
+// One subtractor, whose borrow also decides the sign
 function automatic logic [15:0] line_excess(input logic [15:0] period_out);
-  return (period_out > 16'(OUT_LINE_CLOCKS)) ? period_out - 16'(OUT_LINE_CLOCKS) : 16'd0;
+  logic [16:0] difference;
+  difference = {1'b0, period_out} - 17'(OUT_LINE_CLOCKS);
+  return difference[16] ? 16'd0 : difference[15:0];
 endfunction
 
 function automatic logic [31:0] safe_phase(input logic [15:0] period_out, input logic [6:0] guard);

@@ -65,6 +65,8 @@ module frame_aligner #(
   `include "aligner_math.svh"
 
   localparam int COUNT_BITS = ($clog2(ACTIVE_LINES) > 8) ? $clog2(ACTIVE_LINES) : 8;
+  // S and max(S, blanking) + BAND stay below 2^26 (719 x 65535 + 2 x 127 x 3300 at most)
+  localparam int PHASE_BITS = 26;
   localparam int RELEASE_CLOCKS = 16;
 
   typedef enum logic [3:0] {
@@ -126,8 +128,8 @@ module frame_aligner #(
   logic [31:0] next_start;
   logic [31:0] phase;
   logic [15:0] period_out;
-  logic [31:0] accumulator;
-  logic [31:0] multiplicand;
+  logic [PHASE_BITS-1:0] accumulator;
+  logic [PHASE_BITS-1:0] multiplicand;
   logic [COUNT_BITS-1:0] multiplier;
   logic        phase_safe;
   logic        phase_banded;
@@ -328,6 +330,7 @@ module frame_aligner #(
   wire choose_complete = !choose_hold && !choose_writer && complete_ready;
   wire choose_repeat = !choose_hold && !choose_writer && !choose_complete;
 
+  wire phase_reached = (phase[31:PHASE_BITS] != '0) || (phase[PHASE_BITS-1:0] >= accumulator);
   wire latency_saturated = latency_clip(latency_cycles, next_valid && next_time_known) == LATENCY_UNKNOWN;
 
   always_ff @(posedge out_clk) begin
@@ -430,7 +433,7 @@ module frame_aligner #(
 
         EXCESS: begin
           accumulator  <= '0;
-          multiplicand <= 32'(line_excess(period_out));
+          multiplicand <= PHASE_BITS'(line_excess(period_out));
           multiplier   <= COUNT_BITS'(ACTIVE_LINES - 1);
           state        <= LINES;
         end
@@ -438,21 +441,21 @@ module frame_aligner #(
         // Shift-add products: S, then max(S, blanking) + BAND
         LINES, GUARD, BAND: begin
           if (multiplier == '0) begin
-            multiplicand <= 32'(OUT_LINE_CLOCKS);
+            multiplicand <= PHASE_BITS'(OUT_LINE_CLOCKS);
             case (state)
               LINES: begin
                 multiplier <= COUNT_BITS'(decide_guard);
                 state      <= GUARD;
               end
               GUARD: begin
-                phase_safe <= decide_writer_known && (phase >= accumulator);
-                if (accumulator < BLANK_CLOCKS)
-                  accumulator <= BLANK_CLOCKS;
+                phase_safe <= decide_writer_known && phase_reached;
+                if (accumulator < PHASE_BITS'(BLANK_CLOCKS))
+                  accumulator <= PHASE_BITS'(BLANK_CLOCKS);
                 multiplier <= COUNT_BITS'(decide_band);
                 state      <= BAND;
               end
               default: begin
-                phase_banded <= decide_writer_known && (phase >= accumulator);
+                phase_banded <= decide_writer_known && phase_reached;
                 state        <= CHOOSE;
               end
             endcase
@@ -614,9 +617,9 @@ module frame_aligner #(
 
     if (!out_rst) begin
       if (state == GUARD && multiplier == '0)
-        assert (accumulator == check_safe && (!decide_writer_known || phase == check_phase));
+        assert (32'(accumulator) == check_safe && (!decide_writer_known || phase == check_phase));
       if (state == BAND && multiplier == '0)
-        assert (accumulator == check_banded);
+        assert (32'(accumulator) == check_banded);
 
       // A frame chosen while being written met S, and a drop met max(S, blanking) + BAND
       if (state == CHOOSE && decide_enable && choose_writer) begin
