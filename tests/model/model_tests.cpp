@@ -646,6 +646,24 @@ int main(int argc, char** argv) {
     r.equal("losses", run.counters["losses"], 2);
   });
 
+  // Frame counts of a hold claim granted two frames past cur (specification, Frame counts). The
+  // rejoin above closes the provisional frame h + 2 in output frame 6, whose hold claim follows
+  // it while cur stays h. A second stop at 800 us is declared before the decide of frame 7 at
+  // 824 us, so that decide claims hold and is granted h + 2, the newest complete frame: frame 7
+  // shows h + 2 with HOLD, DROP and LOST, and h + 1, closed PARTIAL by the first loss, counts
+  // as dropped, exactly as a claim of W or C would count it.
+  run_test("hold_claim_two_past_cur_counts_drop", [&](Result& r) {
+    DriverRun run = run_driver("hold_two_past", rejoin_base + "stop 0 800000000 1100000000\nrun 9\n");
+    if (!ran(r, run, 9))
+      return;
+    int held = run.frames[6].seq;
+    const FrameLine& granted = run.frames[7];
+    r.equal("frame 7 seq", granted.seq, held + 2);
+    r.truth("frame 7 flags HD-L (got " + granted.flags + ")", granted.flags == "HD-L");
+    r.equal("frame 7 dropped", granted.dropped, 1);
+    r.equal("dropped_frames", run.counters["dropped_frames"], 1);
+  });
+
   // Camera frame 3 restarts its raster after 10 active lines, with line numbers and a
   // matching CRC. The cut frame h + 1 closes as a short COMPLETE frame and counts as short, so
   // at the decide of frame 4 it is the newest complete frame and is claimed by rule 3: its
