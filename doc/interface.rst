@@ -726,6 +726,9 @@ Bits   Name           Access  Reset  Meaning
 31:16  reserved
 =====  =============  ======  =====  ===================================================
 
+REF_STATE crosses from the output domain by handshake, so it always reads one
+of the four states, at most about 0.2 us behind GENLOCK_STATUS.
+
 CH_LOST rises when the loss is declared and falls when the capture leaves its
 reset 64 heartbeat toggles after the clock returns. It is also 1 from a memory
 reset until the camera's first release, so a channel without a camera reads 1.

@@ -148,7 +148,9 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
   multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
   domain. Values that live in other domains (latency, line period, frame counts of the aligner,
   genlock status) cross as a snapshot by handshake, and read 0 while their domain's PLL is
-  unlocked.
+  unlocked. Every other value of more than one bit crosses as a gray code or through a handshake
+  as well, so a read never returns a mix of an old and a new value. STATUS.REF_STATE, for
+  example, crosses in a bundle of its own whenever the genlock state changes.
 - Configuration for the output domain is held in shadow registers, crosses as one bundle whenever
   it is written, and is taken at a frame boundary: proc amp coefficients and offsets at the output
   frame start, guard and band lines and the channel enable at the aligner's decide, and

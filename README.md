@@ -91,7 +91,7 @@ Figures below come from the runs named beside them; each run folder in
 | Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/08-write-stage-four-seeds |
 | Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
-| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb) |
+| Unit budget | every unit inside its LUT, block RAM and multiplier share: host 1,959 of 2,000 LUTs, camera port 5,538 of 5,600, aligner 6,344 of 6,400; 37,427 LUTs in all | `make synth`, commit c30bb23 |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
 | CI | all nine gates pass on a clean clone in 11 min 13 s; five planted faults caught | clean-clone run of commit 361ae4d (the RTL of run 8) |
 
@@ -102,9 +102,7 @@ Figures below come from the runs named beside them; each run folder in
 | Whole-frame hold after a loss | 33.51 ms worst against one frame (33.33 ms); loss_before_ln and loss_before_noln fail their hold-time check on the reduced raster (125.3 us against 121.2 us). Lines are held from 2.82 us (specification, Open items) |
 | Rejoin without line-number words at 25 frames/s | 72.4 ms worst against 66.67 ms, by arithmetic no design can do better (specification, Open items) |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
-| Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
 | mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
-| Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules; the design total is 37,669 (synthesis of runs/08-write-stage-four-seeds) |
 | Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
@@ -126,14 +124,12 @@ given there and printed by CI. Others:
   case hits it.
 * The hold-claim follow and the provisional buffer change the buffer-ownership
   protocol, and the Murphi models were not extended for them (review row V15).
-* A hold claim whose grant names a frame more than one past cur counts the
-  frames in between as dropped; the specification describes drops for rules 2
-  and 3 only.
+* The camera capture FIFO has no full flag, so that no same-edge loop is left
+  on the fabric camera clock. It relies on the core reading one word in every
+  mem_clk cycle; the simulation asserts that no more than eight words wait, and
+  an overrun in the device would corrupt words without a flag.
 * The event counters take up to 15 events (code counters) or 3 (others) per
   1.5 us scan; a larger burst loses 16 or 4 events at once.
-* GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
-  synchronizers, so a read in the cycle of a state change can return a mixed
-  code.
 * The HyperRAM model keeps driving RWDS after RESET# falls, and Verilator
   resolves the bus in two states, so bus contention is not seen.
 * The four-state run simulates a Yosys-elaborated copy of the RTL, because the
