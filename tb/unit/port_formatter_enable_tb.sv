@@ -122,13 +122,14 @@ module port_formatter_enable_tb;
 
   // Enable toggled at pseudo-random points, inside lines, segments and blanking
   initial begin
-    repeat (4) @(posedge out_clk);
-    out_rst <= 1'b0;
+    // Inputs change on the falling edge, away from the edge the formatter samples
+    repeat (4) @(negedge out_clk);
+    out_rst = 1'b0;
     while (frames < FRAMES) begin
-      repeat (1 + ($urandom % (LINE_CLOCKS * TOTAL_LINES))) @(posedge out_clk);
+      repeat (1 + ($urandom % (LINE_CLOCKS * TOTAL_LINES))) @(negedge out_clk);
       if (!(v == '0 && h == '0))
         changes_inside++;
-      output_enable <= !output_enable;
+      output_enable = !output_enable;
     end
     $display("port_formatter_enable_tb: %0d frames (%0d video), %0d enable changes inside frames, %0d errors",
              frames, video_frames, changes_inside, errors);
