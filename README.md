@@ -67,6 +67,8 @@ Other targets:
 | `make netlist-sim` | The steady case on the synthesized reduced-raster netlist (about 50 minutes) |
 | `make model` | Protocol models in Murphi (needs the Debian package rumur) |
 | `make model-test` | The bit-exact model's unit tests |
+| `bash flow/ooc.sh UNIT CLOCK=MHZ ...` | One unit placed and routed alone, out of context (PINS=1 on channel 0's pins for a unit with I/O logic), with its timing summary (build/ooc/) |
+| `bash tb/unit/run.sh` | Unit benches of single modules (the port formatter's output enable) |
 
 `build/` holds every result and is not committed. A stage is redone when the
 content of its inputs changes (flow/run_stage.py).
