@@ -1190,20 +1190,39 @@ provisionally and numbered backwards.
   the first blanking line, about 720 line periods after the SAV of line 0. The frame is announced
   when the input queue closes it, not when the writer closes its buffer. Counting the mem_clk cycle
   in which the core takes that code as cycle 0, the status request toggles at the end of cycle 6,
-  one cycle later than for a frame opened at a SAV, and the status arrives like any other. The m lines counted are taken to end at line 719. The frame is
-  closed as COMPLETE with first_line = line_offset = 720 - m (0 when m >= 720) and last_line = 719,
-  and the status announces it with event_line = 720 and lost = 0. A loss before that close frees
-  the buffer and the next frame takes its seq. A frame start cannot end the frame first, because a
-  frame start needs a line with V = 1, whose first good code already ends the frame, one line late
-  at worst when the first blanking line's codes are lost.
-- Lines that were counted but not written (a first line whose SAV was lost, for example) are not
-  part of the frame: first_line is the memory line of the first line written, plus line_offset.
+  one cycle later than for a frame opened at a SAV, and the status arrives like any other. The
+  frame is closed as COMPLETE and placed as described in the next item, and the status announces
+  it with event_line = 720 and lost = 0. A loss before that close frees the buffer and the next
+  frame takes its seq. A frame start cannot end the frame first, because a frame start needs a
+  line with V = 1, whose first good code already ends the frame, one line late at worst when the
+  first blanking line's codes are lost.
+- The frame is placed by the lines counted, never by the lines written. The count m has one line
+  for every EAV with V = 0 (or lost EAV in its place) from the one that opened provisional line 0
+  up to the frame end, whether or not the line's SAV came. It is the frame's line count in the
+  timing log and LINES_PER_FRAME. The m lines end at line 719, so provisional line q is line
+  q + 720 - m, and line_offset = 720 - m, or 0 when m >= 720. A frame that reaches provisional
+  line 719 is closed there with line_offset = 0. At the close, first_line and last_line become the
+  memory lines of the first and the last line written, each plus line_offset.
+- Lines that were counted but not written are not part of the frame. A lost first line leaves
+  first_line above 720 - m, and output lines before first_line come from the substitute as usual.
+  A lost last line leaves last_line below 719, and output lines after last_line are read from
+  last_line, as in the tail of a short frame. A last line whose SAV was lost is never declared
+  missing, because the EAV of the first blanking line ends the frame at most 1.39 line periods
+  after the SAV before it (4444 + 1724 mem_clk cycles at 30 frames/s), before the limit of 1.5
+  line periods.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
   frame at its next line fetch, in the middle of an output frame if need be. The lines that the
   rejoined frame lacks then come from the frame that the output frame started with, and they are
   not flagged SUBSTITUTED, because that frame is the one the output frame shows. If the status arrives
   between decide and go, the re-check at go runs the choice again, so HOLD and LOST clear for the
   next output frame. The next decide claims the frame (or a newer one) as usual.
+
+For example, a frame of 720 lines whose line 719 lost its SAV has m = 720 and line_offset = 0. Its
+lines 0 to 718 keep their own indices, last_line is 718 and output line 719 repeats line 718. Taken
+from the last line written instead, line_offset would be 1, and every line of the frame would be
+shown one line low. A frame of 720 lines whose first two lines lost their SAVs has m = 720,
+line_offset = 0, first_line = 2 and last_line = 719, and a frame of 700 counted lines has
+line_offset = 20 with its line q at q + 20.
 
 The rule is exact for a frame of 720 lines. In a short frame the provisional lines are placed too
 low by the missing lines, and in a long frame lines past 720 are lost, for this one frame only. A
