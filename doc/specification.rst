@@ -814,7 +814,18 @@ opens. It is announced at its COMPLETE close with event_line = 720 and itself as
 frame. One that is ended by the next frame start or by a loss before that close is freed instead,
 and the next frame opened takes its seq, so the seqs that the aligner sees stay consecutive and a
 missed provisional close never looks like a writer restart. Only the latest status crosses: a status that
-finds the bundle busy waits, and a newer one replaces it. The lost field means "the writer has no
+finds the bundle busy waits, and a newer one replaces it.
+
+The input queue builds the status of a provisional frame when it closes the frame, but the writer
+may still have the frame's last line to write, up to one line write (3077 cycles, 30.8 us) later.
+Every status is therefore held from the queue's close until the buffer table holds the frame as
+COMPLETE, and a status built in the meantime (a loss) replaces the held one, as in a busy bundle. No
+status names a frame complete before the table does, so a claim that names the frame always finds
+it COMPLETE and placed. Sent at the queue's close, the status could reach the aligner while the
+buffer was still provisional, and a re-run at go would be granted a buffer that the read engine may
+not read (``doc/protocol_models.rst``, PR-1). A loss declared while the status is held reaches the
+aligner up to one line write late, and the frame then arrives only with a loss status, which takes
+no stamp, so it is shown by a hold claim until the next frame. The lost field means "the writer has no
 current frame". It rises when the loss is declared and falls only with the status of the first frame
 opened after the rejoin, not when the clock returns.
 
@@ -1187,22 +1198,28 @@ provisionally and numbered backwards.
   wait for a measured line period. Line q is stored at memory line q, and the input queue drops
   q >= 720. The opening frame start is not counted in FRAMES_IN.
 - The frame ends at the first code after the EAV of the first line with V = 1, normally the SAV of
-  the first blanking line, about 720 line periods after the SAV of line 0. The frame is announced
-  when the input queue closes it, not when the writer closes its buffer. Counting the mem_clk cycle
-  in which the core takes that code as cycle 0, the status request toggles at the end of cycle 6,
-  one cycle later than for a frame opened at a SAV, and the status arrives like any other. The
-  frame is closed as COMPLETE and placed as described in the next item, and the status announces
-  it with event_line = 720 and lost = 0. A loss before that close frees the buffer and the next
+  the first blanking line, about 720 line periods after the SAV of line 0. The input queue closes
+  the frame there, and its status is sent once the writer has closed the buffer as COMPLETE (see
+  `Writer status`_). Counting the mem_clk cycle in which the core takes that code as cycle 0, the
+  writer closes the buffer in cycle 7 when it has no line left to write and no claim intervenes, and
+  the status request toggles at the end of cycle 10, five cycles later than for a frame opened at a
+  SAV. A line still to write moves both later by up to 3077 cycles. The frame is placed as described
+  in the next item, and the status announces it with event_line = 720 and lost = 0. A loss before that close frees the buffer and the next
   frame takes its seq. A frame start cannot end the frame first, because a frame start needs a
   line with V = 1, whose first good code already ends the frame, one line late at worst when the
   first blanking line's codes are lost.
 - The frame is placed by the lines counted, never by the lines written. The count m has one line
   for every EAV with V = 0 (or lost EAV in its place) from the one that opened provisional line 0
   up to the frame end, whether or not the line's SAV came. It is the frame's line count in the
-  timing log and LINES_PER_FRAME. The m lines end at line 719, so provisional line q is line
-  q + 720 - m, and line_offset = 720 - m, or 0 when m >= 720. A frame that reaches provisional
-  line 719 is closed there with line_offset = 0. At the close, first_line and last_line become the
-  memory lines of the first and the last line written, each plus line_offset.
+  timing log and LINES_PER_FRAME, with one exception. When the last line whose SAV came ended
+  incomplete, m = that line's q + 1, because its ending EAV may be lost together with the SAV of
+  the first blanking line, and the core then counts that blanking line as an active line. The m
+  lines end at line 719, so provisional line q is line q + 720 - m, and line_offset = 720 - m, or
+  0 when m >= 720. A frame that reaches provisional line 719 is closed there with line_offset = 0.
+  At the close, first_line and last_line become the memory lines of the first and the last line
+  written, each plus line_offset. Two faults together can still move the frame by one line: a
+  last line that lost its SAV followed by a first blanking line that lost both codes (one line
+  high), or a last line that lost its SAV after a line that ended incomplete (one line low).
 - Lines that were counted but not written are not part of the frame. A lost first line leaves
   first_line above 720 - m, and output lines before first_line come from the substitute as usual.
   A lost last line leaves last_line below 719, and output lines after last_line are read from
@@ -1230,8 +1247,9 @@ frame of 720 lines or more closes when its line 719 has been written, before its
 start time is taken up to about 990 cycles (30 frames/s) or 1,650 cycles (25 frames/s) early and its
 latency reads high by as much. A short frame of 600 lines is taken 120 lines early, and its latency
 reads 5.3 ms (30 frames/s) or 6.5 ms (25 frames/s) high. In a frame of exactly 720 lines the close
-comes after the frame's last line, up to 3.6 us (265 cycles) after its ideal point. Each of these
-holds for the one provisional frame only.
+comes after the frame's last line, up to 3.6 us (265 cycles) after its ideal point, and the status
+waits for the writer's close, up to 30.8 us more. Each of these holds for the one provisional frame
+only.
 Without its first item, a release that misses the last active line of a frame would take the first
 active line of the next frame as provisional line 0 and close that frame a whole frame late, 67.24
 ms after the return at 29.7 frames/s. Without the re-check at go, a close announced between decide
