@@ -674,6 +674,7 @@ void ChannelSim::core_token(int64_t cycle, const CameraToken& token) {
   if (token.kind == CameraToken::DATA && token.data.valid())
     c.line_data = token.data;
 
+  next.frame_lines = c.lines_in_frame;
   c.out = next;
   c.pulses_pending = next.line_start || next.line_end || next.frame_end;
 }

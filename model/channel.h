@@ -38,6 +38,8 @@ struct CorePulses {
   bool line_end = false;
   bool line_complete = false;
   bool frame_end = false;
+  // Lines counted in the frame that ends, valid with frame_end
+  uint16_t frame_lines = 0;
   LineData data;
   // The token behind this line start reached the capture FIFO so close after a mem_clk edge that
   // the RTL may have taken it one cycle earlier
@@ -121,6 +123,10 @@ struct QueueState {
   bool frame_opened = false;
   // A provisionally numbered frame closed in the last cycle and is announced now
   bool provisional_closed = false;
+  // Place of a provisional frame, carried by its close descriptor, and the last line seen ended
+  // complete
+  uint16_t tail_offset = 0;
+  bool tail_complete = false;
   bool open_early_possible = false;
   bool open_provisional = false;
   uint8_t frame_seq = 0;
@@ -138,7 +144,7 @@ struct QueueState {
 };
 
 struct WriterState {
-  enum Step : uint8_t { IDLE, CLOSE, OPEN, LINE_SETUP, BURST_REQUEST, BURST_WAIT, LINE_WRITTEN };
+  enum Step : uint8_t { IDLE, CLOSE_SETUP, CLOSE, OPEN, LINE_SETUP, BURST_REQUEST, BURST_WAIT, LINE_WRITTEN };
   Step step = IDLE;
   bool open_after_close = false;
   bool close_partial = false;
@@ -190,6 +196,8 @@ struct TableState {
   bool grant_granted = false;
   uint8_t grant_seq = 0;
   bool grant_complete = false;
+  // A provisionally numbered frame was closed as complete, visible in the next cycle
+  bool closed_provisional = false;
   std::array<std::vector<LineData>, 3> memory;
   uint64_t frames_written = 0;
   uint64_t partial_frames = 0;
@@ -259,6 +267,10 @@ struct Status {
 struct StatusSource {
   bool lost_now = false;
   bool lost_before = false;
+  // Statuses wait while a provisional frame closed by the queue is not yet complete in the
+  // table; due is a status that waits
+  bool held = false;
+  bool due = false;
   bool send = false;
   Status fields;
   bool waiting = false;

@@ -418,6 +418,14 @@ void ChannelSim::mem_step(int64_t k) {
                       (p.frame_end || ((hand_line || incomplete_repeat) && q.last_seen == r.active_lines - 1));
   bool frame_close = q.close_due && q.in_frame && !p.line_start &&
                      !(closing || opening || hand_line || gap_repeat || incomplete_repeat || tail_repeat);
+  // A provisional frame's counted lines end at the last active line, whether or not the last of
+  // them was written; a close at the last active line needs no offset
+  // A last line seen that ended incomplete may have lost its ending EAV with the first blanking
+  // line's SAV, which the core then counts as active, so the count ends with that line
+  bool last_complete = hand_line || (q.tail_complete && !incomplete_repeat && !tail_repeat);
+  uint16_t lines_counted = (p.frame_end && last_complete && p.frame_lines > q.last_seen)
+                               ? p.frame_lines
+                               : static_cast<uint16_t>(q.last_seen + 1);
   if (storable && !accept)
     q.overruns++;
 
@@ -426,7 +434,7 @@ void ChannelSim::mem_step(int64_t k) {
   entry.kind = closing ? (((q.frame_ended || q.close_due) && !q.open_provisional) ? KIND_END : KIND_CLOSE)
                : opening ? KIND_OPEN : frame_close ? KIND_END : KIND_LINE;
   entry.slot = hand_line ? q.filling_slot : q.previous_slot;
-  entry.first_line = hand_line ? q.last_seen : next_line;
+  entry.first_line = frame_close ? q.tail_offset : hand_line ? q.last_seen : next_line;
   entry.last_line = gap_repeat ? line_before : q.last_seen;
   entry.repeated = !hand_line;
   entry.release_valid = q.previous_valid && (closing || opening || hand_line || frame_close);
@@ -449,6 +457,7 @@ void ChannelSim::mem_step(int64_t k) {
 
   // Buffer table
   TableView before = table_.view;
+  bool provisional_completed = table_.closed_provisional;
   bool operation_done = false;
   bool pick = false;
   bool table_changed = table_step(k, claim_valid, claim, reader_deciding, rd.source_valid, rd.source_buffer,
@@ -479,7 +488,7 @@ void ChannelSim::mem_step(int64_t k) {
               w.provisional = head->provisional;
               w.open_after_close = true;
               w.close_partial = head->cut || free_provisional;
-              w.step = before.writing_valid ? WriterState::CLOSE : WriterState::OPEN;
+              w.step = before.writing_valid ? WriterState::CLOSE_SETUP : WriterState::OPEN;
               break;
             }
             default:
@@ -488,10 +497,13 @@ void ChannelSim::mem_step(int64_t k) {
               if (before.writing_valid && w.close_partial && before.provisional[before.writing_buffer])
                 w.seq = static_cast<uint8_t>(w.seq - 1);
               if (before.writing_valid)
-                w.step = WriterState::CLOSE;
+                w.step = WriterState::CLOSE_SETUP;
               break;
           }
         }
+        break;
+      case WriterState::CLOSE_SETUP:
+        w.step = WriterState::CLOSE;
         break;
       case WriterState::CLOSE:
         if (operation_done)
@@ -708,6 +720,9 @@ void ChannelSim::mem_step(int64_t k) {
     q.pending_entry = entry;
     q.frame_opened = opening;
     q.provisional_closed = frame_close && q.open_provisional && q.frame_has_lines;
+    if (close_at_end && !q.close_due)
+      q.tail_offset = static_cast<uint16_t>(lines_counted >= r.active_lines ? 0 : r.active_lines - lines_counted);
+    q.tail_complete = last_complete;
     if (closing && (q.frame_ended || q.close_due) && !q.open_provisional && q.frame_has_lines) {
       q.announced_complete_valid = true;
       q.announced_complete_seq = q.frame_seq;
@@ -814,12 +829,21 @@ void ChannelSim::mem_step(int64_t k) {
     }
     // A status goes out at every frame open and when a loss is declared; the lost flag falls
     // only with the status of the frame that follows. A provisionally numbered frame is
-    // announced when the input queue closes it, with event_line at the end of the frame. The
-    // writer's table close comes later, after the descriptors ahead of the close.
+    // announced when the input queue closes it, with event_line at the end of the frame, but
+    // every status then waits, a newer one replacing it, until the table has closed that frame
+    // as complete.
     bool loss_declared = s.lost_now && !s.lost_before;
     bool opened = q_frame_opened_ && !q_opened_provisional_;
-    s.send = opened || loss_declared || q_provisional_closed_;
-    if (s.send) {
+    bool event = opened || loss_declared || q_provisional_closed_;
+    bool hold_now = s.held || q_provisional_closed_;
+    bool hold_release = s.held && provisional_completed;
+    if (q_provisional_closed_)
+      s.held = true;
+    else if (provisional_completed)
+      s.held = false;
+    s.send = (event || s.due) && (!hold_now || hold_release);
+    s.due = (event || s.due) && hold_now && !hold_release;
+    if (event) {
       s.fields.seq = queue_seq_visible_;
       s.fields.line_period = store_period;
       s.fields.period_lo = static_cast<uint16_t>(store_period - 1);
@@ -828,7 +852,7 @@ void ChannelSim::mem_step(int64_t k) {
       s.fields.complete_seq = complete_seq_visible_;
       s.fields.complete_valid = complete_valid_visible_;
       s.fields.event_line = event_line_visible_;
-      s.fields.early_possible = opened && queue_.open_early_possible;
+      s.fields.early_possible = opened && queue_.open_early_possible && !hold_now;
     }
     s.lost_before = s.lost_now;
     s.lost_now = lost;
@@ -953,7 +977,7 @@ void ChannelSim::mem_step(int64_t k) {
                                                   (rd.active && write_ready))) ||
                 scheduler_.phase == SchedulerState::COMMAND || write_line_pending_ ||
                 (status_.waiting && k + 1 >= status_.busy_until) || q_provisional_closed_ ||
-                queue_.provisional_closed;
+                queue_.provisional_closed || table_.closed_provisional || status_.due;
   if (table_.grant_send)
     send_grant(k);
   if (active)
@@ -1050,6 +1074,7 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
   pick = pick_request && !t.operation_done && !claim_valid && t.table_settled && t.pick_found && !reader_blocks_pick;
   bool operation_taken = operation_valid && !t.operation_done && !claim_valid && (operation != 0 || pick);
   operation_done = t.operation_done;
+  t.closed_provisional = false;
   if (mem_rst) {
     pick = false;
     operation_done = false;
@@ -1132,14 +1157,15 @@ bool ChannelSim::table_step(int64_t k, bool claim_valid, const MemArrival& claim
           v.provisional[wb] = false;
         } else if (operation == 1) {
           if (v.provisional[wb]) {
-            // The m lines stored from memory line 0 end at the frame's last line, and lines
-            // counted but not written before the first written one are not part of the frame
-            int m = v.last_line[wb] + 1;
-            uint16_t offset = static_cast<uint16_t>(m >= lines_ ? 0 : lines_ - m);
+            // The queue's offset comes as the close's line: the lines counted end at the
+            // frame's last line, and lines counted but not written are not part of the frame
+            int m = lines_ - operation_line;
+            uint16_t offset = operation_line;
             v.first_line[wb] = static_cast<uint16_t>(v.first_line[wb] + offset);
-            v.last_line[wb] = static_cast<uint16_t>(lines_ - 1);
+            v.last_line[wb] = static_cast<uint16_t>(v.last_line[wb] + offset);
             v.line_offset[wb] = offset;
             v.provisional[wb] = false;
+            t.closed_provisional = true;
             // A standing hold claim moves to the rejoined frame at once
             if (v.claimed_valid && v.claim_hold) {
               v.claimed_buffer = wb;

@@ -4,7 +4,8 @@
 // the output line queue from the claimed frame after every go. The writer status
 // goes out at every frame open, at the close of a provisionally numbered frame
 // and when a loss is declared, and its loss flag falls only with the status of
-// the frame that follows the loss.
+// the frame that follows the loss. Every status is held back while a closed
+// provisional frame waits for its close in the buffer table.
 module frame_store #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int ACTIVE_LINES = 720,
@@ -27,6 +28,7 @@ module frame_store #(
   input  logic        line_end,
   input  logic        line_complete,
   input  logic        frame_end,
+  input  logic [10:0] frame_lines,
   input  logic        lost,
   input  logic [15:0] line_period,
 
@@ -106,6 +108,8 @@ module frame_store #(
   logic [9:0]                     frame_event_line;
   logic                           announced_complete_valid;
   logic [7:0]                     announced_complete_seq;
+  logic                           provisional_announced;
+  logic                           closed_provisional;
   logic                           descriptor_valid;
   logic [1:0]                     descriptor_kind;
   logic [QUEUE_ADDRESS_WIDTH-1:0] descriptor_slot_base;
@@ -139,12 +143,14 @@ module frame_store #(
     .line_end,
     .line_complete,
     .frame_end,
+    .frame_lines,
     .lost,
     .frame_announced,
     .announced_seq,
     .frame_event_line,
     .announced_complete_valid,
     .announced_complete_seq,
+    .provisional_announced,
     .descriptor_valid,
     .descriptor_kind,
     .descriptor_slot_base,
@@ -236,6 +242,7 @@ module frame_store #(
     .pick,
     .pick_buffer,
     .closed_complete,
+    .closed_provisional,
     .closed_partial
   );
 
@@ -370,13 +377,28 @@ module frame_store #(
   logic lost_now;
   logic lost_before;
   logic loss_declared;
+  logic status_event;
+  logic status_due;
+  logic status_held;
+  logic hold_now;
+  logic hold_release;
 
   assign loss_declared = lost_now && !lost_before;
+  assign status_event  = frame_announced || loss_declared;
+
+  // A provisional frame is announced when the queue closes it, but its last
+  // lines may still be on their way to the table. The status waits, with any
+  // newer one replacing it, until the table holds the frame as complete, so no
+  // status names a complete frame that the table still shows as written.
+  assign hold_now     = status_held || provisional_announced;
+  assign hold_release = status_held && closed_provisional;
 
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
       lost_now              <= 1'b0;
       lost_before           <= 1'b0;
+      status_held           <= 1'b0;
+      status_due            <= 1'b0;
       status_send           <= 1'b0;
       status_seq            <= '0;
       status_line_period    <= '0;
@@ -387,8 +409,13 @@ module frame_store #(
     end else begin
       lost_now    <= lost;
       lost_before <= lost_now;
-      status_send <= frame_announced || loss_declared;
-      if (frame_announced || loss_declared) begin
+      if (provisional_announced)
+        status_held <= 1'b1;
+      else if (closed_provisional)
+        status_held <= 1'b0;
+      status_due  <= (status_event || status_due) && hold_now && !hold_release;
+      status_send <= (status_event || status_due) && (!hold_now || hold_release);
+      if (status_event) begin
         status_seq            <= announced_seq;
         status_line_period    <= line_period;
         status_lost           <= lost_now;
@@ -458,7 +485,12 @@ module frame_store #(
         else $error("frame_store: input line queue occupancy %0d", queue_occupancy);
       assert (!queue_overrun)
         else $error("frame_store: input line queue overrun");
-      assert (!(writer_idle && descriptor_empty && !burst_active
+      for (int b = 0; b < 3; b++)
+        assert (!(status_send && status_complete_valid && buffer_provisional[b]
+                  && buffer_state[b] == STATE_WRITING && buffer_seq[b] == status_complete_seq))
+          else $error("frame_store: status names provisional seq %0d complete before the table",
+                      status_complete_seq);
+      assert (!(writer_idle && descriptor_empty && !burst_active && !status_held
                 && (announced_complete_valid != newest_valid
                     || (newest_valid && announced_complete_seq != buffer_seq[newest_buffer]))))
         else $error("frame_store: announced complete frame differs from the table");

@@ -7,8 +7,9 @@
 // would take, so that a substituted line is never overwritten under the reader.
 // A frame 64 sequence numbers behind the newest one is stale: no claim matches
 // it, it is never a substitute, and it is freed once nothing claims or reads it.
-// A provisionally numbered frame gets its place at its close as complete, and
-// a standing hold claim moves to it in that cycle. No other close moves a claim.
+// A provisionally numbered frame gets its place at its close as complete, from
+// the offset that the writer passes with the close, and a standing hold claim
+// moves to it in that cycle. No other close moves a claim.
 // A provisional frame closed as partial (cut by a frame start or a loss) is
 // freed, because its lines have no place.
 module frame_store_table #(
@@ -61,6 +62,7 @@ module frame_store_table #(
 
   // events
   output logic             closed_complete,
+  output logic             closed_provisional,
   output logic             closed_partial
 );
 
@@ -205,18 +207,17 @@ module frame_store_table #(
     end
   end
 
-  // Place of a provisional frame at its close: its last line becomes line
-  // ACTIVE_LINES - 1. The sums are registered, because a close always comes at
-  // least two cycles after the last line written.
+  // Place of a provisional frame at its close: the writer passes the line
+  // offset as the close's line. The sums are registered, because the writer
+  // shows that line for a cycle before it offers the close.
   logic [9:0] close_offset;
   logic [9:0] close_first_line;
-  logic [9:0] offset_now;
-
-  assign offset_now = 10'(ACTIVE_LINES - 1) - buffer_last_line[writing_buffer];
+  logic [9:0] close_last_line;
 
   always_ff @(posedge mem_clk) begin
-    close_offset     <= offset_now;
-    close_first_line <= buffer_first_line[writing_buffer] + offset_now;
+    close_offset     <= operation_line;
+    close_first_line <= buffer_first_line[writing_buffer] + operation_line;
+    close_last_line  <= buffer_last_line[writing_buffer] + operation_line;
   end
 
   // Writer operation gate. The done flag is registered to keep the claim and
@@ -263,12 +264,14 @@ module frame_store_table #(
       grant_granted   <= 1'b0;
       grant_seq       <= '0;
       grant_complete  <= 1'b0;
-      closed_complete <= 1'b0;
-      closed_partial  <= 1'b0;
+      closed_complete    <= 1'b0;
+      closed_provisional <= 1'b0;
+      closed_partial     <= 1'b0;
     end else begin
-      grant_send      <= 1'b0;
-      closed_complete <= 1'b0;
-      closed_partial  <= 1'b0;
+      grant_send         <= 1'b0;
+      closed_complete    <= 1'b0;
+      closed_provisional <= 1'b0;
+      closed_partial     <= 1'b0;
 
       // Claim service
       if (claim_valid) begin
@@ -327,9 +330,10 @@ module frame_store_table #(
               newest_buffer                <= writing_buffer;
               closed_complete              <= 1'b1;
               if (buffer_provisional[writing_buffer]) begin
+                closed_provisional                 <= 1'b1;
                 buffer_provisional[writing_buffer] <= 1'b0;
                 buffer_first_line[writing_buffer]  <= close_first_line;
-                buffer_last_line[writing_buffer]   <= 10'(ACTIVE_LINES - 1);
+                buffer_last_line[writing_buffer]   <= close_last_line;
                 buffer_line_offset[writing_buffer] <= close_offset;
                 if (claimed_hold)
                   claimed_buffer <= writing_buffer;
@@ -369,9 +373,12 @@ module frame_store_table #(
       assert (!(pick_request && table_settled && !pick_found))
         else $error("frame_store_table: no buffer to pick");
       assert (!(operation_taken && operation == OPERATION_CLOSE_COMPLETE && buffer_provisional[writing_buffer]
-                && (close_offset != offset_now
-                    || close_first_line != buffer_first_line[writing_buffer] + offset_now)))
-        else $error("frame_store_table: provisional close from a stale offset");
+                && buffer_lines_written[writing_buffer] != '0
+                && (close_offset != operation_line
+                    || close_first_line != buffer_first_line[writing_buffer] + operation_line
+                    || close_last_line != buffer_last_line[writing_buffer] + operation_line
+                    || 11'(buffer_last_line[writing_buffer]) + 11'(operation_line) >= 11'(ACTIVE_LINES))))
+        else $error("frame_store_table: provisional close from a stale or oversized offset");
       assert (!(operation_done && !operation_valid))
         else $error("frame_store_table: operation done without an operation");
       assert (!(operation_valid && operation != OPERATION_OPEN && !writing_valid && !operation_done))

@@ -5,7 +5,8 @@
 // it as partial at a loss, and a line descriptor writes its slot to every line of
 // its range as back-to-back bursts. The buffer table frees a provisional frame
 // that is closed as partial, and it learns of a line only after the last burst
-// of that line is done.
+// of that line is done. An end descriptor's first line is the offset at which
+// the table places a provisional frame, passed on as the close's line.
 module frame_store_writer #(
   parameter int ACTIVE_WORDS = 1280,
   parameter int BURST_WORDS = 256,
@@ -82,7 +83,7 @@ module frame_store_writer #(
   endfunction
 
   typedef enum logic [2:0] {
-    IDLE, CLOSE, OPEN, LINE_SETUP, BURST_REQUEST, BURST_WAIT, LINE_WRITTEN
+    IDLE, CLOSE_SETUP, CLOSE, OPEN, LINE_SETUP, BURST_REQUEST, BURST_WAIT, LINE_WRITTEN
   } step_t;
 
   step_t                          step;
@@ -139,17 +140,22 @@ module frame_store_writer #(
                 provisional      <= descriptor_provisional;
                 open_after_close <= 1'b1;
                 close_partial    <= descriptor_cut;
-                step             <= writing_valid ? CLOSE : OPEN;
+                step             <= writing_valid ? CLOSE_SETUP : OPEN;
               end
               default: begin
                 open_after_close <= 1'b0;
                 close_partial    <= (descriptor_kind == KIND_CLOSE);
                 if (writing_valid)
-                  step <= CLOSE;
+                  step <= CLOSE_SETUP;
               end
             endcase
           end
         end
+
+        // The table registers its placement sums from the close's line for a
+        // cycle before the close is offered
+        CLOSE_SETUP:
+          step <= CLOSE;
 
         CLOSE: begin
           if (operation_done)

@@ -7,7 +7,8 @@
 // writer pops the first descriptor that follows every use of it. A frame is
 // closed as complete once its last line is handed or its frame end is seen.
 // A frame start without a line start marks the next frame as provisionally
-// numbered: it is announced at its close, where the writer places its lines.
+// numbered: it is announced at its close, whose descriptor carries the place
+// of its lines from the core's line count.
 // A frame start that finds a provisional frame still open cuts it: the writer
 // closes it as partial, the buffer table frees it, and its unannounced sequence
 // number passes on to the next frame. Any other frame open at a frame start (a
@@ -32,6 +33,7 @@ module input_line_queue #(
   input  logic                     line_end,
   input  logic                     line_complete,
   input  logic                     frame_end,
+  input  logic [10:0]              frame_lines,
   input  logic                     lost,
 
   // frame events
@@ -40,6 +42,7 @@ module input_line_queue #(
   output logic [9:0]               frame_event_line,
   output logic                     announced_complete_valid,
   output logic [7:0]               announced_complete_seq,
+  output logic                     provisional_announced,
 
   // descriptor queue to the writer
   output logic                     descriptor_valid,
@@ -252,6 +255,10 @@ module input_line_queue #(
   logic                  provisional_unannounced;
   logic [7:0]            frame_seq;
   logic [7:0]            opening_seq;
+  logic [9:0]            tail_offset;
+  logic [10:0]           lines_counted;
+  logic                  tail_complete;
+  logic                  last_complete;
 
   // Free slot search
   logic       free_found;
@@ -325,6 +332,17 @@ module input_line_queue #(
                          && !(closing || hand_line || incomplete_repeat || tail_repeat);
   assign provisional_close = frame_close && frame_provisional && frame_has_lines;
 
+  // Place of a provisional frame: the lines that the core counted end at line
+  // ACTIVE_LINES - 1, whether or not the last of them was written. A close at
+  // line ACTIVE_LINES - 1 needs no offset. The close descriptor carries the
+  // offset in its first line field. When the last line seen ended incomplete,
+  // its ending EAV may be lost together with the SAV of the first blanking
+  // line, and the core then counts that blanking line as active, so the count
+  // ends with the last line seen instead.
+  assign last_complete = hand_line || (tail_complete && !incomplete_repeat && !tail_repeat);
+  assign lines_counted = (frame_end && last_complete && frame_lines > 11'(last_seen)) ? frame_lines
+                       : 11'(last_seen) + 11'd1;
+
   // Descriptor to push, at most one per cycle. A line is handed only while it
   // is the last one seen, so last_seen also stands for the filling line here.
   always_comb begin
@@ -333,7 +351,7 @@ module input_line_queue #(
     push_entry.kind          = closing ? (((frame_ended || close_due) && !frame_provisional) ? KIND_END : KIND_CLOSE)
                              : opening ? KIND_OPEN : frame_close ? KIND_END : KIND_LINE;
     push_entry.slot          = hand_line ? filling_slot : previous_slot;
-    push_entry.first_line    = hand_line ? last_seen : next_line;
+    push_entry.first_line    = frame_close ? tail_offset : hand_line ? last_seen : next_line;
     push_entry.last_line     = gap_repeat ? line_before : last_seen;
     push_entry.repeated      = !hand_line;
     push_entry.provisional   = opening && open_provisional;
@@ -391,7 +409,10 @@ module input_line_queue #(
       provisional_armed        <= 1'b0;
       frame_provisional        <= 1'b0;
       provisional_unannounced  <= 1'b0;
+      tail_offset              <= '0;
+      tail_complete            <= 1'b0;
       frame_announced          <= 1'b0;
+      provisional_announced    <= 1'b0;
       frame_seq                <= '0;
       frame_event_line         <= '0;
       announced_complete_valid <= 1'b0;
@@ -399,11 +420,16 @@ module input_line_queue #(
       dropped_lines            <= '0;
     end else begin
       slot_busy       <= (slot_busy & ~discard_mask & ~release_mask) | allocate_mask;
-      frame_announced <= (opening && !open_provisional) || provisional_close;
+      frame_announced       <= (opening && !open_provisional) || provisional_close;
+      provisional_announced <= provisional_close;
       if (provisional_close) begin
         frame_event_line        <= 10'(ACTIVE_LINES);
         provisional_unannounced <= 1'b0;
       end
+
+      if (close_at_end && !close_due)
+        tail_offset <= (lines_counted >= 11'(ACTIVE_LINES)) ? '0 : 10'(11'(ACTIVE_LINES) - lines_counted);
+      tail_complete <= last_complete;
 
       // Provisional numbering, from the marker to the next line that opens
       if (lost || opening)

@@ -94,6 +94,7 @@ module tbc_channel #(
   logic        line_end;
   logic        line_complete;
   logic        frame_end;
+  logic [10:0] frame_lines;
   logic        camera_line_start;
   logic [9:0]  camera_line_number;
   logic        camera_line_number_known;
@@ -103,6 +104,7 @@ module tbc_channel #(
   logic        camera_line_end;
   logic        camera_line_complete;
   logic        camera_frame_end;
+  logic [10:0] camera_frame_lines;
   logic [15:0] camera_line_period;
   logic        store_lost;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -123,7 +125,7 @@ module tbc_channel #(
     .line_start(camera_line_start), .line_number(camera_line_number),
     .line_number_known(camera_line_number_known), .frame_start(camera_frame_start),
     .sample_valid(camera_sample_valid), .sample(camera_sample), .line_end(camera_line_end),
-    .line_complete(camera_line_complete), .frame_end(camera_frame_end), .frame_lines(),
+    .line_complete(camera_line_complete), .frame_end(camera_frame_end), .frame_lines(camera_frame_lines),
     .mem_time, .lost, .line_period(camera_line_period),
     .frame_count(), .line_count(), .code_error_count(), .code_correction_count(), .crc_error_count(),
     .short_frame_count(), .long_frame_count(), .loss_count(), .event_pulses(camera_events),
@@ -147,6 +149,7 @@ module tbc_channel #(
     line_end          <= camera_line_end && !mem_rst;
     line_complete     <= camera_line_complete;
     frame_end         <= camera_frame_end && !mem_rst;
+    frame_lines       <= camera_frame_lines;
     store_lost        <= lost;
     line_period       <= camera_line_period;
   end
@@ -212,7 +215,7 @@ module tbc_channel #(
   ) store (
     .mem_clk, .mem_rst,
     .line_start, .line_number, .line_before, .line_in_range, .frame_start(cam_frame_start),
-    .sample_valid, .sample, .line_end, .line_complete, .frame_end, .lost(store_lost), .line_period,
+    .sample_valid, .sample, .line_end, .line_complete, .frame_end, .frame_lines, .lost(store_lost), .line_period,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length,
     .wdata_request, .wdata, .rdata_valid, .rdata, .done(burst_done), .ready_for_command,
     .write_ready, .write_word_valid, .write_word_index, .write_word, .write_line_done, .write_tag,

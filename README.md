@@ -117,15 +117,14 @@ Figures below come from the runs named beside them; each run folder in
 Every listed miss of `tests/known_misses.txt` is a known issue; its reason is
 given there and printed by CI. Others:
 
-* A provisionally numbered frame (rejoin without line numbers) takes its
-  line_offset from its last written line, so a frame whose last active line
-  lost its SAV is placed one line low.
-* A provisional frame's status names it as the newest complete frame a few
-  mem_clk cycles (up to one line write) before the buffer table shows it
-  COMPLETE; a claim in that gap would find the buffer still being written. No
-  case hits it.
-* The hold-claim follow and the provisional buffer change the buffer-ownership
-  protocol, and the Murphi models were not extended for them (review row V15).
+* After a hold claim has followed a provisional frame, a refused claim or a
+  repeat leaves the claim on that frame while the aligner repeats the frame it
+  had, so that output frame carries the old SHOWN_SEQ, REPEAT and latency over
+  the newer frame's lines (review row PR-3). No case reaches it.
+* A loss declared while the status of a provisional frame waits for the
+  buffer table reaches the aligner up to one line write (30.8 us) late.
+* The provisional rejoin model is cut to two losses and leaves out a lost
+  first line, to stay inside five minutes (doc/protocol_models.rst).
 * A hold claim whose grant names a frame more than one past cur counts the
   frames in between as dropped; the specification describes drops for rules 2
   and 3 only.
