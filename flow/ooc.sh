@@ -3,7 +3,7 @@
 set -euo pipefail
 unit=$1
 shift
-out=build/ooc/$unit
+out=build/ooc/$unit${SEED:+-seed$SEED}
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -I rtl/output flow/ecp5_blackboxes.sv -f flow/rtl.f --top $unit; \
@@ -38,7 +38,7 @@ PY
 fi
 
 # The figures are wanted from a unit that misses too, so timing failures do not stop the run
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 $context --seed 1 \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 $context --seed "${SEED:-1}" \
   --json "$out/$unit.json" --pre-pack "$out/clocks.py" --timing-allow-fail \
   --report "$out/report.json" --log "$out/nextpnr.log" --quiet
 python3 flow/timing_summary.py "$out/nextpnr.log" "$out/report.json" | tee "$out/timing.txt"
