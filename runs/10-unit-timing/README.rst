@@ -100,5 +100,44 @@ decrement, a half-period path (4.8 ns of the 5.05 ns half period at 99 MHz). The
 LUTs for eight after its narrower shift-add datapath (``make synth``), and the formatter were
 timed for their output-enable and datapath changes, the host for its REF_STATE bundle.
 
-Not checked here: the full design on four seeds, which decides whether the mem_clk paths of run
-8 are gone.
+Full design, seed 1
+-------------------
+
+The full design of the same commit was then placed and routed on the committed seed, ``bash
+flow/pnr.sh 1`` after ``make synth`` (HeAP placer, no ``ALLOW_FAIL``, 86.9 minutes on a heavily
+loaded machine). Every clock meets its target with no hold violation, the capture budget and
+the crossing check pass, and the bitstream packs::
+
+  $glbnet$mem_clk     107.69 MHz (100)     $glbnet$out_clk   88.25 MHz (74.25)
+  osc_50m (ctrl_clk)   83.67 MHz (50)      mem_clk_90       201.37 MHz (100)
+  cam_clk[5]           92.15 MHz (75), the slowest camera; strobes at least 167.67 MHz (100)
+  hold/min-time violations reported by nextpnr: 0
+  crossing_check: 300 crossings listed, every bounded one within its limit
+
+The crossing check now lists 40 gray pointers instead of 48, because the eight capture FIFOs
+no longer send their read pointer back, and host.reference_state_bundle as a bundle. The two
+registers of independent bits (host.control, host.channel_control) are listed as such, and no
+multi-bit register is left in plain synchronizers.
+
+=====================  ==============  ==============
+Item                   Run 8, seed 1   This run, seed 1
+=====================  ==============  ==============
+mem_clk (MHz)          111.35          107.69
+out_clk (MHz)          89.41           88.25
+ctrl_clk (MHz)         83.36           83.67
+slowest camera clock   128.8           92.15
+hold violations        0               0
+crossings listed       306             300
+=====================  ==============  ==============
+
+The slowest camera clock, 92.15 MHz against 128.8 MHz in run 8, is the new half-period path of
+the capture FIFO: the write pointer through its shared incrementer and decrement into the LUT-RAM
+write address (1.63 ns logic, 4.05 ns routing, 5.67 ns of the 6.67 ns half period at 75 MHz).
+
+The worst mem_clk path is no longer in a camera core: it runs in channel 1's HyperRAM PHY, from
+the read FIFO's write-pointer synchronizer through read_valid and the PHY state into the LSR of
+rdata (2.48 ns logic, 6.81 ns routing). The margin of 7.7 % is still short of the third that an
+out-of-context unit is given.
+
+Not checked here: seeds 2, 3 and 4, which missed or passed mem_clk in run 8, so whether the
+camera-core misses of seeds 2 and 4 are gone is not yet shown.

@@ -104,7 +104,7 @@ Figures below come from the runs named beside them; each run folder in
 | Whole-frame hold after a loss | 33.51 ms worst against one frame (33.33 ms); loss_before_ln and loss_before_noln fail their hold-time check on the reduced raster (125.3 us against 121.2 us). Lines are held from 2.82 us (specification, Open items) |
 | Rejoin without line-number words at 25 frames/s | 72.4 ms worst against 66.67 ms, by arithmetic no design can do better (specification, Open items) |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
-| mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds); the core now clears its decoder from a register of its own and takes its own reset copy, and the FIFO's slot register is gone (runs/10-unit-timing, out of context only, not yet placed and routed in full) |
+| mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds); the core now clears its decoder from a register of its own and takes its own reset copy, and the FIFO's slot register is gone. Seed 1 of that RTL meets every clock with hold, mem_clk at 107.69 MHz (7.7 %), its worst path now in channel 1's HyperRAM PHY; seeds 2 to 4 not run (runs/10-unit-timing) |
 | Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
