@@ -612,6 +612,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+`include "cases_review.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -693,6 +695,20 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "capture_pointer_stops": case_capture_pointer_stops();
+      "code_burst": case_code_burst();
+      "jitter_at_decide": case_jitter_at_decide();
+      "chase_guard_6": case_chase_guard_6();
+      "provisional_loss": case_provisional_loss();
+      "loss_causes_overlap": case_loss_causes_overlap();
+      "provisional_close_before_go": case_provisional_close_before_go();
+      "provisional_short_long": case_provisional_short_long();
+      "loss_after_ln_25fps": case_loss("after", 1'b1);
+      "loss_mid_ln_25fps": case_loss("mid", 1'b1);
+      "max_settings_24_75fps": case_max_settings_24_75fps();
+      "reset_output_in_flight": case_reset_output_in_flight();
+      "enable_off_saturates": case_enable_off_saturates();
+      "return_in_blanking": case_return_in_blanking();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
