@@ -241,7 +241,57 @@ module fourstate_tb;
       bursts[c]++;
   end
 
+  // Heartbeats
+  // The heartbeat divider has no reset, so it must run with known values from the first camera
+  // edges, through the board reset.
+  int heartbeat_toggles [CHANNELS];
+  int heartbeat_in_reset [CHANNELS];
+  bit heartbeat_unknown [CHANNELS];
+
+  task automatic note_heartbeat(input int c, input logic value, inout logic last);
+    if (value === 1'bx || value === 1'bz)
+      heartbeat_unknown[c] = 1'b1;
+    else if (last !== 1'bx && value !== last) begin
+      heartbeat_toggles[c]++;
+      if (rst_n !== 1'b1)
+        heartbeat_in_reset[c]++;
+    end
+    last = value;
+  endtask
+
+  logic heartbeat_last [CHANNELS];
+
+  initial
+    for (int c = 0; c < CHANNELS; c++) begin
+      heartbeat_toggles[c] = 0;
+      heartbeat_in_reset[c] = 0;
+      heartbeat_unknown[c] = 1'b0;
+      heartbeat_last[c] = 1'bx;
+    end
+
+  always @(dut.\channel[0].path.camera.u_capture.heartbeat ) note_heartbeat(0, dut.\channel[0].path.camera.u_capture.heartbeat , heartbeat_last[0]);
+  always @(dut.\channel[1].path.camera.u_capture.heartbeat ) note_heartbeat(1, dut.\channel[1].path.camera.u_capture.heartbeat , heartbeat_last[1]);
+  always @(dut.\channel[2].path.camera.u_capture.heartbeat ) note_heartbeat(2, dut.\channel[2].path.camera.u_capture.heartbeat , heartbeat_last[2]);
+  always @(dut.\channel[3].path.camera.u_capture.heartbeat ) note_heartbeat(3, dut.\channel[3].path.camera.u_capture.heartbeat , heartbeat_last[3]);
+  always @(dut.\channel[4].path.camera.u_capture.heartbeat ) note_heartbeat(4, dut.\channel[4].path.camera.u_capture.heartbeat , heartbeat_last[4]);
+  always @(dut.\channel[5].path.camera.u_capture.heartbeat ) note_heartbeat(5, dut.\channel[5].path.camera.u_capture.heartbeat , heartbeat_last[5]);
+  always @(dut.\channel[6].path.camera.u_capture.heartbeat ) note_heartbeat(6, dut.\channel[6].path.camera.u_capture.heartbeat , heartbeat_last[6]);
+  always @(dut.\channel[7].path.camera.u_capture.heartbeat ) note_heartbeat(7, dut.\channel[7].path.camera.u_capture.heartbeat , heartbeat_last[7]);
+
+  // At 215 ns a toggle, the 1.5 us of board reset hold six
+  task automatic check_heartbeats();
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("heartbeat of channel %0d reads %0d toggles, %0d of them in the board reset", c,
+               heartbeat_toggles[c], heartbeat_in_reset[c]);
+      if (heartbeat_unknown[c])
+        $display("heartbeat of channel %0d reads unknown", c);
+      if (heartbeat_unknown[c] || heartbeat_in_reset[c] < 4)
+        failures++;
+    end
+  endtask
+
   task automatic finish_run();
+    check_heartbeats();
     $display("memory bursts per channel: %0d %0d %0d %0d %0d %0d %0d %0d", bursts[0], bursts[1], bursts[2],
              bursts[3], bursts[4], bursts[5], bursts[6], bursts[7]);
     $display("checked %0d signals (%0d outputs and pins, %0d internal) in %0d samples from %0.3f to %0.3f us",
