@@ -52,7 +52,9 @@ row, and whether it passes is recorded in the run records, not here.
        the missing lines. Worst case now 36.8 ms and 43.0 ms with the band and the guard of 10
        lines (Rejoin).
      - loss_after_ln, loss_before_ln, loss_mid_ln and the three loss_*_noln cases, with hold and
-       rejoin times, at 30 frames/s. The same at 25 frames/s not yet written.
+       rejoin times, at 30 frames/s. loss_after_ln_25fps and loss_mid_ln_25fps with camera 1 at
+       25 frames/s. return_in_blanking returns two cameras in vertical blanking, released before
+       their next frame start.
    * - A4
      - The heartbeat was stopped by the reset that it should release. A soft reset of a healthy
        camera stops it, the timeout declares a loss, and the channel stays in reset for good.
@@ -67,8 +69,10 @@ row, and whether it passes is recorded in the run records, not here.
      - serious
      - No pointer side is reset alone while the other runs. The survivor holds, takes the other
        side's pointer after its reset, then runs. Toggles are never reset (Resets of one domain).
-     - reset_camera, reset_memory, reset_output, reset_control. The camera clock stopped at every
-       capture FIFO pointer value is not yet written.
+     - reset_camera, reset_memory, reset_output, reset_control. capture_pointer_stops stops every
+       camera clock in vertical blanking at all 32 values of the capture FIFO's write pointer, and
+       a scoreboard on each capture FIFO requires the words read after every release to be
+       exactly those written after it.
    * - A6
      - Short frames overran the input line queue. A 600-line frame needs 120 repeats of line 599;
        blanking absorbs about 67 and the free slots 7, so the queue overruns at about the 74th. A
@@ -109,7 +113,10 @@ row, and whether it passes is recorded in the run records, not here.
        only their pin registers and a small FIFO. The flow fails unless the log shows exactly that.
      - Global check of the flow on the nextpnr log. It failed in runs/01-first-full-build with
        out_fwd_clk left off the globals (E3) and passes in runs/02-resets-and-strobes. A promoted
-       strobe is not yet run.
+       strobe and a promoted camera clock were run as edited logs only: the pack log of commit
+       850983a with one promotion line added for channel[3].path.phy.rwds_delay, and again for
+       cam_clk[5], fails ``flow/check_globals.py``, and the log as packed passes. No packer run
+       with a strobe actually promoted.
    * - A11
      - The 50 MHz oscillator sat on URC_GPLL0T_IN (C25) in a 1.8 V bank, although only the HyperRAMs
        run at 1.8 V. nextpnr does not compare an input's standard with its bank voltage, so the
@@ -124,7 +131,8 @@ row, and whether it passes is recorded in the run records, not here.
      - minor
      - CI synthesizes and packs without place and route and runs its steps side by side. The
        full-length run uses offsets of 0.5 % or more (about 200 frames per slip) and starts early.
-     - Not yet written: CI wall time in each run record; full-length run record.
+     - CI wall time: 11 min 13 s on a clean clone of commit 361ae4d (README, Status). The
+       full-length run is not yet run.
    * - B1
      - Rejoin without line-number words, which the requirements do not promise. Clock back just
        after the first active line began: the channel waits 33.3 ms for the next frame start, and an
@@ -136,8 +144,9 @@ row, and whether it passes is recorded in the run records, not here.
        uses it at once. Worst case 65.9 ms at 30 frames/s. At 25 frames/s the first whole frame
        comes after 72.4 ms, though lines appear after 40.3 ms; no design can do better without line
        numbers (72.1 ms), so this stays an open item (Rejoin).
-     - loss_after_noln, loss_before_noln, loss_mid_noln. The backward numbering is not yet built, and
-       short and long rejoin frames are not yet written.
+     - loss_after_noln, loss_before_noln, loss_mid_noln (backward numbering, now built).
+       provisional_short_long rejoins into a short (20 lines) and a long (26 lines) frame of the
+       reduced raster.
    * - B2
      - What the output does when the house reference returns was open. After an hour of holdover at
        1 ppm the output is 3.6 ms (81 lines) off. A single jam per power-up leaves 72 s of pulling
@@ -209,15 +218,18 @@ row, and whether it passes is recorded in the run records, not here.
        bound becomes 69.8 ms against 66.67 ms.
      - minor
      - Each field is limited to 0 to 127, so the worst setting gives 58.5 ms (Worst-case latency).
-     - Not yet written: aligner at the largest settings with a 24.75 frames/s camera.
+     - max_settings_24_75fps in ``tests/cases/tb/full.list``, not yet run. The reduced raster
+       cannot hold it to two frames, because the two fields keep their full-size lines in a
+       30-line frame: Tc + max(S, 6 lines) + BAND = 36.4 + 131.8 + 127 = 295 lines against 60.
    * - F7
      - A toggle pulse crossing that cleared its toggle on a source reset made a phantom pulse on the
        destination whenever the toggle had been 1, and a bundle's request toggle did the same.
      - serious
      - Toggles have no reset, only their configuration value, and a transfer in flight is delivered
        after the destination's reset (Crossings and one-sided resets). Done in the shared library.
-     - reset_memory, reset_output, reset_control. A transfer in flight at each toggle value is not
-       yet written.
+     - reset_memory, reset_output, reset_control. reset_output_in_flight resets the output domain
+       alone while channel 0's writer status is in flight, once at each value of its request
+       toggle.
    * - F8
      - With MISO shifted on the detected falling edge of SCK, a bit appears up to 66 ns after that
        edge, later than the host's sampling edge 50 ns after it at 10 MHz.
@@ -231,8 +243,9 @@ row, and whether it passes is recorded in the run records, not here.
      - serious
      - The core declares each missing line in its own time slot (no SAV within 1.5 line periods), so
        a repeat never queues behind another (Line numbering and counts).
-     - Not yet written: ten lines of corrupted codes in mid-frame with the occupancy assertion
-       (corrupted_codes corrupts single lines).
+     - code_burst: ten consecutive lines of camera 3 with both codes uncorrectable. The input
+       queue of channel 3 must never hold more than three lines (it held two), CODE_ERRORS counts
+       20 and REPEATED_LINES at least 10 (it counted 11).
    * - F10
      - The latency of a held frame is a 32-bit difference, which wraps after 57.8 s of hold and can
        then report a small latency for a frame minutes old.
@@ -267,7 +280,9 @@ row, and whether it passes is recorded in the run records, not here.
        75.0 MHz, so the capture budget would be checked against a clock period 0.13 ns too long.
      - minor
      - Camera clocks are constrained at 75.0 MHz (Clocks).
-     - Not yet run. Routed timing report of the first release build.
+     - Every routed build constrains the camera clocks at 75.00 MHz (runs/01-first-full-build to
+       runs/08-write-stage-four-seeds). In run 8 the slowest camera clock reaches 128.8 MHz on
+       seeds 1 and 3.
 
 Review of the changed specification
 -----------------------------------
@@ -295,8 +310,9 @@ requirements, in the same way as the plan. Rows R1 to R15 keep its findings.
        since decide, with the camera still running at go, makes the aligner choose again at go by
        the same rules, and HOLD and LOST clear when that claim is granted (Decision rules,
        Rejoin).
-     - loss_after_noln, loss_before_noln, loss_mid_noln measure the rejoin time. A status placed
-       between decide and go is not yet written.
+     - loss_after_noln, loss_before_noln, loss_mid_noln measure the rejoin time.
+       provisional_close_before_go closes the provisional frame one line after decide, and the
+       next output frame must show it without HOLD or LOST.
    * - R2
      - Rejoin without line-number words when the release misses the last active line of a frame:
        the first active line of the next frame is taken as provisional line 0 and the frame is
@@ -304,7 +320,7 @@ requirements, in the same way as the plan. Rows R1 to R15 keep its findings.
      - serious
      - Once a line with V = 1 has been seen since the release, the next change from V = 1 to V = 0
        is an ordinary frame start (event_line = 0, lost falls with it) (Rejoin). The camera core
-       already starts a frame this way; the backward numbering itself is not yet built.
+       starts a frame this way, and the backward numbering is built.
      - Not yet written: a return within the last active line without line numbers.
    * - R3
      - Reference pulses were judged against the previous accepted pulse. One missing line pulse
@@ -361,8 +377,9 @@ requirements, in the same way as the plan. Rows R1 to R15 keep its findings.
      - minor
      - Figures corrected (Safe phase and guard, Writer status). The default guard, first kept at 8
        lines, is 10 lines since AP-3.
-     - chase_parked, chase_slow, chase_25fps at the default guard. A guard of 6 lines is not yet
-       written.
+     - chase_parked, chase_slow, chase_25fps at the default guard. chase_guard_6 chases a camera
+       0.3 % slow through S with a guard of 6 lines: 56 lines are substituted, each as the model
+       predicts, and none is read ahead of the writer.
    * - R10
      - The figures given for the clause "or when w = 720" no longer matched the rule they
        explained.
@@ -391,7 +408,10 @@ requirements, in the same way as the plan. Rows R1 to R15 keep its findings.
        four-state simulation and never shows a toggle.
      - minor
      - None needed: the divider has a configuration value of 0 in the RTL.
-     - Not yet written: a four-state (Icarus) run that shows the heartbeat toggling from power-up.
+     - ``make fourstate`` counts every channel's heartbeat toggles from the first camera edges and
+       requires at least four during the 1.5 us of board reset (it saw 5 or 6, and 694 or 695 in
+       the 150 us run). With the divider's configuration value removed the heartbeat never
+       toggles and the run fails.
    * - R14
      - The output queue was said to hold line n + 4 more than three lines before it is due. For
        channel B the review found 2.6 lines.
@@ -455,7 +475,11 @@ was fixed at the cause, and the specification follows the fix.
      - serious
      - A move that skips frames needs phase >= max(S, 30 lines) + BAND, and a move by one frame
        still needs S (Decision rules). The worst latency near 30 frames/s rises to 35.71 ms.
-     - Not yet written: a 30 frames/s camera with +-3000 cycles of frame-start jitter.
+     - jitter_at_decide: a camera at the output rate whose frame start jitters by up to 45 cycles
+       either side of decide (the reduced raster's frame is 9000 cycles). Guard 4 and band 1 put
+       S + BAND (5 lines) under the 6 lines from decide to the frame start, so only the band on
+       max(S, 6 lines) keeps the camera from dropping and repeating in turn. Once settled there is
+       no drop and no repeat in 6 output frames. With band 0 it drops and repeats.
    * - C5
      - A memory reset restarted the sequence numbers under the aligner's old frame, the case of R4,
        met in the RTL of the frame store.
@@ -529,7 +553,8 @@ found it and the run that covers the fix.
      - serious
      - One register stage between the camera core and the frame store in each channel, so the
        code decode and the queue's close logic are in separate cycles (Pin-side capture).
-     - Found in runs/02-resets-and-strobes. The next routed build is not yet run.
+     - Found in runs/02-resets-and-strobes. The path is gone from both seeds of
+       runs/03-register-stage, where mem_clk is limited by the claim path instead.
    * - E7
      - Hold miss from an IDDRX1F output of camera 2 to the capture FIFO's LUT-RAM write data. The
        fabric clock skew between the two cells was 1.53 ns, and the hop missed hold by 0.02 ns.
@@ -537,7 +562,9 @@ found it and the run that covers the fix.
      - Every hop from the IDDRX1F outputs into the FIFO's LUT RAM goes from one edge of the camera
        clock to the other, so it has half a period against the skew (Clocks and resets, Global
        networks).
-     - Found in runs/02-resets-and-strobes. The next routed build is not yet run.
+     - Found in runs/02-resets-and-strobes. runs/03-register-stage still missed hold from the FIFO's
+       write pointer to its LUT RAM (camera 7, seed 1), so the LUT RAM is written on the falling
+       edge. runs/04-falling-edge-fifo has no hold violation on seeds 1 and 3.
    * - E8
      - HyperRAM 1's DQ0 (ball C8) lies across the unbonded columns from its RWDS ball. Its strobe
        arrived 0.1 to 0.7 ns later than at the memory's other bits in the four routes of
@@ -647,6 +674,55 @@ reference model as scoreboard. Each was fixed at the cause, and the specificatio
      - The frame ends at the first code after that EAV, 720 line periods after line 0 (Rejoin).
      - loss_after_noln (latency report).
 
+Faults found by the cases of the open rows
+------------------------------------------
+
+The cases written for the open rows above found these. Each case stays in ``tests/cases/tb/ci.list``
+as a listed miss until its row is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T7
+     - Cameras stopped in vertical blanking at their own phases: where the loss is declared between
+       decide and go, the RTL flags the next frame HOLD and LOST as the check at go requires and
+       the model predicts no flag; where the rejoined camera opens a whole frame between decide and
+       go, the RTL runs the choice again and clears both flags, and the model keeps them. Six
+       frames of channels 1 to 4 differ, in the flags only.
+     - minor
+     - None yet. The same situations agree in return_in_blanking and provisional_close_before_go,
+       so the model's cause is not found.
+     - capture_stops_unaligned (listed miss).
+   * - T8
+     - After the VCXO stops for 91 us in mid-frame, the first output frame after the release sends
+       lines 12 to 23 of the frame claimed before the reset without LATE, 247 to 293 us after the
+       camera sent them (the bound is 242.4 us). The specification sends every segment of that
+       frame LATE, and the lines queued before the reset are older than two frames.
+     - minor
+     - None yet. The output line queue keeps the lines fetched before the reset, and the
+       formatter takes them when their numbers come round.
+     - reset_output_long (listed miss).
+   * - T9
+     - A provisionally numbered frame of 26 active lines, rejoined at stored line 12, reports a
+       latency of 12,643 cycles in the RTL and 14,472 in the model.
+     - minor
+     - None yet, cause not found. The same case shows the placement of the lines of a short and a
+       long provisional frame (Rejoin), which the checker does not follow.
+     - provisional_short_long (listed miss).
+   * - T10
+     - A frame rejoined at stored line 16 at 25 frames/s reports 13,927 cycles, the model 13,912.
+       The line period (484.75 mem_clk cycles) is measured as 484 or 485, and event_line x Lo
+       then moves by about 16 cycles, but the model lists the latency of one value only.
+     - minor
+     - None yet. The model must list the latency of both measured line periods.
+     - loss_mid_ln_25fps (listed miss).
+
 Review of the loss, restart and rejoin change
 ---------------------------------------------
 
@@ -681,8 +757,9 @@ specification was changed for each, and the RTL and model followed.
        on consecutive status seqs.
      - loss_after_noln, loss_mid_noln, loss_before_noln (assertion in every case). A lost frame end
        cannot be produced: the first good code of any later blanking line ends the frame
-       (provisional_end_lost shows it one line late). Not yet written: a loss during a provisional
-       frame.
+       (provisional_end_lost shows it one line late). provisional_loss stops the camera again four
+       lines into its provisional frame: LOSSES counts two, and the seq assertion and the model
+       follow the freed frame's seq.
    * - V3
      - CH_CONTROL.ENABLE = 0 counted as a loss but the aligner "claims nothing and repeats", two
        outcomes for one decide, and a saturated latency without HOLD.
@@ -738,7 +815,8 @@ specification was changed for each, and the RTL and model followed.
        without codes, or evicted stamps.
      - minor
      - Every frame with a saturated latency is flagged HOLD (Decision rules). RTL assertion.
-     - Not yet written: a case that reaches 113 ms of latency; model unit test latency_saturates.
+     - Model unit test latency_saturates. enable_off_saturates in ``tests/cases/tb/full.list``
+       (four output frames of ENABLE = 0 at full size, 932 in the reduced raster), not yet run.
    * - V12
      - Rule 2 with cur not valid had no defined test or drop count (199 drops after a memory reset).
      - minor
@@ -750,7 +828,9 @@ specification was changed for each, and the RTL and model followed.
      - minor
      - The loss is the OR of the causes, counted once, released 64 toggles after all clear
        (interface, soft reset).
-     - Not yet written.
+     - loss_causes_overlap: ENABLE = 0, a clock stop and a soft reset overlap. LOSSES counts one,
+       REJOIN stays clear while the soft reset holds after the clock has returned and 2 us after
+       the soft reset clears, and is set 20 us after.
    * - V14
      - The missing-line timer could run on a stale line period right after a release.
      - minor

@@ -5,7 +5,8 @@
 
   // Self-test faults of these cases: +review_fault=fifo keeps stale words in the capture FIFO
   // scoreboard, pointers leaves one pointer value out, queue lowers the occupancy limit to one
-  // line, losses expects one loss more, close puts the provisional close after go
+  // line, losses expects one loss more, close puts the provisional close after go, overlap
+  // clears the soft reset before the clock returns
   string review_fault = "";
 
   initial
@@ -91,6 +92,7 @@
   bit   [31:0]         review_pointers_seen = '0;
   int                  review_stops [CHANNELS];
   real                 review_frame_start_ns = 0.0;
+  bit                  review_align = 1'b1;
 
   always @(posedge dut.frame_start)
     review_frame_start_ns = $realtime;
@@ -161,7 +163,19 @@
           target += 8;
         if (target >= 32 || (target == 31 && review_fault == "pointers"))
           break;
-        wait (camera[c].generator.line_number == REVIEW_BLANK_LINE + 1);
+        // Aligned stops start in the first blanking line and move the loss (3 us after the stop)
+        // past go when it would fall within a line of decide or go
+        if (review_align) begin
+          real loss_phase;
+          wait (camera[c].generator.line_number == REVIEW_BLANK_LINE);
+          #200.0;
+          loss_phase = ($realtime + 3000.0 - review_frame_start_ns) / LINE_NS;
+          loss_phase -= OUT_TOTAL_LINES * $floor(loss_phase / OUT_TOTAL_LINES);
+          if (loss_phase > ACTIVE_LINES - 1.5 && loss_phase < ACTIVE_LINES + 3.5)
+            #((ACTIVE_LINES + 3.5 - loss_phase) * LINE_NS);
+        end else begin
+          wait (camera[c].generator.line_number == REVIEW_BLANK_LINE + 1);
+        end
         do
           @(negedge cam_clk[c]);
         while (int'(dut.channel[c].path.camera.u_capture.u_fifo.write_binary) != (target + 31) % 32);
@@ -173,7 +187,7 @@
         phase -= OUT_TOTAL_LINES * $floor(phase / OUT_TOTAL_LINES);
         // The loss is declared 2.82 us after the last edge
         #4000.0;
-        if (phase < 3.0 || phase > 13.0)
+        if (review_align && (phase < 3.0 || phase > 13.0))
           #(((phase < 8.0 ? 8.0 - phase : OUT_TOTAL_LINES + 8.0 - phase)) * LINE_NS);
         review_pointers_seen[int'(dut.channel[c].path.camera.u_capture.u_fifo.write_binary)] = 1'b1;
         review_stops[c]++;
@@ -187,9 +201,14 @@
   // Review row A5: every camera clock stopped in vertical blanking at four values of the capture
   // FIFO's write pointer, 32 values in all. The capture restarts after each return with exactly
   // the words written after its release.
-  task automatic case_capture_pointer_stops();
+  task automatic case_capture_pointer_stops(input bit align);
     logic [31:0] losses_before [CHANNELS];
     logic [31:0] losses;
+    // The unaligned variant keeps the stops at each camera's own phase from power-up on, where
+    // some losses and rejoins fall between decide and go
+    review_align = align;
+    if (align)
+      wait_output_frames(2);
     for (int c = 0; c < CHANNELS; c++)
       host.read_register(16'(channel_base(c) + 16'h30), losses_before[c]);
     review_fifo_watch = 8'hFF;
@@ -207,7 +226,7 @@
                     $sformatf("channel %0d: LOSSES went up by %0d after %0d clock stops", c,
                               losses - losses_before[c], review_stops[c]));
     end
-    run_frames = 4;
+    run_frames = 3;
   endtask
 
   // Review row F9: ten consecutive lines of camera 3 with both timing codes uncorrectable, so each
@@ -437,7 +456,12 @@
     checker_channel_control(c, 1, 1, 1, GUARD_LINES, 16, now_ps());
     wait_ns(2 * LINE_NS);
 
-    // Clock back while the soft reset still holds the capture
+    // Clock back while the soft reset still holds the capture (+review_fault=overlap clears the
+    // soft reset first)
+    if (review_fault == "overlap") begin
+      host.write_register(16'h0008, 32'h100);
+      checker_channel_control(c, 0, 1, 1, GUARD_LINES, 16, now_ps());
+    end
     camera_stop[c] = 1'b0;
     wait_ns(20000.0);
     host.read_register(16'h0010, value);
@@ -546,29 +570,46 @@
     run_frames = 10;
   endtask
 
-  // Review row F7: the output domain reset alone while channel 0's writer status is in flight to
-  // it, once with the request toggle rising and once falling. The status is delivered after the
-  // release and takes no stamp.
+  // Review row F7: the output domain in reset (VCXO stopped, so the output PLL unlocks) while
+  // channel 0's writer status request toggles, once to each value. Camera 0 runs at the output
+  // rate, so its next frame-start status comes one camera frame after the last one, and the VCXO
+  // stops 500 ns before it, for 1 us in all. The status is delivered after the release and takes
+  // no stamp.
   task automatic case_reset_output_in_flight();
+    real  camera_frame = CAM_TOTAL_LINES * LINE_CLOCKS_30 * review_period(0);
+    real  last;
     logic first_value;
+    logic value;
     wait_output_frames(2);
     for (int round = 0; round < 2; round++) begin
-      do
+      // The toggle before the one in reset must leave the request at first_value in round 1
+      do begin
         @(dut.channel[0].path.status_bundle.request);
-      while (round == 1 && dut.channel[0].path.status_bundle.request == first_value);
-      if (round == 0)
-        first_value = dut.channel[0].path.status_bundle.request;
-      checker_info($sformatf("output reset with channel 0's status request toggle at %0d",
-                             dut.channel[0].path.status_bundle.request));
+        last = $realtime;
+      end while (round == 1 && dut.channel[0].path.status_bundle.request != first_value);
+      wait_until_ns(last + camera_frame - 500.0);
       checker_disturb(8'hFF, now_ps(), 1);
-      force dut.clocks.out_reset.rst_in = 1'b1;
-      wait_ns(1000.0);
-      release dut.clocks.out_reset.rst_in;
+      vcxo_run = 1'b0;
+      fork
+        @(dut.channel[0].path.status_bundle.request);
+        #5000.0;
+      join_any
+      disable fork;
+      value = dut.channel[0].path.status_bundle.request;
+      if (round == 0)
+        first_value = value;
+      checker_info($sformatf("channel 0's status request at %0d, %.0f ns after the VCXO stopped", value,
+                             $realtime - (last + camera_frame - 500.0)));
+      review_expect(dut.out_rst === 1'b1 && $realtime < last + camera_frame + 4000.0 &&
+                    (round == 0 || value != first_value), "reset in flight",
+                    $sformatf("status request at %0d with out_rst %0d", value, dut.out_rst));
+      wait_ns(500.0);
+      vcxo_run = 1'b1;
       @(negedge dut.out_rst);
       checker_undisturb(8'hFF, now_ps(), SETTLE_FRAMES);
       wait_output_frames(2);
     end
-    run_frames = 4;
+    run_frames = 3;
   endtask
 
   // Review row V11: CH_CONTROL.ENABLE of channel 2 cleared until the repeated frame's latency
@@ -631,5 +672,19 @@
       review_stop_in_blanking(4, real'(ACTIVE_LINES) - 3.0);
     join
     checker_undisturb(8'h14, now_ps(), SETTLE_FRAMES);
+    run_frames = 5;
+  endtask
+
+  // The VCXO stopped for three quarters of an output frame in mid-frame. The specification sends
+  // every segment of the first output frame after the release LATE.
+  task automatic case_reset_output_long();
+    wait_output_frames(2);
+    wait_output_line(ACTIVE_LINES / 2);
+    checker_disturb(8'hFF, now_ps(), 1);
+    vcxo_run = 1'b0;
+    wait_ns(0.75 * FRAME_NS);
+    vcxo_run = 1'b1;
+    @(negedge dut.out_rst);
+    checker_undisturb(8'hFF, now_ps(), SETTLE_FRAMES);
     run_frames = 5;
   endtask

@@ -695,7 +695,8 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
-      "capture_pointer_stops": case_capture_pointer_stops();
+      "capture_pointer_stops": case_capture_pointer_stops(1'b1);
+      "capture_stops_unaligned": case_capture_pointer_stops(1'b0);
       "code_burst": case_code_burst();
       "jitter_at_decide": case_jitter_at_decide();
       "chase_guard_6": case_chase_guard_6();
@@ -709,6 +710,7 @@ module tb #(
       "reset_output_in_flight": case_reset_output_in_flight();
       "enable_off_saturates": case_enable_off_saturates();
       "return_in_blanking": case_return_in_blanking();
+      "reset_output_long": case_reset_output_long();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 

@@ -138,8 +138,19 @@ given there and printed by CI. Others:
   resolves the bus in two states, so bus contention is not seen.
 * The four-state run simulates a Yosys-elaborated copy of the RTL, because the
   RTL does not compile in Icarus directly.
-* No case sets a saturated latency (113 ms) or a loss while a provisional frame
-  is open; those rules are covered by RTL assertions and model unit tests.
+* No reduced-raster case reaches a saturated latency (113 ms, 932 reduced
+  frames); enable_off_saturates does at full size and has not been run. The
+  rule is covered by RTL assertions and the model unit test latency_saturates.
+* The reference model and the RTL disagree on HOLD and LOST when a loss is
+  declared, or a rejoined camera opens a frame, between decide and go in some
+  phases (capture_stops_unaligned, listed miss). In the cases worked out the
+  RTL follows the specification's checks at go; the model's cause is not found.
+* The checker holds every stored line to its own index, so the lines of a short
+  or long provisionally numbered frame, which the specification places low or
+  high, fail segment payload (provisional_short_long, listed miss).
+* The model gives one latency for a frame rejoined in mid-frame, although
+  event_line x Lo moves by event_line cycles when the line period is measured
+  one cycle apart (loss_mid_ln_25fps, listed miss).
 * HyperRAM data timing (latency counted from the third command clock) and all
   device timing figures are assumed from the datasheet class, not measured.
 * The static placer stalled on block RAM overlap at 25.6 %, so the flow uses
