@@ -677,8 +677,8 @@ reference model as scoreboard. Each was fixed at the cause, and the specificatio
 Faults found by the cases of the open rows
 ------------------------------------------
 
-The cases written for the open rows above found these. Each case stays in ``tests/cases/tb/ci.list``
-as a listed miss until its row is fixed.
+The cases written for the open rows above found these faults, rows K1 to K4. Each case stays in
+``tests/cases/tb/ci.list`` as a listed miss until its row is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +689,7 @@ as a listed miss until its row is fixed.
      - Severity
      - Fix, or reason for none
      - Test or run
-   * - T7
+   * - K1
      - Cameras stopped in vertical blanking at their own phases: where the loss is declared between
        decide and go, the RTL flags the next frame HOLD and LOST as the check at go requires and
        the model predicts no flag; where the rejoined camera opens a whole frame between decide and
@@ -699,7 +699,7 @@ as a listed miss until its row is fixed.
      - None yet. The same situations agree in return_in_blanking and provisional_close_before_go,
        so the model's cause is not found.
      - capture_stops_unaligned (listed miss).
-   * - T8
+   * - K2
      - After the VCXO stops for 91 us in mid-frame, the first output frame after the release sends
        lines 12 to 23 of the frame claimed before the reset without LATE, 247 to 293 us after the
        camera sent them (the bound is 242.4 us). The specification sends every segment of that
@@ -708,17 +708,18 @@ as a listed miss until its row is fixed.
      - None yet. The output line queue keeps the lines fetched before the reset, and the
        formatter takes them when their numbers come round.
      - reset_output_long (listed miss).
-   * - T9
+   * - K3
      - A provisionally numbered frame of 26 active lines, rejoined at stored line 12, reports a
        latency of 12,643 cycles in the RTL and 14,472 in the model.
      - minor
      - None yet, cause not found. The same case shows the placement of the lines of a short and a
        long provisional frame (Rejoin), which the checker does not follow.
      - provisional_short_long (listed miss).
-   * - T10
+   * - K4
      - A frame rejoined at stored line 16 at 25 frames/s reports 13,927 cycles, the model 13,912.
        The line period (484.75 mem_clk cycles) is measured as 484 or 485, and event_line x Lo
-       then moves by about 16 cycles, but the model lists the latency of one value only.
+       then moves by about 16 cycles, but the model lists the latency of one value only. A run of
+       loss_causes_overlap with its planted fault showed the same 16 cycles at 30 frames/s.
      - minor
      - None yet. The model must list the latency of both measured line periods.
      - loss_mid_ln_25fps (listed miss).
