@@ -6,7 +6,8 @@
   // Self-test faults of these cases: +review_fault=fifo keeps stale words in the capture FIFO
   // scoreboard, pointers leaves one pointer value out, queue lowers the occupancy limit to one
   // line, losses expects one loss more, close puts the provisional close after go, overlap
-  // clears the soft reset before the clock returns
+  // clears the soft reset before the clock returns, codes expects one code error more, inflight
+  // stops the VCXO after the status instead of before it
   string review_fault = "";
 
   initial
@@ -270,7 +271,7 @@
         repeats -= repeats_before;
         checker_info($sformatf("channel 3: CODE_ERRORS +%0d, REPEATED_LINES +%0d, input queue held at most %0d lines",
                                errors, repeats, review_queue_most));
-        review_expect(errors == 20 && repeats >= 10, "registers",
+        review_expect(errors == (review_fault == "codes" ? 21 : 20) && repeats >= 10, "registers",
                       $sformatf("channel 3: CODE_ERRORS +%0d (20 planted), REPEATED_LINES +%0d (at least 10)", errors,
                                 repeats));
         review_expect(review_queue_most > 0, "queue occupancy", "channel 3: occupancy never sampled");
@@ -587,7 +588,7 @@
         @(dut.channel[0].path.status_bundle.request);
         last = $realtime;
       end while (round == 1 && dut.channel[0].path.status_bundle.request != first_value);
-      wait_until_ns(last + camera_frame - 500.0);
+      wait_until_ns(last + camera_frame + (review_fault == "inflight" ? 500.0 : -500.0));
       checker_disturb(8'hFF, now_ps(), 1);
       vcxo_run = 1'b0;
       fork
