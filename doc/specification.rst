@@ -1117,10 +1117,36 @@ side by side, cYY Y0 for cYY x Y0):
 Luma is used as its code, so a luma gain pivots at code 0. The offsets are added before the
 arithmetic shift, so each result is rounded once, half upwards. clip limits a result to 0x01 to
 0xFE, so the payload never contains 0x00 or 0xFF. Identity coefficients with zero offsets are the
-reset state, and the output then equals the input clipped to 0x01 to 0xFE. Coefficients and offsets
-are taken at the output frame start. The latency is 6 out_clk cycles from a pair's first word in to
-its first word out, and the formatter reads the queue 8 cycles ahead (2 for the queue, 6 for the
-proc amp).
+reset state, and the output then equals the input clipped to 0x01 to 0xFE. The latency is 6 out_clk
+cycles from a pair's first word in to its first word out, and the formatter reads the queue 8 cycles
+ahead (2 for the queue, 6 for the proc amp).
+
+When new settings apply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to M00 to M22 or to an offset register travels to the output domain in the output settings
+bundle, and each proc amp copies its twelve values in the frame_start cycle (v = 0, h = 0). The
+values present in the output domain in that cycle are used for every line of the frame. Values that
+arrive one cycle later wait for the next frame_start. The first word of a frame is read from its
+queue at h = 4, after the copy, so no line is ever processed with a mix of two settings.
+
+The arrival is a fixed chain of clock edges after the SCK rising edge that carries the word's last
+bit (time T). The first ctrl_clk edge after T samples it (e1). The second synchronizer stage, the
+edge detect, the register write and the bundle launch take four more edges, so the bundle leaves at
+e1 + 80 ns. On the output side two synchronizer stages and the capture take three out_clk edges, and
+the new values are present from the third of them on:
+
+    earliest  0 + 80 + 0 + 2 x 13.47 = 106.9 ns after T
+    latest    20 + 80 + 13.47 + 2 x 13.47 = 140.4 ns after T
+
+Each synchronizer can take one cycle more to resolve in the device, which moves the latest arrival
+to 140.4 + 20 + 13.47 = 173.9 ns. A write whose T is at least 174 ns before the start of the
+frame_start cycle is therefore shown from that frame, and one whose T is less than 107 ns before it
+is shown from the next frame. Between the two it depends on the clock phases. The testbench sees the
+arrival cycle and places every change exactly. Each word of a multi-word write is a bundle of its
+own, so a frame_start that falls inside such a write takes the words written before it and leaves
+the rest for the next frame. To change all twelve values together, a host writes them early in the
+frame, for example after the latency interrupt.
 
 
 Port formatter
