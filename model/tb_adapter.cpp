@@ -483,3 +483,20 @@ void TbChannel::follow(int outcome_index) {
 tbc_model::ChannelModel* tbc_create_channel_model(int channel, const tbc_model::Config& config) {
   return new TbChannel(channel, config);
 }
+
+void tbc_model_proc_amp(const tbc_model::ProcAmp& amp, const uint8_t* in, uint8_t* out, int bytes) {
+  tbc_ref::ProcAmpSettings settings;
+  for (int k = 0; k < 9; k++)
+    settings.matrix[k] = amp.matrix[k];
+  for (int k = 0; k < 3; k++)
+    settings.offsets[k] = amp.offsets[k];
+  for (int k = 0; k + 3 < bytes; k += 4) {
+    uint16_t first = static_cast<uint16_t>(in[k] << 8 | in[k + 1]);
+    uint16_t second = static_cast<uint16_t>(in[k + 2] << 8 | in[k + 3]);
+    tbc_ref::proc_amp_pair(settings, first, second, first, second);
+    out[k] = static_cast<uint8_t>(first >> 8);
+    out[k + 1] = static_cast<uint8_t>(first);
+    out[k + 2] = static_cast<uint8_t>(second >> 8);
+    out[k + 3] = static_cast<uint8_t>(second);
+  }
+}

@@ -279,20 +279,25 @@ bool Checker::is_black(const std::vector<uint8_t>& payload) const {
 }
 
 // Which recent camera frame and line a payload equals, for failure messages
-std::string Checker::identify(int channel, const std::vector<uint8_t>& payload) {
-  std::vector<uint8_t> expected;
+std::string Checker::identify(int channel, const std::vector<uint8_t>& payload, const AmpSettings& amp) {
+  std::vector<uint8_t> expected(2 * active_words_);
   char text[96];
   if (is_black(payload))
     return "black";
+  for (int k = 0; k < 2 * active_words_; k++)
+    expected[k] = black_byte(k);
+  amp_apply(amp, expected);
+  if (expected == payload)
+    return "black through the proc amp";
   const Channel& ch = channels_[channel];
   for (auto it = ch.frames.rbegin(); it != ch.frames.rend(); ++it) {
     for (int line = 0; line < active_lines_; line++) {
       if (!it->second.lines[line].sent)
         continue;
-      bool same = true;
-      for (int k = 0; k < 2 * active_words_ && same; k++)
-        same = payload[k] == pattern_byte(channel, it->first, line, k);
-      if (same) {
+      for (int k = 0; k < 2 * active_words_; k++)
+        expected[k] = pattern_byte(channel, it->first, line, k);
+      amp_apply(amp, expected);
+      if (expected == payload) {
         std::snprintf(text, sizeof text, "camera frame %u line %d", it->first, line);
         return text;
       }
@@ -428,7 +433,19 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
   }
 
   pass("late lines");
-  bool black = is_black(payload);
+
+  // Every other line has passed the proc amp with the settings of its output frame
+  AmpSettings amp = amp_settings(c, sav_ps);
+  bool amp_identity = amp == AmpSettings();
+  std::vector<uint8_t> expected(2 * active_words_);
+  for (int k = 0; k < 2 * active_words_; k++)
+    expected[k] = black_byte(k);
+  amp_apply(amp, expected);
+  bool black = expected == payload;
+  if (black && !amp_identity) {
+    amp_lines_[c]++;
+    pass("proc amp");
+  }
   if (tracked && substituted && line == active_lines_ - 1)
     frame.last_line_substituted = true;
   if (tracked && substituted) {
@@ -456,19 +473,18 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
   // after a disturbance (a reset or loss can renumber the frames). A seq keeps its camera
   // frame to the end of an output frame, so that a frame holding lines of two camera frames
   // under one seq fails here.
-  std::vector<uint8_t> expected;
   int64_t source = map_seq(c, src_seq);
   auto held = tracked ? frame.seq_frames.find(src_seq) : frame.seq_frames.end();
   bool fixed = held != frame.seq_frames.end();
   if (fixed)
     source = held->second;
-  bool match = source >= 0 && expected_line(c, static_cast<uint32_t>(source), line, expected) &&
+  bool match = source >= 0 && expected_payload(c, static_cast<uint32_t>(source), line, amp, expected) &&
                expected == payload;
   if (!match && !fixed && (!ch.anchored || ch.disturbed || sav_ps < ch.reanchor_until_ps)) {
     int candidates = 0;
     int64_t found_frame = -1;
     for (auto it = ch.frames.rbegin(); it != ch.frames.rend(); ++it) {
-      if (expected_line(c, it->first, line, expected) && expected == payload) {
+      if (expected_payload(c, it->first, line, amp, expected) && expected == payload) {
         candidates++;
         found_frame = it->first;
       }
@@ -489,7 +505,7 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     if (tracked) {
       int64_t equal = -2;
       for (auto it = ch.frames.rbegin(); it != ch.frames.rend() && equal != -3; ++it)
-        if (expected_line(c, it->first, line, expected) && expected == payload)
+        if (expected_payload(c, it->first, line, amp, expected) && expected == payload)
           equal = equal == -2 ? static_cast<int64_t>(it->first) : -3;
       record_line(frame, line, equal == -3 ? -2 : equal, substituted);
     }
@@ -501,7 +517,7 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     for (auto it = ch.frames.rbegin(); it != ch.frames.rend(); ++it) {
       if (source >= 0 && static_cast<int64_t>(it->first) != source)
         continue;
-      if (!expected_line(c, it->first, line, expected))
+      if (!expected_payload(c, it->first, line, amp, expected))
         continue;
       int count = 0;
       int first = -1;
@@ -522,13 +538,17 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
                   "channel %d out frame %d line %d (seq %d, flags 0x%02x): payload is not line %d of camera frame "
                   "%" PRId64 ", %d bytes differ from byte %d; it is %s",
                   c, out_frame, line, src_seq, flags, line, closest, differing, first_difference,
-                  identify(c, payload).c_str());
+                  identify(c, payload, amp).c_str());
     error("segment payload", text);
     if (tracked)
       frame.shown_mixed = true;
     return;
   }
   pass("segment payload");
+  if (!amp_identity) {
+    amp_lines_[c]++;
+    pass("proc amp");
+  }
   if (tracked) {
     record_line(frame, line, source, substituted);
     frame.seq_frames[src_seq] = source;
@@ -923,8 +943,251 @@ void Checker::undisturb(int mask, int64_t t, int settle_frames) {
   }
 }
 
+// Proc amp
+
+namespace {
+
+// Arrival of a settings bundle after the SCK edge of the word's last bit, as the specification
+// derives it for two-state simulation (106.9 to 140.4 ns), with a nanosecond for the race
+// between that edge and a ctrl_clk edge
+constexpr int64_t AMP_ARRIVAL_MIN_PS = 106000;
+constexpr int64_t AMP_ARRIVAL_MAX_PS = 141000;
+
+// Changes that arrive this close to a frame_start cycle are listed at the end of the run
+constexpr int AMP_NEAR_CYCLES = 4;
+
+int64_t sign_extend(uint32_t value, int bits) {
+  int64_t kept = value & ((1u << bits) - 1);
+  return kept >= (int64_t(1) << (bits - 1)) ? kept - (int64_t(1) << bits) : kept;
+}
+
+// Arithmetic shift right, rounding towards minus infinity
+int64_t shift_down(int64_t value, int bits) {
+  int64_t unit = int64_t(1) << bits;
+  return value >= 0 ? value / unit : -((-value + unit - 1) / unit);
+}
+
+int clip_code(int64_t value) { return value < 1 ? 1 : value > 254 ? 254 : static_cast<int>(value); }
+
+// The specification's formulas for one pair, written out independently of the model
+void spec_pair(const AmpSettings& amp, int cb, int y0, int cr, int y1, int out[4]) {
+  const std::array<int, 9>& m = amp.matrix;
+  int64_t blue = cb - 128;
+  int64_t red = cr - 128;
+  int64_t chroma_y = int64_t(m[1]) * blue + int64_t(m[2]) * red;
+  int64_t constant_y = 512 + int64_t(amp.offsets[0]) * 1024;
+  out[1] = clip_code(shift_down(int64_t(m[0]) * y0 + chroma_y + constant_y, 10));
+  out[3] = clip_code(shift_down(int64_t(m[0]) * y1 + chroma_y + constant_y, 10));
+  out[0] = clip_code(shift_down(int64_t(m[3]) * (y0 + y1) + 2 * (int64_t(m[4]) * blue + int64_t(m[5]) * red) + 1024 +
+                                    (int64_t(amp.offsets[1]) + 128) * 2048,
+                                11));
+  out[2] = clip_code(shift_down(int64_t(m[6]) * (y0 + y1) + 2 * (int64_t(m[7]) * blue + int64_t(m[8]) * red) + 1024 +
+                                    (int64_t(amp.offsets[2]) + 128) * 2048,
+                                11));
+}
+
+const char* amp_register_name(int index) {
+  static const char* const names[12] = {"M00", "M01", "M02", "M10", "M11", "M12",
+                                        "M20", "M21", "M22", "OFFSET_Y", "OFFSET_CB", "OFFSET_CR"};
+  return index >= 0 && index < 12 ? names[index] : "?";
+}
+
+}  // namespace
+
+void Checker::amp_write(int channel, int index, uint32_t value, int64_t sent_ps) {
+  check("proc amp");
+  AmpChange change;
+  change.channel = channel;
+  change.index = index;
+  change.value = value;
+  change.sent_ps = sent_ps;
+  for (int64_t arrival : amp_arrivals_) {
+    if (arrival > sent_ps) {
+      amp_bind(change, arrival);
+      break;
+    }
+  }
+  amp_changes_.push_back(change);
+}
+
+// The control reset returns every register to its reset value, and the bundle that follows the
+// release carries them
+void Checker::amp_reset(int64_t t) {
+  AmpChange change;
+  change.sent_ps = t;
+  amp_changes_.push_back(change);
+}
+
+void Checker::amp_arrival(int64_t t) {
+  now_ps_ = t;
+  amp_arrivals_.push_back(t);
+  for (AmpChange& change : amp_changes_)
+    if (change.arrival_ps < 0 && change.sent_ps < t)
+      amp_bind(change, t);
+}
+
+void Checker::amp_frame_start(int out_frame, int64_t t) { amp_frame_starts_.push_back({t, out_frame}); }
+
+// The arrival cycle begins one out_clk period before the reported edge
+void Checker::amp_bind(AmpChange& change, int64_t arrival) {
+  change.arrival_ps = arrival;
+  if (change.channel < 0)
+    return;
+  int64_t delay = arrival - static_cast<int64_t>(std::llround(out_clock_ps_)) - change.sent_ps;
+  if (delay < AMP_ARRIVAL_MIN_PS || delay > AMP_ARRIVAL_MAX_PS) {
+    char text[160];
+    std::snprintf(text, sizeof text, "channel %d %s reached the output domain %.1f ns after its last SCK edge",
+                  change.channel, amp_register_name(change.index), delay / 1000.0);
+    error("proc amp", text);
+  } else {
+    pass("proc amp");
+  }
+  amp_delay_low_ = std::min(amp_delay_low_, delay);
+  amp_delay_high_ = std::max(amp_delay_high_, delay);
+}
+
+// Settings of the output frame that is running at time t: every change that arrived in or
+// before its frame_start cycle. The planted fault amp_late holds the old settings one frame
+// longer.
+AmpSettings Checker::amp_settings(int channel, int64_t t) {
+  int start = -1;
+  for (int k = static_cast<int>(amp_frame_starts_.size()) - 1; k >= 0 && start < 0; k--)
+    if (amp_frame_starts_[k].first <= t)
+      start = k;
+  if (amp_fault_ == 1 && start >= 0)
+    start--;
+  AmpSettings amp;
+  if (start < 0)
+    return amp;
+  int64_t cutoff = amp_frame_starts_[start].first;
+  for (const AmpChange& change : amp_changes_) {
+    if (change.arrival_ps < 0 || change.arrival_ps > cutoff)
+      continue;
+    if (change.channel < 0)
+      amp = AmpSettings();
+    else if (change.channel == channel && change.index < 9)
+      amp.matrix[change.index] = static_cast<int>(sign_extend(change.value, 12));
+    else if (change.channel == channel)
+      amp.offsets[change.index - 9] = static_cast<int>(sign_extend(change.value, 9));
+  }
+  if (amp_verified_.find(amp) == amp_verified_.end())
+    amp_verify(amp);
+  return amp;
+}
+
+void Checker::amp_apply(const AmpSettings& amp, std::vector<uint8_t>& bytes) {
+  if (!tbc_model_proc_amp) {
+    // Identity passes every byte of 0x01 to 0xFE unchanged, which is all a camera line holds
+    if (!(amp == AmpSettings()) && !amp_unlinked_reported_) {
+      amp_unlinked_reported_ = true;
+      error("proc amp", "no reference model linked, so settings other than identity cannot be checked");
+    }
+    return;
+  }
+  tbc_model::ProcAmp settings;
+  for (int k = 0; k < 9; k++)
+    settings.matrix[k] = static_cast<int16_t>(amp.matrix[k]);
+  for (int k = 0; k < 3; k++)
+    settings.offsets[k] = static_cast<int16_t>(amp.offsets[k]);
+  tbc_model_proc_amp(settings, bytes.data(), bytes.data(), static_cast<int>(bytes.size()));
+}
+
+bool Checker::expected_payload(int channel, uint32_t frame, int line, const AmpSettings& amp,
+                               std::vector<uint8_t>& out) {
+  if (!expected_line(channel, frame, line, out))
+    return false;
+  amp_apply(amp, out);
+  return true;
+}
+
+// The model's arithmetic against the specification's formulas, on a grid of codes that
+// includes both ends and the chroma centre, once for every setting that comes into use
+void Checker::amp_verify(const AmpSettings& amp) {
+  static const int codes[] = {0, 1, 2, 16, 64, 100, 127, 128, 129, 160, 200, 235, 240, 253, 254, 255};
+  amp_verified_[amp] = true;
+  if (!tbc_model_proc_amp)
+    return;
+  uint64_t differences = 0;
+  char text[200] = "";
+  for (int cb : codes)
+    for (int y0 : codes)
+      for (int cr : codes)
+        for (int y1 : codes) {
+          std::vector<uint8_t> bytes = {static_cast<uint8_t>(cb), static_cast<uint8_t>(y0), static_cast<uint8_t>(cr),
+                                        static_cast<uint8_t>(y1)};
+          amp_apply(amp, bytes);
+          int expected[4];
+          spec_pair(amp, cb, y0, cr, y1, expected);
+          bool same = true;
+          for (int k = 0; k < 4; k++)
+            same &= bytes[k] == expected[k];
+          if (!same && differences++ == 0)
+            std::snprintf(text, sizeof text,
+                          "model gives %02x %02x %02x %02x for %02x %02x %02x %02x, the specification %02x %02x %02x %02x",
+                          bytes[0], bytes[1], bytes[2], bytes[3], cb, y0, cr, y1, expected[0], expected[1],
+                          expected[2], expected[3]);
+        }
+  if (differences > 0)
+    error("proc amp", std::string(text) + " (" + std::to_string(differences) + " pairs differ)");
+  else
+    pass("proc amp");
+}
+
+void Checker::amp_finish(int64_t t) {
+  char text[200];
+  int near[2 * AMP_NEAR_CYCLES + 1] = {};
+  int changes = 0;
+  int64_t period = static_cast<int64_t>(std::llround(out_clock_ps_));
+  for (const AmpChange& change : amp_changes_) {
+    if (change.channel < 0)
+      continue;
+    changes++;
+    if (change.arrival_ps < 0) {
+      if (change.sent_ps < t - 1000000) {
+        std::snprintf(text, sizeof text, "channel %d %s written at %.3f us never reached the output domain",
+                      change.channel, amp_register_name(change.index), change.sent_ps / 1e6);
+        error("proc amp", text);
+      }
+      continue;
+    }
+    for (const std::pair<int64_t, int>& start : amp_frame_starts_) {
+      int64_t cycles = std::llround(static_cast<double>(change.arrival_ps - start.first) / period);
+      if (std::llabs(cycles) > AMP_NEAR_CYCLES)
+        continue;
+      near[cycles + AMP_NEAR_CYCLES]++;
+      std::string when = cycles == 0 ? "in the frame_start cycle"
+                                     : std::to_string(std::llabs(cycles)) + (cycles < 0 ? " cycles before" : " cycles after") +
+                                           " the frame_start cycle";
+      std::snprintf(text, sizeof text, "channel %d %s = 0x%x arrived %s of output frame %d, so it applies from frame %d",
+                    change.channel, amp_register_name(change.index), change.value, when.c_str(), start.second,
+                    cycles <= 0 ? start.second : start.second + 1);
+      info(text);
+    }
+  }
+  if (changes == 0)
+    return;
+  std::string spread;
+  for (int k = 0; k <= 2 * AMP_NEAR_CYCLES; k++)
+    spread += (k ? " " : "") + std::to_string(near[k]);
+  std::snprintf(text, sizeof text,
+                "proc amp: %d register writes, arrivals from %d cycles before to %d after a frame_start cycle: %s",
+                changes, AMP_NEAR_CYCLES, AMP_NEAR_CYCLES, spread.c_str());
+  info(text);
+  if (amp_delay_low_ <= amp_delay_high_) {
+    std::snprintf(text, sizeof text, "proc amp: settings arrived %.1f to %.1f ns after the last SCK edge of their word",
+                  amp_delay_low_ / 1000.0, amp_delay_high_ / 1000.0);
+    info(text);
+  }
+  for (int c = 0; c < CHANNELS; c++) {
+    std::snprintf(text, sizeof text, "channel %d: %" PRIu64 " lines compared with settings other than identity", c,
+                  amp_lines_[c]);
+    info(text);
+  }
+}
+
 int Checker::finish(int64_t t) {
   now_ps_ = t;
+  amp_finish(t);
   char text[256];
   double frame = frame_ps();
 
@@ -1168,5 +1431,23 @@ int tb_code_plan(int camera, int frame, int line_number, int which) {
   auto found = code_plans.find({camera, frame, line_number, which});
   return found == code_plans.end() ? 0 : found->second;
 }
+
+}  // extern "C"
+
+// Proc amp entry points
+
+extern "C" {
+
+void checker_amp_write(int channel, int index, int value, long long sent_ps) {
+  tb::checker().amp_write(channel, index, static_cast<uint32_t>(value), sent_ps);
+}
+
+void checker_amp_reset(long long t) { tb::checker().amp_reset(t); }
+
+void checker_amp_arrival(long long t) { tb::checker().amp_arrival(t); }
+
+void checker_amp_frame_start(int out_frame, long long t) { tb::checker().amp_frame_start(out_frame, t); }
+
+void checker_amp_fault(int kind) { tb::checker().amp_fault(kind); }
 
 }  // extern "C"

@@ -2,6 +2,7 @@
 #ifndef TB_CHECKER_H
 #define TB_CHECKER_H
 
+#include <array>
 #include <cstdint>
 #include <map>
 #include <memory>
@@ -148,6 +149,29 @@ struct Channel {
   ModelTally tally;
 };
 
+// Proc amp settings of one channel as its registers keep them, sign-extended
+struct AmpSettings {
+  std::array<int, 9> matrix{{0x400, 0, 0, 0, 0x400, 0, 0, 0, 0x400}};
+  std::array<int, 3> offsets{{0, 0, 0}};
+  bool operator==(const AmpSettings& other) const {
+    return matrix == other.matrix && offsets == other.offsets;
+  }
+  bool operator<(const AmpSettings& other) const {
+    return matrix != other.matrix ? matrix < other.matrix : offsets < other.offsets;
+  }
+};
+
+// One proc amp register write (index 0 to 8 for M00 to M22, 9 to 11 for the offsets), or the
+// return of every register to its reset value after a control reset (channel -1). arrival_ps is
+// the out_clk edge that ends the cycle in which the bundle carrying it arrived.
+struct AmpChange {
+  int channel = -1;
+  int index = 0;
+  uint32_t value = 0;
+  int64_t sent_ps = 0;
+  int64_t arrival_ps = -1;
+};
+
 class Checker {
  public:
   void init(int active_words, int active_lines, int out_line_clocks, int out_total_lines,
@@ -182,6 +206,14 @@ class Checker {
   void memory_reset(bool asserted, int64_t t);
   void output_reset(bool asserted, int64_t t);
 
+  // Proc amp: register writes with the last SCK rising edge of their word, control resets,
+  // settings bundle arrivals and frame_start cycles in the output domain
+  void amp_write(int channel, int index, uint32_t value, int64_t sent_ps);
+  void amp_reset(int64_t t);
+  void amp_arrival(int64_t t);
+  void amp_frame_start(int out_frame, int64_t t);
+  void amp_fault(int kind) { amp_fault_ = kind; }
+
   void error(const std::string& check, const std::string& message);
   void pass(const std::string& check, uint64_t count = 1);
   void optional(const std::string& check);
@@ -200,13 +232,19 @@ class Checker {
   Check& check(const std::string& name);
   bool expected_line(int channel, uint32_t frame, int line, std::vector<uint8_t>& out);
   bool is_black(const std::vector<uint8_t>& payload) const;
-  std::string identify(int channel, const std::vector<uint8_t>& payload);
+  std::string identify(int channel, const std::vector<uint8_t>& payload, const AmpSettings& amp);
   int64_t map_seq(int channel, int seq) const;
   void close_output_frame(int channel);
   void judge_loss(int channel, const OutputFrame& frame);
   void judge_model(int channel, const OutputFrame& frame);
   void camera_event(int channel, int64_t start_ps, int64_t end_ps, const char* what);
   void record_line(OutputFrame& frame, int line, int64_t source, bool substituted);
+  AmpSettings amp_settings(int channel, int64_t t);
+  void amp_apply(const AmpSettings& amp, std::vector<uint8_t>& bytes);
+  void amp_bind(AmpChange& change, int64_t arrival);
+  void amp_verify(const AmpSettings& amp);
+  void amp_finish(int64_t t);
+  bool expected_payload(int channel, uint32_t frame, int line, const AmpSettings& amp, std::vector<uint8_t>& out);
   double frame_ps() const { return out_total_lines_ * out_line_clocks_ * out_clock_ps_; }
   double line_ps() const { return out_line_clocks_ * out_clock_ps_; }
 
@@ -226,6 +264,17 @@ class Checker {
   std::vector<uint8_t> payload_[PORTS][2];
   std::map<std::string, Check> checks_;
   std::vector<std::string> check_order_;
+
+  // Proc amp
+  std::vector<AmpChange> amp_changes_;
+  std::vector<int64_t> amp_arrivals_;
+  std::vector<std::pair<int64_t, int>> amp_frame_starts_;
+  std::map<AmpSettings, bool> amp_verified_;
+  int amp_fault_ = 0;
+  uint64_t amp_lines_[CHANNELS] = {};
+  int64_t amp_delay_low_ = INT64_MAX;
+  int64_t amp_delay_high_ = INT64_MIN;
+  bool amp_unlinked_reported_ = false;
 };
 
 Checker& checker();

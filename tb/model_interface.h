@@ -121,6 +121,13 @@ struct Prediction {
   std::vector<Outcome> outcomes;
 };
 
+// Proc amp settings of one channel: M00 to M22 row major, then OFFSET_Y, OFFSET_CB and OFFSET_CR,
+// each sign-extended from the bits its register keeps
+struct ProcAmp {
+  int16_t matrix[9];
+  int16_t offsets[3];
+};
+
 class ChannelModel {
  public:
   virtual ~ChannelModel() = default;
@@ -143,6 +150,11 @@ class ChannelModel {
 // Factory provided by the model library. It is declared weak: when no model is linked the
 // pointer is null and the checker runs its own checks alone.
 extern "C++" tbc_model::ChannelModel* tbc_create_channel_model(int channel, const tbc_model::Config& config)
+    __attribute__((weak));
+
+// The model's proc amp on a run of payload bytes in port order (Cb, Y0, Cr, Y1, ...), weak like
+// the factory. in and out may be the same buffer.
+extern "C++" void tbc_model_proc_amp(const tbc_model::ProcAmp& amp, const uint8_t* in, uint8_t* out, int bytes)
     __attribute__((weak));
 
 #endif

@@ -612,6 +612,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+  `include "cases_procamp.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -693,6 +695,8 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "proc_amp": case_proc_amp();
+      "proc_amp_change": case_proc_amp_change();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
