@@ -70,10 +70,11 @@ coverage: tb-coverage
 	verilator_coverage --write $(COVERAGE_RUNS)/merged.dat $(COVERAGE_RUNS)/*.dat
 	python3 scripts/coverage_summary.py $(COVERAGE_RUNS)/merged.dat
 
-# Steady case alone, the check that planted RTL faults must fail
+# Steady case alone, the check that planted RTL faults must fail; a fault row can name other cases
+QUICK_CASES ?= steady
 sim-quick: tb-build
 	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \
-	  --logs $(TB_DIR)/logs-quick --jobs 1 --seed $(TB_SEED) steady
+	  --logs $(TB_DIR)/logs-quick --jobs 1 --seed $(TB_SEED) $(QUICK_CASES)
 
 # Planted faults: every row of tests/cases/faults.tsv must be caught
 faults:

@@ -53,6 +53,19 @@ CHECKS = {
 }
 
 
+def check_name(check):
+    return check.partition(":")[0]
+
+
+def check_command(check):
+    """A sim check may name its cases after a colon (sim:case_a,case_b); plain sim runs steady."""
+    name, _, cases = check.partition(":")
+    command = list(CHECKS[name])
+    if cases:
+        command.append("QUICK_CASES=" + " ".join(cases.split(",")))
+    return command
+
+
 def read_table():
     if not os.path.exists(TABLE):
         return []
@@ -61,12 +74,14 @@ def read_table():
     for row in rows:
         if set(row) != set(FIELDS):
             sys.exit(f"faults: malformed row {row}")
-        if row["operator"] not in OPERATORS or row["check"] not in CHECKS:
+        if row["operator"] not in OPERATORS or check_name(row["check"]) not in CHECKS:
             sys.exit(f"faults: unknown operator or check in row {row['id']}")
     return rows
 
 
 def draw(args):
+    if check_name(args.check) not in CHECKS or (":" in args.check and check_name(args.check) != "sim"):
+        sys.exit(f"faults: unknown check {args.check}")
     rows = read_table()
     rng = random.Random(args.seed)
     next_id = max((int(r["id"]) for r in rows), default=0) + 1
@@ -135,13 +150,13 @@ def run_check(root, check):
     with open(os.path.join(root, "check.log"), "w") as f:
         environment = {k: v for k, v in os.environ.items() if k not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
         environment["BUILD"] = "build"
-        result = subprocess.run(CHECKS[check], cwd=root, stdout=f, stderr=subprocess.STDOUT, env=environment)
+        result = subprocess.run(check_command(check), cwd=root, stdout=f, stderr=subprocess.STDOUT, env=environment)
     return result.returncode == 0
 
 
 def baseline(check, keep):
     """The check must pass on a clean copy, or a planted fault proves nothing."""
-    root = copy_checkout(f"clean-{check}-")
+    root = copy_checkout("clean-" + re.sub(r"\W", "-", check) + "-")
     passed = run_check(root, check)
     if not keep:
         shutil.rmtree(root, ignore_errors=True)
@@ -191,7 +206,8 @@ def main():
     d = sub.add_parser("draw")
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--count", type=int, required=True)
-    d.add_argument("--check", choices=sorted(CHECKS), required=True)
+    d.add_argument("--check", required=True,
+                   help="one of %s; sim may name its cases, as in sim:case_a,case_b" % ", ".join(sorted(CHECKS)))
     d.add_argument("--operators", nargs="+", choices=sorted(OPERATORS), default=sorted(OPERATORS))
     d.add_argument("files", nargs="+")
     r = sub.add_parser("run")

@@ -62,6 +62,11 @@ def main():
     os.makedirs(args.logs, exist_ok=True)
     cases = read_list(args.list)
     if args.cases:
+        unknown = sorted(set(args.cases) - {case[0] for case in cases})
+        if unknown:
+            print("cases not in %s: %s" % (args.list, " ".join(unknown)))
+            print("0 passed, %d failed" % len(unknown))
+            return 1
         cases = [case for case in cases if case[0] in args.cases]
     if not cases:
         print("no cases to run")
