@@ -1142,11 +1142,11 @@ the new values are present from the third of them on:
 Each synchronizer can take one cycle more to resolve in the device, which moves the latest arrival
 to 140.4 + 20 + 13.47 = 173.9 ns. A write whose T is at least 174 ns before the start of the
 frame_start cycle is therefore shown from that frame, and one whose T is less than 107 ns before it
-is shown from the next frame. Between the two it depends on the clock phases. The testbench sees the
-arrival cycle and places every change exactly. Each word of a multi-word write is a bundle of its
-own, so a frame_start that falls inside such a write takes the words written before it and leaves
-the rest for the next frame. To change all twelve values together, a host writes them early in the
-frame, for example after the latency interrupt.
+is shown from the next frame. Between the two it depends on the clock phases, and a testbench that
+sees the arrival cycle can place every change exactly. Each word of a multi-word write is a bundle
+of its own, so a frame_start that falls inside such a write takes the words written before it and
+leaves the rest for the next frame. To change all twelve values together, a host writes them early
+in the frame, for example after the latency interrupt.
 
 
 Port formatter
