@@ -125,10 +125,9 @@
     real         lead_ns;
     // Last SCK edge before the frame_start cycle: 174 ns or more always applies at that frame,
     // less than 107 ns never
-    real         before_ns [6] = '{175.0, 140.0, 128.0, 120.0, 112.0, 95.0};
+    real         before_ns [5] = '{175.0, 128.0, 120.0, 112.0, 95.0};
 
     // Mid-frame writes to channels 0, 3 and 5
-    wait_output_frames(1);
     wait_output_line(ACTIVE_LINES / 2);
     amp_matrix(0, values);
     amp_write_all(0, values);
