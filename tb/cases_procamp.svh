@@ -14,10 +14,13 @@
     amp_sck_rise_ns = $realtime;
 
   // Settings that arrive in the frame_start cycle apply to that frame, so the arrival is
-  // reported first
+  // reported first. Synthesis removes the unused dst_valid, so the netlist build reports no
+  // arrival, and a proc amp write there fails as never arrived.
   always @(posedge dut.out_clk) begin
+`ifndef TB_NETLIST
     if (dut.host.out_config_bundle.dst_valid)
       checker_amp_arrival(now_ps());
+`endif
     if (dut.frame_start)
       checker_amp_frame_start(int'(dut.frame_number), now_ps());
   end
