@@ -613,6 +613,7 @@ module tb #(
   endtask
 
 `include "cases_review.svh"
+`include "cases_procamp.svh"
 
   // Run
 
@@ -711,6 +712,8 @@ module tb #(
       "enable_off_saturates": case_enable_off_saturates();
       "return_in_blanking": case_return_in_blanking();
       "reset_output_long": case_reset_output_long();
+      "proc_amp": case_proc_amp();
+      "proc_amp_change": case_proc_amp_change();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
