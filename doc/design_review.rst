@@ -9,8 +9,8 @@ fix (or the reason there is none) and the test or run that covers it. Rows A1 to
 first round, B1 to B3 from the second and F1 to F14 from writing the specification. Rows R1 to R15
 come from the review of the changed specification, and rows C1 to C5 from building the RTL. Rows E1
 to E13 come from the routed builds, rows T1 to T6 from the top-level testbench, rows V1 to V15 from the
-review of the changed loss rules, and rows BO-1 to BO-5 and AP-1 to AP-3 from the Murphi
-models of the buffer protocol, so those were found by running tools, not by reading. Where the
+review of the changed loss rules, and rows BO-1 to BO-5, AP-1 to AP-3 and PR-1 to PR-3 from the
+Murphi models of the buffer protocol, so those were found by running tools, not by reading. Where the
 specification decides a rule, the fix names the section. Testbench cases are those of
 ``tb/README.rst`` and the directed cases of ``doc/protocol_models.rst``. A named case covers the
 row, and whether it passes is recorded in the run records, not here.
@@ -771,8 +771,8 @@ The buffer ownership protocol and the aligner's decision pipeline were model-che
 before their final RTL. ``doc/protocol_models.rst`` gives each counterexample in full. Each model
 now passes with the fixes below, and each fix has a copy of the model with the old rule under
 ``tests/cases/murphi/``, which the self-test of ``scripts/run_models.sh`` requires to fail. The
-directed testbench cases named here are listed in ``doc/protocol_models.rst`` and are not yet
-written.
+directed testbench cases named here are listed in ``doc/protocol_models.rst``, and those written
+are in ``tb/cases_ownership.svh`` and the CI case list.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +792,8 @@ written.
        serves the tail of a complete substitute, and any other line is black (Read engine and
        line substitution). In the RTL.
      - buffer_ownership.m in ``make model``, self-test copy
-       buffer_ownership_substitute_missing_line. Case substitute_missing_line.
+       buffer_ownership_substitute_missing_line. Case substitute_missing_line (written, a listed
+       miss on the line cut by the first stop).
    * - BO-2
      - A line of the claimed frame is being substituted from the older complete frame when the
        next frame start closes a newer one. The older frame is no longer the newest complete one,
@@ -800,7 +801,8 @@ written.
      - serious
      - The pick waits while a line fetch from its candidate is in flight (Writer). In the RTL.
      - buffer_ownership.m, self-test copy buffer_ownership_pick_ignores_fetch. Case
-       pick_during_substitute_fetch.
+       pick_during_substitute_fetch not written; the RTL assertion on a pick under a line fetch
+       runs in every case.
    * - BO-3
      - The claimed frame is itself the newest complete frame and lacks line 0, which comes from
        the older complete frame. After a loss and rejoin the pick, which spares only the claimed
@@ -809,7 +811,8 @@ written.
      - The pick also spares the newest complete frame other than the claimed one, so the wait of
        BO-2 lasts one fetch at most (Writer). In the RTL.
      - buffer_ownership.m, self-test copy buffer_ownership_pick_keeps_newest_complete. Case
-       claimed_newest_complete_substitution.
+       substitute_missing_line (written) reaches the pick that spares the substitution source;
+       claimed_newest_complete_substitution not written.
    * - BO-4
      - A frame claimed while written is cut by a loss right at the decision. The re-check at go
        claims a hold, which is granted the frame before it, one older than the frame claimed.
@@ -817,7 +820,9 @@ written.
      - None needed: a hold shows the last good frame, and a frame cut by a loss is not one. The
        frame is flagged HOLD, and this is the one case in which the output goes back in sequence.
      - buffer_ownership.m, self-test copy buffer_ownership_hold_in_order. Case
-       loss_during_read_chase.
+       loss_during_read_chase (written), which reads HOLD, LOST and SHOWN_SEQ back; its model
+       agreement is a listed miss, because the model does not forecast again after a stop
+       between decide and go.
    * - BO-5
      - With no limit on a frame's age, a camera that drops out in every frame never completes a
        frame, the held frame ages without bound, and after 128 frames the modulo-256 compare
@@ -827,7 +832,8 @@ written.
        matched by a claim or used as substitute, and freed once unclaimed and not being read. The
        aligner treats a shown frame 64 or more behind W as not valid (Writer, Decision rules). In
        the RTL.
-     - buffer_ownership.m, self-test copy buffer_ownership_no_stale_limit. Case flapping_camera.
+     - buffer_ownership.m, self-test copy buffer_ownership_no_stale_limit. Case flapping_camera
+       not written (200 output frames); model unit tests only.
    * - AP-1
      - The camera is lost before the decision, the rejoin status arrives as the decision takes its
        copy of the status, and the camera is lost again before go. A re-check that compares lost
@@ -839,7 +845,8 @@ written.
        decide cycle included, which also holds for one frame a camera that is back by go
        (Decision rules).
      - aligner_pipeline.m, self-test copy aligner_pipeline_recheck_against_decide_flag. Case
-       loss_rejoin_loss_at_decision.
+       loss_rejoin_loss_at_decision (written, HOLD and LOST read back; model agreement a listed
+       miss as for BO-4).
    * - AP-2
      - A camera frame start falls on the decision. Its status arrives after the compare has
        judged the previous frame, and the last step reads the status again and claims the frame
@@ -848,7 +855,7 @@ written.
      - The decision takes one copy of the status in its first cycle and works only on that copy
        (Decision rules). In the RTL.
      - aligner_pipeline.m, self-test copy aligner_pipeline_choose_reads_live_status. Case
-       frame_start_at_decision.
+       frame_start_at_decision (written).
    * - AP-3
      - A camera at the output rate parked at S with GUARD_LINES = 8: line 3 is fetched after go
        before line 4 is in memory, so it is substituted in every frame. At full size the top of
@@ -856,4 +863,35 @@ written.
      - minor
      - GUARD_LINES resets to 10 (CH_CONTROL reset 0x00100A03). The 25 frames/s worst latency rises
        by 0.09 ms to 48.33 ms (Safe phase and guard, Worst-case latency). In the RTL.
-     - aligner_pipeline.m, self-test copy aligner_pipeline_guard_lines_8. Case phase_at_guard.
+     - aligner_pipeline.m, self-test copy aligner_pipeline_guard_lines_8. Case phase_at_guard
+       (written).
+   * - PR-1
+     - A camera without line numbers rejoins in mid-frame. The input queue closes its provisional
+       frame with the last line still to write and announces it at once, and a re-run at go
+       claims it by number before the writer has closed it, so the claim is granted a buffer
+       whose lines have no place yet. The same status could name it as the newest complete frame
+       up to one line write before the table.
+     - serious
+     - Every status is held from the queue's close until the table holds the frame as COMPLETE
+       (Writer status, Rejoin). In the RTL, with an assertion that no status names a provisional
+       frame complete.
+     - provisional_rejoin.m, self-test copy provisional_rejoin_status_before_table. Cases
+       provisional_end_lost and provisional_first_line_lost run the path; no case aims a claim
+       at the window.
+   * - PR-2
+     - A provisional frame whose last active line lost its SAV was placed from its last written
+       line, one line low, so every line showed at the place of the line after it.
+     - serious
+     - The frame is placed by the lines the core counted, and the missing last line is read as
+       the tail of a short frame (Rejoin). In the RTL and the model.
+     - provisional_rejoin.m, self-test copy provisional_rejoin_place_from_last_written. The
+       testbench case of this rule is not part of this change.
+   * - PR-3
+     - After a hold claim has followed a provisional frame, a refused claim or a repeat keeps the
+       claim on that frame while the aligner repeats the frame it had. The output frame carries
+       the old SHOWN_SEQ, REPEAT and latency and shows the newer frame's lines.
+     - minor
+     - None in this release: the claim still protects every buffer read, and the next granted
+       claim ends it. README known issue.
+     - Found by an assertion in the first version of the provisional model, which was then
+       removed. No case.

@@ -8,12 +8,14 @@ show and claims it. The two sides talk only through request/acknowledge bundles,
 outstanding on each: the writer status (memory to output), the claim and its grant or refusal, and
 the go that starts the fetch of an output frame.
 
-Two Murphi models check this. ``formal/murphi/buffer_ownership.m`` is the message model of the
+Three Murphi models check this. ``formal/murphi/buffer_ownership.m`` is the message model of the
 writer, the read engine and the aligner. ``formal/murphi/aligner_pipeline.m`` follows the aligner's
 decision datapath (``rtl/output/frame_aligner.sv``) cycle by cycle against the buffer table, with
-its two-cycle status pipeline. Both are checked with rumur (Debian package ``rumur``) by
+its two-cycle status pipeline. ``formal/murphi/provisional_rejoin.m`` is the message model again,
+for a camera without line numbers, with the provisional frames of a rejoin and the hold claim
+that follows them. All three are checked with rumur (Debian package ``rumur``) by
 ``scripts/run_models.sh``. The models found faults in the protocol as first written down and in
-later rules, listed under Findings. The rules below are the protocol after the fixes, and both
+later rules, listed under Findings. The rules below are the protocol after the fixes, and the
 models pass with them.
 
 Protocol as checked
@@ -82,6 +84,23 @@ ages without limit, and after 128 frames the modulo-256 compare inverts. Frames 
 a written line have the same effect without any loss.
 
 GUARD_LINES defaults to 10 and BAND_LINES to 16.
+
+Provisional frames
+~~~~~~~~~~~~~~~~~~
+
+A camera without line numbers that is released in active video writes the rest of its frame
+provisionally: the writer picks a buffer as usual, marks it provisional and stores the lines from
+memory line 0, and no status goes out. A provisional buffer is never read, never matched by a
+claim and never the substitution source. A frame start or a loss before its close frees it.
+
+The input line queue closes the frame at its frame end, or when provisional line 719 has been
+handed, with the number of lines that the core counted. The writer may still have the last line
+to write, and once it has, it closes the buffer as ``COMPLETE`` and places the lines so that the
+counted lines end at line 719. In that same table cycle a standing granted hold claim moves to the
+buffer. Every status is held from the queue's close until that table close, a newer one replacing
+the held one, so the status that announces the frame, and any status after it, finds the frame
+complete and placed. The aligner's cur stays the frame that it claimed, and its next granted claim
+ends the follow.
 
 Buffer ownership model
 ----------------------
@@ -310,11 +329,85 @@ lines, which also covers the truncation of Lo (less than one out_clk per line, s
 over 719 lines). It costs 89 us of latency: at 25 frames/s the worst case becomes 40 ms + 6.83 ms +
 0.71 ms = 47.5 ms, within the two-frame bound of 66.7 ms.
 
+Provisional rejoin model
+------------------------
+
+``provisional_rejoin.m`` is ``buffer_ownership.m`` with the camera of a channel whose line-number
+words are off. A rejoin is either a release in active video, which opens a provisional frame at
+once, or a release in vertical blanking, which rejoins at the next frame start. The provisional
+frame goes through the steps of the RTL as separate rules, so that claims, picks, fetches and
+statuses can fall between any two of them:
+
+.. list-table:: Steps of a provisional frame in the model
+   :header-rows: 1
+
+   * - Rule
+     - Step
+   * - camera rejoin without line numbers
+     - pick of a buffer marked provisional, no status
+   * - camera line
+     - a line written at the next memory line, up to the last line
+   * - provisional frame end
+     - the queue's close, with the lines counted (any number from the lines handed to the last
+       line) and possibly one handed line still to write; the status is built and held
+   * - writer catches up
+     - that last line written
+   * - provisional close in the table
+     - ``COMPLETE``, the lines placed by the count, a standing granted hold claim moved to the
+       frame, the held status released
+
+.. list-table:: Size of the provisional rejoin model
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Buffers, lines, ages
+     - as in the buffer ownership model (3, 2, 0 to 5)
+   * - Camera losses per run
+     - at most 2, each followed by either kind of rejoin
+   * - Lines counted in a provisional frame
+     - 1 or 2, at least the lines handed
+
+Sequence numbers are ages here too. A provisional frame that a frame start or a loss frees leaves
+its number to the next frame in the RTL, and the model ages the other frames once more instead,
+which only brings them to the stale limit sooner. Besides the timing assumptions of the buffer
+ownership model, the next camera frame start does not come while a frame closed by the queue waits
+for the table: it comes at least 29 lines later, while the writer is at most one line write
+(30.8 us) behind.
+
+The model leaves out everything that the buffer ownership model leaves out, and also the rejoin
+with line numbers in mid-frame (``buffer_ownership.m`` has it), a lost first line of a provisional
+frame, and a third loss. Both cuts keep it inside the limit of five minutes. The rules added to
+``buffer_ownership.m`` itself, with three losses, both rejoins with line numbers and a lost first
+line, gave 16.3 million states in 480 s on the build machine under a load of 25 to 30, and this
+model with three losses 12.4 million states in 414 s. Both passed.
+
+.. list-table:: Properties added in the provisional rejoin model
+   :header-rows: 1
+
+   * - Name in the model
+     - Meaning
+   * - claimed frame is never provisional
+     - No claim by number or hold, and no follow, reaches a buffer whose lines have no place yet.
+   * - read engine reads a provisional frame (assertion)
+     - The read engine never takes a line from a provisional buffer.
+   * - line read from another place than its camera line (assertion)
+     - A placed frame holds its lines at the places of their camera lines.
+   * - hold claim moves only to a newer frame
+     - A moved claim was a granted hold claim, and the frame it moved to is newer than cur.
+   * - aligner hears of every loss
+     - Once every status has arrived, a lost camera is lost for the aligner.
+
+The other properties of the buffer ownership model hold as they are, except that a granted grant
+and cur may name the frame that a hold claim has left once it has followed a provisional frame.
+
 Results
 -------
 
-Both models are generated with ``rumur --threads 2`` and compiled with ``cc -O2 -mcx16``. The
-figures are from ``scripts/run_models.sh`` on a 15-core build machine under a load of 10 to 12.
+The models are generated with ``rumur --threads 2`` and compiled with ``cc -O2 -mcx16``. The
+first two rows' earlier figures are from ``scripts/run_models.sh`` on the 15-core build machine
+under a load of 10 to 12. The last column is ``make model`` on all three at commit ``b7474eb``
+(the RTL of commit ``5e302f7``), under a load of 22 to 34.
 
 .. list-table:: Model check results
    :header-rows: 1
@@ -323,22 +416,33 @@ figures are from ``scripts/run_models.sh`` on a 15-core build machine under a lo
      - Result
      - States
      - Rules fired
-     - Time (s)
+     - Time (s), load 10 to 12
+     - Time (s), load 30
    * - buffer_ownership.m
      - no error, no deadlock, both liveness properties hold
      - 5,931,477
      - 13,635,733
      - 85 to 94
+     - 140
    * - aligner_pipeline.m
      - no error, no deadlock, liveness holds
      - 7,400,339
      - 10,890,738
      - 81 to 86
+     - 134
+   * - provisional_rejoin.m
+     - no error, no deadlock, both liveness properties hold
+     - 4,262,696
+     - 13,930,401
+     - not run
+     - 91
 
-The times include the liveness proof, which rumur runs after the search. ``run_models.sh`` took
-3 min 10 s to 3 min 14 s in all and ``run_models.sh --self-test`` 4 min 27 s to 4 min 38 s, most
-of it generating and compiling the 22 copies. Three further runs were made by
-hand and are not part of the script:
+The times include the liveness proof, which rumur runs after the search. At the lower load
+``run_models.sh`` took 3 min 10 s to 3 min 14 s for the first two models and
+``run_models.sh --self-test`` 4 min 27 s to 4 min 38 s for their 22 copies, most of it
+generating and compiling them. At the higher load the three models took 6 min 44 s in all, and
+the self-test of all 25 copies 7 min 34 s, every copy caught.
+Three further runs were made by hand and are not part of the script:
 
 .. list-table:: Runs outside the script
    :header-rows: 1
@@ -457,6 +561,26 @@ fail again.
        k lines earlier, the next output frame is held, although the frame meets the drop
        threshold at go.
      - The go re-run after a hold decision, with the stamp moved back by event_line lines.
+   * - PR-1
+     - Loss, rejoin without line numbers, and a hold at decide that is refused (no complete frame
+       yet). The queue closes the provisional frame with one line still to write and announces
+       it at once. The status arrives, the re-run at go claims the frame by number, and the claim
+       service grants the buffer, which is still provisional and may not be read.
+     - Every status is held from the queue's close until the table holds the frame as complete.
+   * - PR-2
+     - A provisional frame of two counted lines whose last line lost its SAV: one line written.
+       Placed from its last written line, that line becomes line 1, although the camera sent it
+       as line 0.
+     - The queue passes the offset from the lines counted with its close, and the tail rule reads
+       the missing last line from the line before it.
+   * - PR-3
+     - A hold claim follows a provisional frame. The next claim by number is refused (its frame
+       was freed before a line was written), so the aligner repeats cur, the frame that the hold
+       claim has left, while the claim stays on the provisional frame. The output frame is
+       flagged REPEAT with the old frame's number and latency and shows the newer frame's lines.
+       Found by an assertion of the first run, which was then removed.
+     - None in this release: no buffer is read that the claim does not protect, and the next
+       granted claim ends it. Listed as a known issue.
 
 The first version of the aligner pipeline model had 5 blanking lines, fewer than S, and started
 the camera at the output rate at one fixed phase of 12 ticks. AP-4 could not occur in it, and its
@@ -484,80 +608,90 @@ Directed testbench cases
 ------------------------
 
 Each counterexample becomes a directed case of the top-level testbench. Line numbers are for the
-CI raster (24 active lines, decide on line 24, go on line 26). None of these cases is written yet.
+CI raster (24 active lines, decide on line 24, go on line 26). The cases marked written are in
+``tb/cases_ownership.svh`` and ``tests/cases/tb/ci.list``, sometimes with a simpler stimulus than
+planned, which the note gives. The others are not written.
 
 .. list-table:: Directed cases from the models
    :header-rows: 1
+   :widths: 20 10 40 22 8
 
    * - Case
+     - Rows
      - Stimulus
      - Expected outcome
+     - State
    * - substitute_missing_line
-     - Camera with line numbers starts mid-frame at line 12 after reset, so the first complete
-       frame holds lines 12 to 23. The next frame is claimed while written and the clock is
-       stopped at its line 6.
-     - Lines 0 to 5 from the cut frame, 6 to 11 black, 12 to 23 from the first frame, lines 6 to
-       23 flagged SUBSTITUTED. No line from memory that was never written.
+     - BO-1, BO-3
+     - Camera 0 with line numbers, chased two lines above S. Its clock stops in output line 2 and
+       returns half a frame later at its line 16, so the rejoin frame lacks its first lines. The
+       next frame is claimed while written and the clock stops one line after decide.
+     - The hold shows the rejoin frame, its missing lines substituted from the frame before the
+       first stop. No unwritten line is read (segment payload, RTL assertions), and the pick
+       spares the substitution source.
+     - written, listed miss (see ``tests/known_misses.txt``)
    * - pick_during_substitute_fetch
-     - The claimed frame lacks lines 0 to 11 (rejoin at line 12). Time the next camera frame
-       start to fall while the read engine fetches a substituted line from frame R.
-     - No write burst to R's buffer until the last read burst of that line. The line matches R's
-       pixel pattern.
+     - BO-2
+     - The claimed frame lacks lines 0 to 11. A camera frame start falls while the read engine
+       fetches a substituted line from R.
+     - No write burst to R's buffer until that fetch ends.
+     - not written; RTL assertion "writer picked buffer under a line fetch"
    * - claimed_newest_complete_substitution
-     - The claimed frame is the newest complete frame and starts at line 12. Lose the clock and
-       let it rejoin during the output frame.
-     - The writer never picks R. Lines 0 to 11 all come from R. The writer waits at most one
-       line fetch. Fails on the RTL of this release (BO-8): lines 0 to 11 turn black.
+     - BO-3
+     - The claimed frame is the newest complete frame and starts at line 12; a loss and a rejoin
+       during the output frame.
+     - Lines 0 to 11 all come from R.
+     - not written as such; substitute_missing_line reaches the same pick
    * - loss_during_read_chase
-     - Camera at the output rate with the phase above S, so frames are claimed while written.
-       Stop the clock between the decision and the go point.
-     - The next output frame shows the newest complete frame, one older than the frame before,
-       with HOLD set and no black line.
+     - BO-4, BO-6
+     - Camera 0 chased two lines above S; its clock stops one line after decide.
+     - The next output frame has HOLD and LOST and shows the frame shown before (one older than
+       the frame claimed at decide). Read back from CH_STATUS.
+     - written; CH_STATUS passes, model agreement is a listed miss
    * - flapping_camera
-     - Stop the clock for 10 us in every output frame, with line numbers on, for 200 output
-       frames (past the stale limit of 64 and the compare window of 128), then leave it running.
-     - No frame goes back in sequence except to the newest complete frame at a hold. Live video
-       returns within two output frames after the clock settles.
+     - BO-5
+     - The clock stops for 10 us in every output frame for 200 output frames.
+     - No frame goes back except at a hold; live video within two frames after it settles.
+     - not written: 200 frames are far past a minute of simulation
    * - loss_rejoin_loss_at_decision
-     - Stop the clock before the decision line, let it return so that the rejoin status crosses
-       in the cycle after the decision, and stop it again before the go point.
-     - The output frame is a hold (HOLD set), not the cut frame.
+     - AP-1
+     - Camera 1 with line numbers stops in output line 14, returns 4.5 lines later at its line 12,
+       so its rejoin frame is announced around decide, and stops again one line after decide.
+     - The next output frame has HOLD and LOST (CH_STATUS).
+     - written; CH_STATUS passes, model agreement is a listed miss
    * - loss_after_rerun
-     - Stop the clock before the decision line, let it return with line numbers so that the
-       rejoin frame opens at line 12 and its status arrives on line 25, and stop it again on line
-       26, after the re-run at go has claimed that frame.
-     - The output frame is a hold (HOLD and LOST set).
+     - AP-1
+     - As above, with the second stop after the re-run at go has claimed the rejoin frame.
+     - The output frame is a hold.
+     - not written
    * - frame_start_at_decision
-     - Camera at the output rate whose frame start lands on the decision line, with the previous
-       frame's phase above S. Sweep the start over the cycles from two before to three after
-       decide.
-     - The aligner claims the previous frame. No SUBSTITUTED line in the next output frame.
-   * - phase_at_guard
-     - Camera at the output rate parked at phase S with GUARD_LINES at its default.
-     - No SUBSTITUTED line in any frame claimed while written. Line 3 is fetched after line 4
-       is in memory.
-   * - last_line_of_chased_frame
-     - Camera at the output rate parked at phase S, so every frame is claimed while written.
-     - Line 23 of every output frame comes from its own frame, never SUBSTITUTED.
+     - AP-2
+     - Camera 0 at the output rate with its frame start 80 cycles before decide.
+     - The frame before it is claimed, and no line is substituted (quiet channels, chase gap).
+     - written, passes
+   * - phase_at_guard, last_line_of_chased_frame
+     - AP-3, BO-6
+     - Camera 0 at the output rate parked 200 cycles above S.
+     - No SUBSTITUTED line in any frame claimed while written, the last line included (quiet
+       channels, chase gap).
+     - written as phase_at_guard, passes
    * - jitter_at_band
-     - Camera at the output rate with one line of frame-start jitter around decide, in a raster
-       with more blanking lines than S (for example OUT_TOTAL_LINES = 40 with GUARD_LINES 10),
-       BAND_LINES 2, for 60 frames.
-     - No DROP in the frame after a REPEAT and no REPEAT in the frame after a DROP.
-   * - rejoin_before_go
-     - Stop the clock before the decision line and let it return with line numbers so that the
-       rejoin frame opens at line 12 and its status arrives on line 25, between decide and go.
-     - The next output frame shows the rejoin frame with HOLD and LOST clear, lines 0 to 11
-       SUBSTITUTED.
-   * - rejoin_lost_flag
-     - Stop the clock in mid-frame and let it return in mid-frame with line numbers.
-     - LOST stays set in CH_STATUS and in every header until the output frame that follows the
-       status of the rejoin frame. The frame cut by the loss is never shown without HOLD.
-   * - claim_refused
-     - Time a camera frame start so that the claimed frame is overwritten before the claim
-       service (two frames within one decision, for example after a rejoin).
-     - REPEAT set, the frame shown and the claimed buffer agree, latency reported for the
-       repeated frame.
+     - AP-4
+     - One line of frame-start jitter around decide with more blanking lines than S.
+     - No DROP right after a REPEAT and no REPEAT right after a DROP.
+     - not written
+   * - rejoin_before_go, rejoin_lost_flag, claim_refused
+     - AP-6, BO-7, PR-3
+     - See the findings.
+     - See the findings.
+     - not written
+   * - provisional_end_lost, provisional_first_line_lost
+     - PR-1, PR-2
+     - Existing cases: a rejoin without line numbers in mid-frame, with the first blanking line's
+       codes or the first line's SAV lost.
+     - The hold claim follows the provisional frame. RTL assertion: no status names a provisional
+       frame complete before the table.
+     - in ci.list, pass; no case aims a claim at the window of PR-1
 
 Running the models
 ------------------
@@ -643,3 +777,12 @@ Most copies fail within seconds, and the two that break the band take about 30 s
    * - aligner_pipeline_refusal_unanswered
      - a refused claim gets no answer
      - deadlock
+   * - provisional_rejoin_status_before_table
+     - PR-1, status at the queue's close
+     - claimed frame is never provisional
+   * - provisional_rejoin_place_from_last_written
+     - PR-2, placement from the last line written
+     - line read from another place than its camera line
+   * - provisional_rejoin_follow_at_queue_close
+     - the hold claim follows at the queue's close
+     - claimed frame is never provisional

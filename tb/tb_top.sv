@@ -612,6 +612,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+`include "cases_ownership.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -693,6 +695,11 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "phase_at_guard": case_phase_at_guard();
+      "frame_start_at_decision": case_frame_start_at_decision();
+      "loss_during_read_chase": case_loss_during_read_chase();
+      "loss_rejoin_loss_at_decision": case_loss_rejoin_loss_at_decision();
+      "substitute_missing_line": case_substitute_missing_line();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
