@@ -814,7 +814,9 @@ opens. It is announced at its COMPLETE close with event_line = 720 and itself as
 frame. One that is ended by the next frame start or by a loss before that close is freed instead,
 and the next frame opened takes its seq, so the seqs that the aligner sees stay consecutive and a
 missed provisional close never looks like a writer restart. Only the latest status crosses: a status that
-finds the bundle busy waits, and a newer one replaces it.
+finds the bundle busy waits, and a newer one replaces it. The lost field means "the writer has no
+current frame". It rises when the loss is declared and falls only with the status of the first frame
+opened after the rejoin, not when the clock returns.
 
 The input queue builds the status of a provisional frame when it closes the frame, but the writer
 may still have the frame's last line to write, up to one line write (3077 cycles, 30.8 us) later.
@@ -825,9 +827,7 @@ it COMPLETE and placed. Sent at the queue's close, the status could reach the al
 buffer was still provisional, and a re-run at go would be granted a buffer that the read engine may
 not read (``doc/protocol_models.rst``, PR-1). A loss declared while the status is held reaches the
 aligner up to one line write late, and the frame then arrives only with a loss status, which takes
-no stamp, so it is shown by a hold claim until the next frame. The lost field means "the writer has no
-current frame". It rises when the loss is declared and falls only with the status of the first frame
-opened after the rejoin, not when the clock returns.
+no stamp, so it is shown by a hold claim until the next frame.
 
 The aligner stamps the arrival with now and passes every status through a pipeline of two out_clk
 cycles, so the decision logic sees a status two cycles after it arrives. In the first cycle the
