@@ -614,6 +614,7 @@ module tb #(
 
 `include "cases_review.svh"
 `include "cases_procamp.svh"
+`include "cases_ownership.svh"
 
   // Run
 
@@ -714,6 +715,11 @@ module tb #(
       "reset_output_long": case_reset_output_long();
       "proc_amp": case_proc_amp();
       "proc_amp_change": case_proc_amp_change();
+      "phase_at_guard": case_phase_at_guard();
+      "frame_start_at_decision": case_frame_start_at_decision();
+      "loss_during_read_chase": case_loss_during_read_chase();
+      "loss_rejoin_loss_at_decision": case_loss_rejoin_loss_at_decision();
+      "substitute_missing_line": case_substitute_missing_line();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
