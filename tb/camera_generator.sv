@@ -251,7 +251,8 @@ module camera_generator #(
     period_ns = NOMINAL_PERIOD_NS / (1.0 + ppm_milli * 1.0e-9);
     if (line_clocks <= 0 || line_clocks > MAX_LINE_CLOCKS || start_line < 1 || start_line > TOTAL_LINES)
       $fatal(1, "camera %0d: bad plan", CAMERA);
-    #(start_delay_ps / 1000.0);
+    if (start_delay_ps > 0)
+      #(start_delay_ps / 1000.0);
 
     open_frame(0);
     line_number = start_line;

@@ -238,7 +238,8 @@ module hyperram_model #(
 
   // Transaction start
   always @(negedge cs_n) begin
-    trace($sformatf("CS# falls, CK %b", ck));
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CS# falls, CK %b", ck));
     transaction++;
     edge_index = 0;
     bytes_written = 0;
@@ -260,7 +261,8 @@ module hyperram_model #(
 
   // Transaction end
   always @(posedge cs_n) begin
-    trace($sformatf("CS# rises after %0d edges, CK %b", edge_index, ck));
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CS# rises after %0d edges, CK %b", edge_index, ck));
     cs_rise_time = $realtime;
     seen_transaction = 1'b1;
     if (ck !== 1'b0)
@@ -302,7 +304,9 @@ module hyperram_model #(
 
   // CK edges
   always @(posedge ck or negedge ck) begin
-    trace($sformatf("CK %b, edge %0d, CS# %b, DQ %02h, RWDS %b", ck, edge_index, cs_n, dq, rwds));
+    // The message is formatted only for the traced memory, because this runs on every CK edge
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CK %b, edge %0d, CS# %b, DQ %02h, RWDS %b", ck, edge_index, cs_n, dq, rwds));
     if (cs_n) begin
       if (reset_n === 1'b1 && $realtime > TVCS_NS)
         violation("CK toggled while CS# was high");

@@ -15,36 +15,39 @@ module DELAYG (
 `ifdef DELAY_MODEL
   localparam real STEP_NS = 0.025;
 
-  // Transport delay through an event queue, so pulses shorter than the delay
-  // still pass. An intra-assignment delay would be simpler but is not
-  // transport in every simulator the project uses.
-  reg  delayed;
-  real due [$];
-  reg  level [$];
-  event queued;
+  // A zero setting is a plain wire. The queue below costs two processes and an event per
+  // instance in every time step of a Verilator run, and most pins are set to zero.
+  if (DEL_VALUE == 0) begin : g_zero
+    assign Z = A;
+  end else begin : g_queue
+    // Transport delay through an event queue, so pulses shorter than the delay
+    // still pass. An intra-assignment delay would be simpler but is not
+    // transport in every simulator the project uses.
+    reg  delayed;
+    real due [$];
+    reg  level [$];
+    event queued;
 
-  initial delayed = 1'b0;
+    initial delayed = 1'b0;
 
-  always @(A) begin
-    due.push_back($realtime + DEL_VALUE * STEP_NS);
-    level.push_back(A);
-    -> queued;
+    always @(A) begin
+      due.push_back($realtime + DEL_VALUE * STEP_NS);
+      level.push_back(A);
+      -> queued;
+    end
+
+    always begin
+      while (due.size() == 0)
+        @(queued);
+      if (due[0] > $realtime)
+        #(due[0] - $realtime);
+      delayed = level[0];
+      void'(due.pop_front());
+      void'(level.pop_front());
+    end
+
+    assign Z = delayed;
   end
-
-  // verilator lint_off ZERODLY
-  // DEL_VALUE 0 is a legal zero delay
-  always begin
-    while (due.size() == 0)
-      @(queued);
-    if (due[0] > $realtime)
-      #(due[0] - $realtime);
-    delayed = level[0];
-    void'(due.pop_front());
-    void'(level.pop_front());
-  end
-  // verilator lint_on ZERODLY
-
-  assign Z = delayed;
 `else
   assign Z = A;
 `endif
