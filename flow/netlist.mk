@@ -43,9 +43,12 @@ NETLIST_CUT_NETS := clocks.mem_locked clocks.ctrl_reset.rst_in
 
 NETLIST_PROBES := \
   add -output probe_read_gate 8; add -output probe_rwds 8; add -output probe_slot_busy 32; \
+  add -output probe_dq_oe 8; add -output probe_rwds_oe 8; \
   $(foreach c,$(CHANNEL_INDEXES), \
     connect -set probe_read_gate[$(c)] channel[$(c)].path.phy.read_gate; \
-    connect -set probe_rwds[$(c)] channel[$(c)].path.phy.rwds;) \
+    connect -set probe_rwds[$(c)] channel[$(c)].path.phy.rwds; \
+    connect -set probe_dq_oe[$(c)] channel[$(c)].path.phy.dq_oe; \
+    connect -set probe_rwds_oe[$(c)] channel[$(c)].path.phy.rwds_oe;) \
   $(foreach s,$(SLOT_SLICES), \
     connect -set probe_slot_busy[$(lastword $(subst /, ,$(s)))] \
       channel[$(firstword $(subst /, ,$(s)))].path.store.queue.slot_busy;) \
@@ -118,6 +121,8 @@ module tbc_top #($(RASTER_PARAMETERS)) (
   wire [7:0]                                mem_soft_reset;
   wire [7:0]                                read_gate;
   wire [7:0]                                rwds;
+  wire [7:0]                                dq_oe;
+  wire [7:0]                                rwds_oe;
   wire [31:0]                               slot_busy;
   wire                                      pll_lock;
   wire                                      pll_lock_used;
@@ -133,6 +138,7 @@ module tbc_top #($(RASTER_PARAMETERS)) (
     .mem_clk, .mem_rst, .out_clk, .out_rst, .ctrl_rst, .decide, .now, .frame_number, .line_count, .clock_count,
     .frame_start, .mem_soft_reset,
     .probe_read_gate(read_gate), .probe_rwds(rwds), .probe_slot_busy(slot_busy),
+    .probe_dq_oe(dq_oe), .probe_rwds_oe(rwds_oe),
     .\clocks.mem_locked (pll_lock), .\clocks.mem_locked.i (pll_lock_used),
     .\clocks.ctrl_reset.rst_in (control_reset), .\clocks.ctrl_reset.rst_in.i (control_reset_used)
   );
@@ -140,7 +146,8 @@ module tbc_top #($(RASTER_PARAMETERS)) (
   tbc_netlist_clocks clocks (.pll_lock, .pll_lock_used, .control_reset, .control_reset_used);
 
   for (genvar c = 0; c < 8; c++) begin : channel
-    tbc_netlist_path path (.read_gate(read_gate[c]), .rwds(rwds[c]), .slot_busy(slot_busy[4 * c +: 4]));
+    tbc_netlist_path path (.read_gate(read_gate[c]), .rwds(rwds[c]), .dq_oe(dq_oe[c]), .rwds_oe(rwds_oe[c]),
+                           .slot_busy(slot_busy[4 * c +: 4]));
   end
 
 endmodule
@@ -165,12 +172,13 @@ module tbc_netlist_reset (input wire request, output wire request_used);
   assign request_used = rst_in;
 endmodule
 
-module tbc_netlist_path (input wire read_gate, input wire rwds, input wire [3:0] slot_busy);
-  tbc_netlist_phy phy (.read_gate, .rwds);
+module tbc_netlist_path (input wire read_gate, input wire rwds, input wire dq_oe, input wire rwds_oe,
+                         input wire [3:0] slot_busy);
+  tbc_netlist_phy phy (.read_gate, .rwds, .dq_oe, .rwds_oe);
   tbc_netlist_store store (.slot_busy);
 endmodule
 
-module tbc_netlist_phy (input wire read_gate, input wire rwds);
+module tbc_netlist_phy (input wire read_gate, input wire rwds, input wire dq_oe, input wire rwds_oe);
 endmodule
 
 module tbc_netlist_store (input wire [3:0] slot_busy);

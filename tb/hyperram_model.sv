@@ -11,7 +11,11 @@ module hyperram_model #(
   inout  wire        rwds,
   input  wire        cs_n,
   input  wire        ck,
-  input  wire        reset_n
+  input  wire        reset_n,
+  // The PHY's own output enables, judged at the end of every cycle of its clock
+  input  wire        phy_clock,
+  input  wire        phy_dq_enable,
+  input  wire        phy_rwds_enable
 );
 
   import tb_dpi::*;
@@ -68,8 +72,15 @@ module hyperram_model #(
   int          writes;
   int          unwritten_reads;
 
+  // Drive conflict: set when the model drove a pin at any time in the current PHY cycle
+  bit          dq_driven;
+  bit          rwds_driven;
+  bit          burst_conflict;
+  int          conflicts;
+
   int seed;
   int debug_instance = -1;
+  bit fault_contention = 1'b0;
   int latency_start_ck = LATENCY_START_CK;
   int debug_lines = 0;
 
@@ -105,10 +116,12 @@ module hyperram_model #(
           if (set_dq) begin
             dq_value = value;
             dq_enable = 1'b1;
+            dq_driven = 1'b1;
           end
           if (set_rwds) begin
             rwds_value = strobe;
             rwds_enable = 1'b1;
+            rwds_driven = 1'b1;
           end
         end
       end
@@ -188,6 +201,8 @@ module hyperram_model #(
     // Self-test: a tCSM shorter than every burst
     if ($test$plusargs("tb_fault=tcsm"))
       T_CSM = 100.0;
+    // Self-test: the memory also drives DQ from the first data edge of every write
+    fault_contention = $test$plusargs("tb_fault=contention");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     t_ckd = 1.0 + tb_draw(seed, INSTANCE, 0, 0, 4500) / 1000.0;
@@ -216,6 +231,11 @@ module hyperram_model #(
     writes = 0;
     unwritten_reads = 0;
     sampling = 1'b0;
+    dq_driven = 1'b0;
+    rwds_driven = 1'b0;
+    burst_conflict = 1'b0;
+    conflicts = 0;
+    checker_require("drive conflict");
   end
 
   // RESET#
@@ -280,7 +300,10 @@ module hyperram_model #(
       else
         writes++;
       checker_pass("hyperram protocol", 1);
+      if (!burst_conflict)
+        checker_pass("drive conflict", 1);
     end
+    burst_conflict = 1'b0;
     transaction++;
     release_later(t_ckd, transaction);
   end
@@ -367,6 +390,8 @@ module hyperram_model #(
         end else begin
           sample = 1'b1;
           bytes_written++;
+          if (fault_contention && !register_space && offset == 0)
+            drive_later(t_ckd, transaction, 1'b1, 8'h00, 1'b0, 1'b0);
           if (register_space) begin
             if (upper)
               upper_byte = dq;
@@ -389,6 +414,25 @@ module hyperram_model #(
       sampling = sample;
       edge_index++;
     end
+  end
+
+  // Drive conflict
+  // The PHY's enables are registers on its clock, so each of its cycles is judged at the
+  // closing edge against everything the model drove during that cycle. The value read here
+  // is the one the enables held through the cycle, before this edge updates them.
+  always @(posedge phy_clock) begin
+    bit dq_both;
+    bit rwds_both;
+    dq_both = (dq_driven || dq_enable) && phy_dq_enable === 1'b1;
+    rwds_both = (rwds_driven || rwds_enable) && phy_rwds_enable === 1'b1;
+    if (dq_both || rwds_both) begin
+      conflicts++;
+      burst_conflict = 1'b1;
+      checker_error("drive conflict", $sformatf("memory %0d: model and PHY both drive %s%s", INSTANCE,
+                                                dq_both ? "DQ" : "", rwds_both ? " RWDS" : ""));
+    end
+    dq_driven = dq_enable;
+    rwds_driven = rwds_enable;
   end
 
   final begin

@@ -12,6 +12,7 @@ FAULTS = {
     "tcsm": "hyperram protocol",
     "gate": "read gate",
     "queue": "input queue",
+    "contention": "drive conflict",
 }
 
 

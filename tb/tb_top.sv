@@ -108,7 +108,9 @@ module tb #(
     hyperram_model #(
       .INSTANCE(m), .STORED_WORDS(STORED_WORDS), .TVCS_NS(HYPERRAM_WAIT_CLOCKS * 10.0)
     ) device (
-      .dq(hr_dq[8 * m +: 8]), .rwds(hr_rwds[m]), .cs_n(hr_cs_n[m]), .ck(hr_ck[m]), .reset_n(hr_reset_n)
+      .dq(hr_dq[8 * m +: 8]), .rwds(hr_rwds[m]), .cs_n(hr_cs_n[m]), .ck(hr_ck[m]), .reset_n(hr_reset_n),
+      .phy_clock(dut.mem_clk), .phy_dq_enable(dut.channel[m].path.phy.dq_oe),
+      .phy_rwds_enable(dut.channel[m].path.phy.rwds_oe)
     );
   end
 
