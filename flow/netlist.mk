@@ -213,7 +213,7 @@ netlist-build: $(NETLIST_DIR)/obj/Vtb
 $(NETLIST_DIR)/obj/Vtb: $(NETLIST_DIR)/tbc_top_netlist.v $(NETLIST_DIR)/tbc_top_shell.sv $(NETLIST_MODELS) \
     $(TB_SOURCES) $(TB_CPP) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
 	mkdir -p $(NETLIST_DIR)/obj
-	$(TB_VERILATOR) --output-groups 0 +define+NO_INCLUDES -Werror-USERFATAL --Mdir $(NETLIST_DIR)/obj -o Vtb \
+	$(TB_VERILATOR) --output-groups 0 +define+NO_INCLUDES +define+TB_NETLIST -Werror-USERFATAL --Mdir $(NETLIST_DIR)/obj -o Vtb \
 	  $(NETLIST_MODELS) $(NETLIST_DIR)/tbc_top_shell.sv $(NETLIST_DIR)/tbc_top_netlist.v $(TB_SOURCES) $(TB_CPP) \
 	  > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -40 $(NETLIST_DIR)/verilator.log; exit 1; }
 

@@ -119,6 +119,17 @@ void Checker::camera_frame_start(int camera, uint32_t frame, int first_line, boo
     camera_event(camera, t, t, "first frame start");
   ch.current_frame = frame;
   ch.long_frame = false;
+  if (verbose_) {
+    char text[96];
+    std::snprintf(text, sizeof text, "camera %d frame %u starts at line %d", camera, frame, first_line);
+    info(text);
+  }
+  if (window_open_) {
+    ch.window_starts++;
+    if (ch.first_start_ps < 0)
+      ch.first_start_ps = t;
+    ch.last_start_ps = t;
+  }
   if (ch.loss.return_ps >= 0 && ch.loss.first_frame_after < 0)
     ch.loss.first_frame_after = frame;
   while (ch.frames.size() > FRAMES_KEPT)
@@ -376,6 +387,8 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     error("port format", text);
     return;
   }
+  if (window_open_)
+    window_segments_[port]++;
 
   // Frame bookkeeping; a segment outside a tracked frame is only content-checked
   OutputFrame& frame = ch.frame;
@@ -630,6 +643,10 @@ void Checker::close_output_frame(int c) {
     check("repeat and drop flags").required = false;
     bool repeat = frame.shown == ch.previous_shown;
     bool drop = frame.shown > ch.previous_shown + 1;
+    if (window_open_ && ch.settled && !ch.disturbed) {
+      ch.repeats += repeat;
+      ch.drops += drop ? static_cast<int>(frame.shown - ch.previous_shown - 1) : 0;
+    }
     if (repeat != bool(flags & FLAG_REPEAT) || drop != bool(flags & FLAG_DROP)) {
       std::snprintf(text, sizeof text,
                     "channel %d out frame %d: shows %" PRId64 " after %" PRId64 " with REPEAT %d DROP %d",
@@ -923,6 +940,47 @@ void Checker::undisturb(int mask, int64_t t, int settle_frames) {
   }
 }
 
+// Long runs count slips, camera frames and port segments inside a window that starts once
+// every channel has settled
+void Checker::open_window(int64_t t) {
+  now_ps_ = t;
+  window_open_ = true;
+  window_start_ps_ = t;
+  for (Channel& ch : channels_) {
+    ch.repeats = 0;
+    ch.drops = 0;
+    ch.window_starts = 0;
+    ch.first_start_ps = -1;
+    ch.last_start_ps = -1;
+  }
+  for (int64_t& count : window_segments_)
+    count = 0;
+}
+
+void Checker::close_window(int64_t t) {
+  now_ps_ = t;
+  window_open_ = false;
+  window_end_ps_ = t;
+}
+
+void Checker::window_figures(int channel, int& repeats, int& drops, double& camera_bytes_per_us,
+                             uint32_t& max_latency) const {
+  const Channel& ch = channels_[channel];
+  repeats = ch.repeats;
+  drops = ch.drops;
+  max_latency = ch.max_latency;
+  camera_bytes_per_us = 0.0;
+  if (ch.window_starts > 1 && ch.last_start_ps > ch.first_start_ps)
+    camera_bytes_per_us = (ch.window_starts - 1) * 2.0 * active_words_ * active_lines_ /
+                          ((ch.last_start_ps - ch.first_start_ps) / 1e6);
+}
+
+double Checker::port_bytes_per_us(int port) const {
+  if (window_end_ps_ <= window_start_ps_)
+    return 0.0;
+  return window_segments_[port] * 2.0 * active_words_ / ((window_end_ps_ - window_start_ps_) / 1e6);
+}
+
 int Checker::finish(int64_t t) {
   now_ps_ = t;
   char text[256];
@@ -1115,6 +1173,23 @@ void checker_require(const char* check) { tb::checker().pass(check, 0); }
 void checker_info(const char* message) { tb::checker().info(message); }
 
 int checker_finish(long long t) { return tb::checker().finish(t); }
+
+void checker_window(int open, long long t) {
+  if (open)
+    tb::checker().open_window(t);
+  else
+    tb::checker().close_window(t);
+}
+
+int checker_slips(int channel) { return tb::checker().slips(channel); }
+
+void checker_window_figures(int channel, int* repeats, int* drops, double* camera_bytes_per_us, int* max_latency) {
+  uint32_t latency = 0;
+  tb::checker().window_figures(channel, *repeats, *drops, *camera_bytes_per_us, latency);
+  *max_latency = static_cast<int>(latency);
+}
+
+double checker_port_bytes_per_us(int port) { return tb::checker().port_bytes_per_us(port); }
 
 void tb_seed(int seed) { generator.seed(static_cast<uint64_t>(seed) * 0x9E3779B97F4A7C15ull + 1); }
 

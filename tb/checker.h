@@ -146,6 +146,13 @@ struct Channel {
   std::vector<CameraEvent> camera_events;
   bool long_frame = false;
   ModelTally tally;
+
+  // Measured window of a long run: frames shown twice or skipped, and camera frame starts
+  int repeats = 0;
+  int drops = 0;
+  int64_t window_starts = 0;
+  int64_t first_start_ps = -1;
+  int64_t last_start_ps = -1;
 };
 
 class Checker {
@@ -187,6 +194,14 @@ class Checker {
   void optional(const std::string& check);
   void info(const std::string& message);
   int finish(int64_t t);
+
+  // Long runs: a measured window, and what it saw
+  void open_window(int64_t t);
+  void close_window(int64_t t);
+  int slips(int channel) const { return channels_[channel].repeats + channels_[channel].drops; }
+  void window_figures(int channel, int& repeats, int& drops, double& camera_bytes_per_us, uint32_t& max_latency) const;
+  double port_bytes_per_us(int port) const;
+
   uint64_t failures(const std::string& name) const {
     auto found = checks_.find(name);
     return found == checks_.end() ? 0 : found->second.failed;
@@ -224,6 +239,10 @@ class Checker {
   int64_t memory_reset_ps_ = -1;
   Channel channels_[CHANNELS];
   std::vector<uint8_t> payload_[PORTS][2];
+  bool window_open_ = false;
+  int64_t window_start_ps_ = -1;
+  int64_t window_end_ps_ = -1;
+  int64_t window_segments_[PORTS] = {};
   std::map<std::string, Check> checks_;
   std::vector<std::string> check_order_;
 };

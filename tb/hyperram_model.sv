@@ -72,6 +72,11 @@ module hyperram_model #(
   int          writes;
   int          unwritten_reads;
 
+  // Traffic for the rate figures: bytes written with RWDS low, bytes read, and CS# low time
+  longint      read_traffic;
+  longint      write_traffic;
+  real         busy_ns;
+
   // Drive conflict: set when the model drove a pin at any time in the current PHY cycle
   bit          dq_driven;
   bit          rwds_driven;
@@ -231,6 +236,9 @@ module hyperram_model #(
     writes = 0;
     unwritten_reads = 0;
     sampling = 1'b0;
+    read_traffic = 0;
+    write_traffic = 0;
+    busy_ns = 0.0;
     dq_driven = 1'b0;
     rwds_driven = 1'b0;
     burst_conflict = 1'b0;
@@ -304,6 +312,7 @@ module hyperram_model #(
         checker_pass("drive conflict", 1);
     end
     burst_conflict = 1'b0;
+    busy_ns += $realtime - cs_fall_time;
     transaction++;
     release_later(t_ckd, transaction);
   end
@@ -384,12 +393,15 @@ module hyperram_model #(
           violation("data edge out of phase with CK");
         if (is_read) begin
           logic [7:0] value;
+          read_traffic++;
           value = read_byte(address, upper);
           drive_later(t_ckd + t_ckds, transaction, 1'b1, value, 1'b0, 1'b0);
           drive_later(t_ckd, transaction, 1'b0, 8'h00, 1'b1, rising);
         end else begin
           sample = 1'b1;
           bytes_written++;
+          if (rwds !== 1'b1)
+            write_traffic++;
           if (fault_contention && !register_space && offset == 0)
             drive_later(t_ckd, transaction, 1'b1, 8'h00, 1'b0, 1'b0);
           if (register_space) begin

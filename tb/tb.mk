@@ -14,8 +14,8 @@ MODEL_BUILD := $(TB_DIR)/model
 include model/model.mk
 TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
-TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
-  tb/tb.mk model/model.mk
+TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) $(wildcard tb/cases_*.svh) tb/checker.h \
+  tb/pattern.h tb/model_interface.h tb/tb.mk model/model.mk
 TB_VERILATOR := verilator --binary --timing --no-sched-zero-delay --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb"
@@ -25,7 +25,7 @@ TB_FULL_PARAMETERS := -GACTIVE_WORDS=1280 -GACTIVE_LINES=720 -GFIRST_ACTIVE_LN=2
   -GBUFFER_STRIDE_WORDS=1048576 -GOUT_LINE_CLOCKS=3300 -GOUT_TOTAL_LINES=750 -GHYPERRAM_WAIT_CLOCKS=15000 \
   -GSTORED_WORDS=4194304
 
-.PHONY: tb-build tb-build-full tb-build-trace tb-coverage tb-selftest sim sim-full
+.PHONY: tb-build tb-build-full tb-build-trace tb-coverage tb-selftest sim sim-full sim-long sim-long-reduced
 
 tb-build: $(TB_DIR)/ci/Vtb
 $(TB_DIR)/ci/Vtb: $(TB_DEPENDS)
@@ -52,6 +52,16 @@ sim: tb-build
 sim-full: tb-build-full
 	python3 tb/run_cases.py --binary $(TB_DIR)/full/Vtb --list tests/cases/tb/full.list \
 	  --logs $(TB_DIR)/logs-full --jobs $(TB_JOBS) --seed $(TB_SEED) --timeout 36000 --plusargs "$(TB_PLUSARGS)"
+
+# Full-length run, outside CI, on the full raster and on the reduced one
+TB_LONG_TIMEOUT ?= 604800
+sim-long: tb-build-full
+	python3 tb/run_cases.py --binary $(TB_DIR)/full/Vtb --list tests/cases/tb/long.list \
+	  --logs $(TB_DIR)/logs-long --jobs 1 --seed $(TB_SEED) --timeout $(TB_LONG_TIMEOUT) --plusargs "$(TB_PLUSARGS)"
+
+sim-long-reduced: tb-build
+	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/long.list \
+	  --logs $(TB_DIR)/logs-long-reduced --jobs 1 --seed $(TB_SEED) --timeout 7200 --plusargs "$(TB_PLUSARGS)"
 
 # Waveform build for debugging (+trace writes tb.vcd)
 tb-build-trace: $(TB_DIR)/trace/Vtb

@@ -63,6 +63,12 @@ package tb_dpi;
   import "DPI-C" function void checker_require(input string check);
   import "DPI-C" function void checker_info(input string message);
   import "DPI-C" function int checker_finish(input longint t);
+  // Measured window of a long run
+  import "DPI-C" function void checker_window(input int open, input longint t);
+  import "DPI-C" function int checker_slips(input int channel);
+  import "DPI-C" function void checker_window_figures(input int channel, output int repeats, output int drops,
+                                                      output real camera_bytes_per_us, output int max_latency);
+  import "DPI-C" function real checker_port_bytes_per_us(input int port);
   import "DPI-C" function int tb_rtl_error_count();
 
   // Simulation time in picoseconds (every testbench file runs at 1 ns / 1 ps)

@@ -614,14 +614,19 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+`include "cases_long.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
-  // 40 output frames, so that a stuck case ends with its summary
+  // 40 output frames (+limit_frames), so that a stuck case ends with its summary
   initial begin
     int  stop_us;
-    real limit_ns = 40 * FRAME_NS;
+    int  limit_frames = 40;
+    real limit_ns;
     bit  early;
+    void'($value$plusargs("limit_frames=%d", limit_frames));
+    limit_ns = limit_frames * FRAME_NS;
     early = $value$plusargs("stop_us=%d", stop_us);
     if (early)
       limit_ns = stop_us * 1000.0;
@@ -659,6 +664,8 @@ module tb #(
     default_cameras();
     if (case_name == "chase_25fps")
       case_chase_25fps();
+    if (case_name == "long")
+      long_cameras();
     checker_disturb(8'hFF, 0, 1);
     camera_start = 8'hFF;
     if (case_name == "chase_parked" || case_name == "chase_slow")
@@ -695,6 +702,7 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "long": case_long();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
