@@ -154,10 +154,11 @@
 
       checker_info($sformatf("channel %0d: %0d repeated and %0d dropped frames, max latency %0d of %0d cycles", c,
                              repeats, drops, max_latency, 2 * OUT_TOTAL_LINES * OUT_LINE_CLOCKS));
-      checker_info($sformatf({"channel %0d: camera %.3f MB/s (expected %.3f), memory writes %.3f and reads %.3f MB/s ",
-                              "(demand %.3f, budget %.0f), busy %.1f %%, %.1f MB/s of data while busy"}, c, camera_rate,
-                             expected_camera, write_rate, read_rate, demand, HYPERRAM_BUDGET_BYTES_PER_US,
-                             100.0 * busy, burst_rate));
+      // A format that is not one string literal prints as a number, so these lines stay long
+      checker_info($sformatf("channel %0d: camera %.3f MB/s (expected %.3f), memory writes %.3f and reads %.3f MB/s", c,
+                             camera_rate, expected_camera, write_rate, read_rate));
+      checker_info($sformatf("channel %0d: demand %.3f MB/s (budget %.0f), busy %.1f %%, %.1f MB/s of data when busy",
+                             c, demand, HYPERRAM_BUDGET_BYTES_PER_US, 100.0 * busy, burst_rate));
       checker_info($sformatf("channel %0d: camera FIFO at most %0d of %0d words, input line queue %0d of %0d lines",
                              c, camera_fifo_most[c], CAMERA_FIFO_DEPTH, input_queue_most[c], INPUT_QUEUE_DEPTH));
       checker_info($sformatf("channel %0d: read FIFO at most %0d of %0d words, output line queue %0d of %0d lines",
