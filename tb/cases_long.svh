@@ -1,4 +1,4 @@
-// Full-length run: every channel slips a frame, with queue depths, latency and rates
+// Full-length case with its queue, latency and rate checks
 
   localparam int  CAMERA_FIFO_DEPTH = 16;
   localparam int  READ_FIFO_DEPTH = 8;
@@ -33,9 +33,8 @@
 
   // Occupancy of the camera FIFO, the read FIFO and the output line queue, on every mem_clk
   // edge of the measured window. Each is a pointer difference taken across both clock
-  // domains at once, which a simulation can do and the logic cannot.
-  // The netlist build has none of these registers, so its long case fails these checks as not
-  // exercised
+  // domains at once, which a simulation can do and the logic cannot. The netlist build has
+  // none of these registers, so there the three checks fail as not exercised.
 `ifndef TB_NETLIST
   for (genvar c = 0; c < CHANNELS; c++) begin : long_monitor
     always @(posedge dut.mem_clk) begin
