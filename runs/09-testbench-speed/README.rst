@@ -84,6 +84,8 @@ instructions per output frame (callgrind, 150 to       22.44 x 10^9    6.99 x 10
 271 us of ``+case=steady``)
 full size ``+case=steady +stop_us=10000``, user s      600.6           175.0           3.43
 full size, one output frame (33.37 ms), CPU minutes    33.4            9.7             3.43
+full size, steady output frame (40 to 73.37 ms), CPU   not measured    12.6
+minutes
 ``make sim-gate``, CPU time of the 22 cases            about 35 min    13.6 min        about 2.6
 =====================================================  ==============  ==============  =======
 
@@ -94,9 +96,11 @@ of ``tests/known_misses.txt`` in 13 min 12 s of wall time on the loaded machine.
 
 The instruction counts are ``valgrind --tool=callgrind`` totals of ``+stop_us=150`` and
 ``+stop_us=271`` (22,490,631,123 and 44,930,406,809 at 850983a, 6,914,460,761 and 13,904,260,530
-after), whose difference is one reduced output frame (121.2 us). The full-size frame time is the
-10 ms window scaled to 33.37 ms. The window starts at power-up, so it holds the camera and clock
-activity and the first memory writes, but not yet the steady reads.
+after), whose difference is one reduced output frame (121.2 us). The first full-size frame time
+is the 10 ms window scaled to 33.37 ms. That window starts at power-up, so it holds the camera
+and clock activity and the first memory writes, but no reads, which begin at 33.3 ms. The steady
+frame is the difference of ``+stop_us=73370`` (1,524.3 s) and ``+stop_us=40000`` (766.5 s), a
+frame with every channel writing and reading.
 
 Full-length run
 ---------------
@@ -139,11 +143,10 @@ predicted the latency of channel 0 (25 frames/s) one cycle off in 6 frames (for 
 (8,883 against 8,877). The seq, flags and lines of those frames agreed. This is a weakness of
 the model's latency forecast, not fixed here, and it is listed in the README's known issues.
 
-The full raster slips after the same number of frames, to within the phase at which each camera
-starts, so at 9.7 CPU minutes per frame the full-size run of about 152 frames takes about 25
-hours, and up to about 29 hours when the slowest cameras (0.6 %) start just past a slip and need
-167 frames. The 9.7 minutes come from the power-up window, without the steady reads, so the
-true figure is likely somewhat higher. It does not fit in six hours.
+The full raster slips after about the same number of frames, to within the phase at which each
+camera starts, so at 12.6 CPU minutes per steady frame the full-size run of about 152 frames
+takes about 32 hours, and up to about 37 hours when the slowest cameras (0.6 %) start just past
+a slip and need 167 frames. It does not fit in six hours.
 
 To bring it there the testbench would have to leave ``--timing``: a C++ loop that steps the
 clocks and pins itself and evaluates the model once per edge, with the camera generators, the
@@ -152,7 +155,7 @@ C++. That would also allow ``--savable``, which ``--timing`` refuses, so a long 
 from a saved state. We estimate a factor of about seven from two things: about 2,000 clock edges
 per simulated microsecond against 3,400 time steps now, and an evaluation without coroutine
 schedulers at roughly a quarter of the 17,000 instructions a time step costs now. That would put
-the full-length run near five hours. This is an estimate from the figures above, not a
+the full-length run at 4.5 to 5.5 hours. This is an estimate from the figures above, not a
 measurement, and the rewrite (two to three weeks) was not started.
 
 Not checked

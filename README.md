@@ -61,7 +61,7 @@ Other targets:
 | `make pnr SEED=n` | Full-size place and route on one seed with the LPF, global-clock check, routed timing of every clock with hold, capture budgets, crossing check, placement picture and ecppack (build/pnr/) |
 | `make sim` | The CI case list alone (build/tb/logs) |
 | `make sim-full` | The full 1280 x 720 raster, tests/cases/tb/full.list (hours) |
-| `make sim-long` | The full-length run at full size, tests/cases/tb/long.list, until every channel has slipped (about a day) |
+| `make sim-long` | The full-length run at full size, tests/cases/tb/long.list, until every channel has slipped (about a day and a half) |
 | `make sim-long-reduced` | The same case on the reduced raster (about 7 minutes of one core) |
 | `make tb-selftest` | The checker against planted bad streams, and the steady case with planted testbench faults |
 | `make coverage` | RTL line coverage over the CI case list, judged against 90 % |
@@ -107,7 +107,7 @@ Figures below come from the runs named beside them; each run folder in
 | Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
 | mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
 | Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules; the design total is 37,669 (synthesis of runs/08-write-stage-four-seeds) |
-| Full-length run | `make sim-long` not run at full size (about 25 to 29 hours of one core, runs/09-testbench-speed). On the reduced raster every channel slipped within 143 frames with no queue overrun, every frame within the two-frame bound and the stated rates met, but `model agreement` failed 7 of 1,200 frames on latency (see Known issues) |
+| Full-length run | `make sim-long` not run at full size (about 32 to 37 hours of one core, runs/09-testbench-speed). On the reduced raster every channel slipped within 143 frames with no queue overrun, every frame within the two-frame bound and the stated rates met, but `model agreement` failed 7 of 1,200 frames on latency (see Known issues) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
 | Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
