@@ -91,8 +91,10 @@ minutes
 
 The ``make sim-gate`` figure at 850983a is the one ``tb/README.rst`` gave; it was not measured
 again, and its per-case times were 40 s to 140 s against 27 s to 50 s now (the ``cpu`` lines of
-the run logs). The branch's ``make sim-gate TB_JOBS=3`` passed 19 cases with the 3 listed misses
-of ``tests/known_misses.txt`` in 13 min 12 s of wall time on the loaded machine.
+the run logs). ``make sim-gate TB_JOBS=3`` passed 19 cases with the 3 listed misses of
+``tests/known_misses.txt`` in 13 min 12 s of wall time on the loaded machine during the work, and
+again at d5b9b93 in 5 min 36 s (12 min 44 s of CPU time). ``make sim-long-reduced`` at d5b9b93
+gave the same long-case result as below in 443 s.
 
 The instruction counts are ``valgrind --tool=callgrind`` totals of ``+stop_us=150`` and
 ``+stop_us=271`` (22,490,631,123 and 44,930,406,809 at 850983a, 6,914,460,761 and 13,904,260,530
