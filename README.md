@@ -110,7 +110,7 @@ Figures below come from the runs named beside them; each run folder in
 | Full-length run | `make sim-long` not run at full size (about 32 to 37 hours of one core, runs/09-testbench-speed). On the reduced raster every channel slipped within 143 frames with no queue overrun, every frame within the two-frame bound and the stated rates met, but `model agreement` failed 7 of 1,200 frames on latency (see Known issues) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
-| Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
+| Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc. At commit 6cab991 steady passes 17 of its 18 checks, drive conflict among them, and fails model agreement as not exercised, because the netlist build links no reference model |
 | Genlock loop in the testbench | reference inputs tied low; the loop has its own unit bench only |
 | Second house reference with failover | next release; reference B's pins are placed |
 
