@@ -163,6 +163,8 @@ measurement, and the rewrite (two to three weeks) was not started.
 Not checked
 -----------
 
-The full-size build was timed on the 10 ms power-up window only, not on a steady output frame,
-and no full-size ``long`` run was made. The netlist build (``make netlist-sim``) was not rebuilt
-after the change to DELAYG.
+No full-size ``long`` run was made, and the per-frame figure at 850983a is from the power-up
+window only. ``make netlist-sim`` was run once at 6cab991, with the new probes of the PHY's
+output enables: 17 of its 18 checks pass, ``drive conflict`` among them, and ``model agreement``
+fails as not exercised, because the netlist build links no reference model (its Verilator line
+predates the model). ``make ci``, ``make faults`` and ``make coverage`` were not run.
