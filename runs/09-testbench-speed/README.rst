@@ -167,4 +167,4 @@ No full-size ``long`` run was made, and the per-frame figure at 850983a is from 
 window only. ``make netlist-sim`` was run once at 6cab991, with the new probes of the PHY's
 output enables: 17 of its 18 checks pass, ``drive conflict`` among them, and ``model agreement``
 fails as not exercised, because the netlist build links no reference model (its Verilator line
-predates the model). ``make ci``, ``make faults`` and ``make coverage`` were not run.
+does not take the model library). ``make ci``, ``make faults`` and ``make coverage`` were not run.
