@@ -11,7 +11,11 @@ module hyperram_model #(
   inout  wire        rwds,
   input  wire        cs_n,
   input  wire        ck,
-  input  wire        reset_n
+  input  wire        reset_n,
+  // The PHY's own output enables, judged at the end of every cycle of its clock
+  input  wire        phy_clock,
+  input  wire        phy_dq_enable,
+  input  wire        phy_rwds_enable
 );
 
   import tb_dpi::*;
@@ -68,8 +72,20 @@ module hyperram_model #(
   int          writes;
   int          unwritten_reads;
 
+  // Traffic for the rate figures: bytes written with RWDS low, bytes read, and CS# low time
+  longint      read_traffic;
+  longint      write_traffic;
+  real         busy_ns;
+
+  // Drive conflict: set when the model drove a pin at any time in the current PHY cycle
+  bit          dq_driven;
+  bit          rwds_driven;
+  bit          burst_conflict;
+  int          conflicts;
+
   int seed;
   int debug_instance = -1;
+  bit fault_contention = 1'b0;
   int latency_start_ck = LATENCY_START_CK;
   int debug_lines = 0;
 
@@ -105,10 +121,12 @@ module hyperram_model #(
           if (set_dq) begin
             dq_value = value;
             dq_enable = 1'b1;
+            dq_driven = 1'b1;
           end
           if (set_rwds) begin
             rwds_value = strobe;
             rwds_enable = 1'b1;
+            rwds_driven = 1'b1;
           end
         end
       end
@@ -188,6 +206,8 @@ module hyperram_model #(
     // Self-test: a tCSM shorter than every burst
     if ($test$plusargs("tb_fault=tcsm"))
       T_CSM = 100.0;
+    // Self-test: the memory also drives DQ from the first data edge of every write
+    fault_contention = $test$plusargs("tb_fault=contention");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     t_ckd = 1.0 + tb_draw(seed, INSTANCE, 0, 0, 4500) / 1000.0;
@@ -216,6 +236,14 @@ module hyperram_model #(
     writes = 0;
     unwritten_reads = 0;
     sampling = 1'b0;
+    read_traffic = 0;
+    write_traffic = 0;
+    busy_ns = 0.0;
+    dq_driven = 1'b0;
+    rwds_driven = 1'b0;
+    burst_conflict = 1'b0;
+    conflicts = 0;
+    checker_require("drive conflict");
   end
 
   // RESET#
@@ -238,7 +266,8 @@ module hyperram_model #(
 
   // Transaction start
   always @(negedge cs_n) begin
-    trace($sformatf("CS# falls, CK %b", ck));
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CS# falls, CK %b", ck));
     transaction++;
     edge_index = 0;
     bytes_written = 0;
@@ -260,7 +289,8 @@ module hyperram_model #(
 
   // Transaction end
   always @(posedge cs_n) begin
-    trace($sformatf("CS# rises after %0d edges, CK %b", edge_index, ck));
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CS# rises after %0d edges, CK %b", edge_index, ck));
     cs_rise_time = $realtime;
     seen_transaction = 1'b1;
     if (ck !== 1'b0)
@@ -278,7 +308,11 @@ module hyperram_model #(
       else
         writes++;
       checker_pass("hyperram protocol", 1);
+      if (!burst_conflict)
+        checker_pass("drive conflict", 1);
     end
+    burst_conflict = 1'b0;
+    busy_ns += $realtime - cs_fall_time;
     transaction++;
     release_later(t_ckd, transaction);
   end
@@ -302,7 +336,9 @@ module hyperram_model #(
 
   // CK edges
   always @(posedge ck or negedge ck) begin
-    trace($sformatf("CK %b, edge %0d, CS# %b, DQ %02h, RWDS %b", ck, edge_index, cs_n, dq, rwds));
+    // The message is formatted only for the traced memory, because this runs on every CK edge
+    if (debug_instance == INSTANCE)
+      trace($sformatf("CK %b, edge %0d, CS# %b, DQ %02h, RWDS %b", ck, edge_index, cs_n, dq, rwds));
     if (cs_n) begin
       if (reset_n === 1'b1 && $realtime > TVCS_NS)
         violation("CK toggled while CS# was high");
@@ -357,12 +393,17 @@ module hyperram_model #(
           violation("data edge out of phase with CK");
         if (is_read) begin
           logic [7:0] value;
+          read_traffic++;
           value = read_byte(address, upper);
           drive_later(t_ckd + t_ckds, transaction, 1'b1, value, 1'b0, 1'b0);
           drive_later(t_ckd, transaction, 1'b0, 8'h00, 1'b1, rising);
         end else begin
           sample = 1'b1;
           bytes_written++;
+          if (rwds !== 1'b1)
+            write_traffic++;
+          if (fault_contention && !register_space && offset == 0)
+            drive_later(t_ckd, transaction, 1'b1, 8'h00, 1'b0, 1'b0);
           if (register_space) begin
             if (upper)
               upper_byte = dq;
@@ -385,6 +426,25 @@ module hyperram_model #(
       sampling = sample;
       edge_index++;
     end
+  end
+
+  // Drive conflict
+  // The PHY's enables are registers on its clock, so each of its cycles is judged at the
+  // closing edge against everything the model drove during that cycle. The value read here
+  // is the one the enables held through the cycle, before this edge updates them.
+  always @(posedge phy_clock) begin
+    bit dq_both;
+    bit rwds_both;
+    dq_both = (dq_driven || dq_enable) && phy_dq_enable === 1'b1;
+    rwds_both = (rwds_driven || rwds_enable) && phy_rwds_enable === 1'b1;
+    if (dq_both || rwds_both) begin
+      conflicts++;
+      burst_conflict = 1'b1;
+      checker_error("drive conflict", $sformatf("memory %0d: model and PHY both drive %s%s", INSTANCE,
+                                                dq_both ? "DQ" : "", rwds_both ? " RWDS" : ""));
+    end
+    dq_driven = dq_enable;
+    rwds_driven = rwds_enable;
   end
 
   final begin

@@ -108,7 +108,9 @@ module tb #(
     hyperram_model #(
       .INSTANCE(m), .STORED_WORDS(STORED_WORDS), .TVCS_NS(HYPERRAM_WAIT_CLOCKS * 10.0)
     ) device (
-      .dq(hr_dq[8 * m +: 8]), .rwds(hr_rwds[m]), .cs_n(hr_cs_n[m]), .ck(hr_ck[m]), .reset_n(hr_reset_n)
+      .dq(hr_dq[8 * m +: 8]), .rwds(hr_rwds[m]), .cs_n(hr_cs_n[m]), .ck(hr_ck[m]), .reset_n(hr_reset_n),
+      .phy_clock(dut.mem_clk), .phy_dq_enable(dut.channel[m].path.phy.dq_oe),
+      .phy_rwds_enable(dut.channel[m].path.phy.rwds_oe)
     );
   end
 
@@ -615,15 +617,19 @@ module tb #(
 `include "cases_review.svh"
 `include "cases_procamp.svh"
 `include "cases_ownership.svh"
+`include "cases_long.svh"
 
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
-  // 40 output frames, so that a stuck case ends with its summary
+  // 40 output frames (+limit_frames), so that a stuck case ends with its summary
   initial begin
     int  stop_us;
-    real limit_ns = 40 * FRAME_NS;
+    int  limit_frames = 40;
+    real limit_ns;
     bit  early;
+    void'($value$plusargs("limit_frames=%d", limit_frames));
+    limit_ns = limit_frames * FRAME_NS;
     early = $value$plusargs("stop_us=%d", stop_us);
     if (early)
       limit_ns = stop_us * 1000.0;
@@ -661,6 +667,8 @@ module tb #(
     default_cameras();
     if (case_name == "chase_25fps")
       case_chase_25fps();
+    if (case_name == "long")
+      long_cameras();
     checker_disturb(8'hFF, 0, 1);
     camera_start = 8'hFF;
     if (case_name == "chase_parked" || case_name == "chase_slow")
@@ -720,6 +728,7 @@ module tb #(
       "loss_during_read_chase": case_loss_during_read_chase();
       "loss_rejoin_loss_at_decision": case_loss_rejoin_loss_at_decision();
       "substitute_missing_line": case_substitute_missing_line();
+      "long": case_long();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
