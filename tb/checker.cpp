@@ -1200,6 +1200,8 @@ void Checker::amp_finish(int64_t t) {
                   amp_lines_[c]);
     info(text);
   }
+}
+
 // Long runs count slips, camera frames and port segments inside a window that starts once
 // every channel has settled
 void Checker::open_window(int64_t t) {
