@@ -211,11 +211,13 @@ $(NETLIST_DIR)/common_sim.vh: $(YOSYS_SHARE)/ecp5/common_sim.vh flow/netlist.mk
 
 netlist-build: $(NETLIST_DIR)/obj/Vtb
 $(NETLIST_DIR)/obj/Vtb: $(NETLIST_DIR)/tbc_top_netlist.v $(NETLIST_DIR)/tbc_top_shell.sv $(NETLIST_MODELS) \
-    $(TB_SOURCES) $(TB_CPP) tb/checker.h tb/pattern.h tb/model_interface.h tb/tb.mk
+    $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
+    tb/tb.mk
 	mkdir -p $(NETLIST_DIR)/obj
+	rm -f $@
 	$(TB_VERILATOR) --output-groups 0 +define+NO_INCLUDES +define+TB_NETLIST -Werror-USERFATAL --Mdir $(NETLIST_DIR)/obj -o Vtb \
 	  $(NETLIST_MODELS) $(NETLIST_DIR)/tbc_top_shell.sv $(NETLIST_DIR)/tbc_top_netlist.v $(TB_SOURCES) $(TB_CPP) \
-	  > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -40 $(NETLIST_DIR)/verilator.log; exit 1; }
+	  $(TB_MODEL_LINK) > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -40 $(NETLIST_DIR)/verilator.log; exit 1; }
 
 netlist-sim: $(NETLIST_DIR)/obj/Vtb | netlist-tools
 	python3 tb/run_cases.py --binary $< --list tests/cases/tb/ci.list --logs $(NETLIST_DIR)/logs --jobs 1 \
