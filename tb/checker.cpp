@@ -175,10 +175,8 @@ void Checker::camera_clock(int camera, bool running, int64_t t) {
   char text[160];
   std::snprintf(text, sizeof text, "camera %d clock %s", camera, running ? "returned" : "stopped");
   info(text);
-  if (!running && ch.loss.stop_ps < 0) {
-    ch.loss.stop_ps = t;
-    ch.loss.last_frame_before = ch.current_frame;
-  }
+  if (!running && ch.loss.stop_ps < 0)
+    start_loss(ch, t);
   if (running && ch.loss.stop_ps >= 0 && ch.loss.return_ps < 0)
     ch.loss.return_ps = t;
   camera_event(camera, t, t, running ? "clock return" : "clock stop");
@@ -196,6 +194,13 @@ void Checker::camera_code(int camera, bool eav, int xy, int64_t t) {
 
 void Checker::control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t) {
   now_ps_ = t;
+  LossWatch& loss = channels_[channel].loss;
+  if (loss.lines && !soft_reset && !enable && loss.stop_ps < 0) {
+    start_loss(channels_[channel], t);
+    loss.by_enable = true;
+  }
+  if (loss.by_enable && enable && loss.return_ps < 0)
+    loss.return_ps = t;
   camera_event(channel, t - CONTROL_BEFORE_PS, t + CONTROL_AFTER_PS, soft_reset ? "soft reset" : "control change");
   if (channels_[channel].model)
     channels_[channel].model->control({t, soft_reset, enable, ln_enable, guard, band});
@@ -384,8 +389,11 @@ void Checker::segment(int port, int slot, int channel, int line, int out_frame, 
     if (frame.line_source.empty()) {
       frame.line_source.assign(active_lines_, -3);
       frame.line_substituted.assign(active_lines_, false);
+      frame.line_sav_ps.assign(active_lines_, -1);
     }
     frame.last_line_ps = sav_ps;
+    if (line >= 0 && line < active_lines_)
+      frame.line_sav_ps[line] = sav_ps;
     if (frame.out_frame < 0)
       frame.out_frame = out_frame;
     else if (frame.out_frame != out_frame)
@@ -714,8 +722,10 @@ void Checker::close_output_frame(int c) {
     }
   }
 
-  if (ch.loss.enabled)
+  if (ch.loss.enabled || ch.loss.lines)
     judge_loss(c, frame);
+  if (ch.loss.lines)
+    judge_lines(c, frame);
 
   if (ch.model)
     judge_model(c, frame);
@@ -896,6 +906,78 @@ void Checker::judge_loss(int c, const OutputFrame& frame) {
   }
 }
 
+// The held frame is the newest camera frame that ended (or restarted) before the stop; the
+// frame being sent at the stop is closed PARTIAL and never held
+void Checker::start_loss(Channel& ch, int64_t t) {
+  LossWatch& loss = ch.loss;
+  loss.stop_ps = t;
+  loss.last_frame_before = ch.current_frame;
+  for (const auto& [index, frame] : ch.frames)
+    if (frame.start_ps >= 0 && (frame.close == 0 || frame.close == 1) && frame.close_ps <= t)
+      loss.held_frame = index;
+}
+
+// Line-level hold and rejoin, judged per line from the SAV of its segment at the port. From one
+// output frame after the stop a line must show the held frame (HOLD set until the clock returns),
+// or, after the return, a line that the camera sent after the return. From two output frames
+// after the return only the latter counts. With ENABLE = 0 the aligner repeats without a claim, so
+// any line sent before the stop counts as held.
+void Checker::judge_lines(int c, const OutputFrame& frame) {
+  Channel& ch = channels_[c];
+  const LossWatch& loss = ch.loss;
+  char text[256];
+  if (loss.stop_ps < 0)
+    return;
+  double held_from = loss.stop_ps + frame_ps();
+  double rejoined_from = loss.return_ps + 2 * frame_ps();
+
+  for (size_t n = 0; n < frame.line_sav_ps.size(); n++) {
+    int64_t t = frame.line_sav_ps[n];
+    int64_t source = frame.line_source[n];
+    if (t < 0 || t <= held_from)
+      continue;
+    bool returned = loss.return_ps >= 0 && t > loss.return_ps;
+    const CameraFrame* camera_frame = nullptr;
+    if (source >= 0) {
+      auto found = ch.frames.find(static_cast<uint32_t>(source));
+      if (found != ch.frames.end())
+        camera_frame = &found->second;
+    }
+    const CameraLine* camera_line = camera_frame ? &camera_frame->lines[n] : nullptr;
+    bool before_stop = camera_frame && camera_frame->start_ps < loss.stop_ps &&
+                       ((camera_frame->close >= 0 && camera_frame->close_ps <= loss.stop_ps) ||
+                        (camera_line->sent && camera_line->end_ps <= loss.stop_ps));
+    bool after_return = camera_frame && loss.return_ps >= 0 &&
+                        (camera_frame->start_ps >= loss.return_ps ||
+                         (camera_line->sent && camera_line->sav_ps >= loss.return_ps));
+    bool held = before_stop && (loss.by_enable || (source == loss.held_frame &&
+                                                   (returned || (frame.frame_flags & FLAG_HOLD))));
+
+    std::string shown = source >= 0 ? "camera frame " + std::to_string(source)
+                                    : source == -1 ? std::string("black") : std::string("an unidentified line");
+    if (loss.return_ps >= 0 && t > rejoined_from) {
+      if (after_return) {
+        pass("rejoined lines");
+      } else {
+        std::snprintf(text, sizeof text,
+                      "channel %d out frame %d line %d leaves %.2f us after the return with %s, not a line sent "
+                      "after the return",
+                      c, frame.out_frame, static_cast<int>(n), (t - loss.return_ps) / 1e6, shown.c_str());
+        error("rejoined lines", text);
+      }
+    } else if (held || (returned && after_return)) {
+      pass("held lines");
+    } else {
+      std::snprintf(text, sizeof text,
+                    "channel %d out frame %d line %d (flags 0x%x) leaves %.2f us after the stop with %s, held "
+                    "frame %" PRId64,
+                    c, frame.out_frame, static_cast<int>(n), frame.frame_flags, (t - loss.stop_ps) / 1e6,
+                    shown.c_str(), loss.held_frame);
+      error("held lines", text);
+    }
+  }
+}
+
 // Disturbances: resets, soft resets and losses relax the quiet check until the channel
 // shows a clean frame again, which it must do by the settle deadline
 
@@ -956,6 +1038,16 @@ int Checker::finish(int64_t t) {
         error("rejoin time", text);
       } else {
         pass("rejoin time");
+      }
+    }
+    if (ch.loss.lines) {
+      check("held lines");
+      check("rejoined lines");
+      if (!ch.loss.enabled) {
+        std::snprintf(text, sizeof text, "channel %d: first HOLD frame %.2f us after the stop, first rejoined "
+                      "frame %.2f us after the return (figures, not judged)", c,
+                      ch.loss.hold_ps / 1e6, ch.loss.rejoin_ps / 1e6);
+        info(text);
       }
     }
     if (ch.gap_watch)
@@ -1096,6 +1188,8 @@ void checker_undisturb(int mask, long long t, int settle_frames) { tb::checker()
 void checker_watch_gap(int mask) { tb::checker().watch_gap(mask); }
 
 void checker_watch_loss(int camera) { tb::checker().watch_loss(camera); }
+
+void checker_watch_lines(int camera) { tb::checker().watch_lines(camera); }
 
 void checker_channel_control(int channel, int soft_reset, int enable, int ln_enable, int guard, int band,
                              long long t) {

@@ -71,6 +71,7 @@ struct OutputFrame {
   // -3 not received
   std::vector<int64_t> line_source;
   std::vector<bool> line_substituted;
+  std::vector<int64_t> line_sav_ps;  // SAV of each line's segment at the port, -1 not received
 };
 
 // A model prediction kept until the output frame it is for has closed
@@ -107,6 +108,9 @@ struct Check {
 
 struct LossWatch {
   bool enabled = false;
+  bool lines = false;       // line-level held and rejoined lines
+  bool by_enable = false;   // CH_CONTROL.ENABLE = 0 instead of a clock stop
+  int64_t held_frame = -1;  // newest camera frame ended before the stop
   int64_t stop_ps = -1;
   int64_t return_ps = -1;
   int64_t last_frame_before = -1;
@@ -177,7 +181,11 @@ class Checker {
     for (int c = 0; c < CHANNELS; c++)
       if (mask & (1 << c)) channels_[c].gap_watch = true;
   }
-  void watch_loss(int camera) { channels_[camera].loss.enabled = true; }
+  void watch_loss(int camera) {
+    channels_[camera].loss.enabled = true;
+    channels_[camera].loss.lines = true;
+  }
+  void watch_lines(int camera) { channels_[camera].loss.lines = true; }
   void control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t);
   void memory_reset(bool asserted, int64_t t);
   void output_reset(bool asserted, int64_t t);
@@ -204,6 +212,8 @@ class Checker {
   int64_t map_seq(int channel, int seq) const;
   void close_output_frame(int channel);
   void judge_loss(int channel, const OutputFrame& frame);
+  void judge_lines(int channel, const OutputFrame& frame);
+  void start_loss(Channel& ch, int64_t t);
   void judge_model(int channel, const OutputFrame& frame);
   void camera_event(int channel, int64_t start_ps, int64_t end_ps, const char* what);
   void record_line(OutputFrame& frame, int line, int64_t source, bool substituted);

@@ -20,6 +20,8 @@ constexpr int TOTAL_LINES = 5;
 constexpr double CLOCK_PS = 1000.0;
 constexpr int64_t FRAME_PS = static_cast<int64_t>(LINE_CLOCKS * TOTAL_LINES * CLOCK_PS);
 constexpr int64_t DELAY_PS = FRAME_PS + FRAME_PS / 5;
+constexpr int64_t LOSS_STOP_PS = 2 * FRAME_PS + 4 * FRAME_PS / 5;
+constexpr int64_t LOSS_RETURN_PS = 4 * FRAME_PS + 7 * FRAME_PS / 10;
 
 struct Shown {
   int frame;                    // camera frame shown, -1 for black
@@ -122,6 +124,26 @@ struct Run {
     }
   }
 
+  // Frames 0 to 2 and 5 to 7: the clock stops after frame 2 and returns just before frame 5
+  void camera_frames_with_loss() {
+    checker.watch_loss(0);
+    for (int f = 0; f < 8; f++) {
+      int64_t start = f * FRAME_PS;
+      if (f == 3)
+        checker.camera_clock(0, false, LOSS_STOP_PS);
+      if (f == 5)
+        checker.camera_clock(0, true, LOSS_RETURN_PS);
+      if (f == 3 || f == 4)
+        continue;
+      checker.camera_frame_start(0, f, 0, false, start);
+      for (int n = 0; n < LINES; n++) {
+        int64_t sav = start + n * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS);
+        checker.camera_line(0, f, n, true, true, 4 + n, true, sav, sav + 100, sav + 9000);
+      }
+      checker.camera_frame_end(0, f, 0, true, start + LINES * LINE_CLOCKS * static_cast<int64_t>(CLOCK_PS));
+    }
+  }
+
   // Each output frame is decided at its predecessor's line LINES, two lines before it starts
   void output(const std::vector<Shown>& frames) {
     for (size_t j = 0; j < frames.size(); j++) {
@@ -166,7 +188,41 @@ std::vector<Shown> good_frames() {
   return {{0}, {1}, {2}, {3}, {4}, {5}};
 }
 
+// Output frames 3 and 4 hold camera frame 2, and frame 5 rejoins with camera frame 5
+std::vector<Shown> loss_frames() {
+  int held = tb::FLAG_HOLD | tb::FLAG_REPEAT | tb::FLAG_LOST;
+  return {{0}, {1}, {2}, {2, held}, {2, held}, {5, tb::FLAG_DROP}, {6}};
+}
+
 int failures = 0;
+
+// Line-level hold and rejoin on the loss stream: `check` must fail after `edit`, or with no
+// edit both line checks must pass
+void expect_loss(const std::string& what, const std::function<void(std::vector<Shown>&)>& edit,
+                 const std::string& check) {
+  Run run;
+  run.camera_frames_with_loss();
+  std::vector<Shown> frames = loss_frames();
+  if (edit)
+    edit(frames);
+  script = Script();
+  script.frames = frames;
+  run.output(frames);
+  std::printf("--- %s\n", what.c_str());
+  run.checker.finish(run.end_ps);
+  bool ok;
+  if (edit) {
+    ok = run.checker.failures(check) > 0;
+    std::printf("%s: %s %s\n", what.c_str(), check.c_str(), ok ? "caught" : "MISSED");
+  } else {
+    ok = true;
+    for (const char* name : {"held lines", "rejoined lines"})
+      ok = ok && run.checker.failures(name) == 0 && run.checker.passes(name) > 0;
+    std::printf("%s: held and rejoined lines %s\n", what.c_str(), ok ? "accepted" : "MISSED (failed)");
+  }
+  if (!ok)
+    failures++;
+}
 
 // A stream edit that must fail `check`; `model` then plants the fault in the prediction
 // instead, with the stream left as edited
@@ -283,6 +339,22 @@ int main() {
     run.checker.watch_gap(0x01);
     for (Shown& s : f) s.extra_delay_ps = -FRAME_PS / 2;
   }, "chase gap");
+
+  // Line-level hold and rejoin
+  expect_loss("hold and rejoin", nullptr, "");
+  expect_loss("black line while held", [](std::vector<Shown>& f) {
+    f[3].substituted_line = 1;
+    f[3].substitute_from = -1;
+  }, "held lines");
+  expect_loss("held frame without HOLD", [](std::vector<Shown>& f) { f[3].flags = tb::FLAG_REPEAT; }, "held lines");
+  expect_loss("held line from an older frame", [](std::vector<Shown>& f) {
+    f[3].substituted_line = 1;
+    f[3].substitute_from = 1;
+  }, "held lines");
+  expect_loss("line from before the stop after the rejoin limit", [](std::vector<Shown>& f) {
+    f[6].substituted_line = 0;
+    f[6].substitute_from = 2;
+  }, "rejoined lines");
 
   // Model agreement
   auto unchanged = [](std::vector<Shown>&, Run&) {};

@@ -52,6 +52,7 @@ package tb_dpi;
   import "DPI-C" function void checker_undisturb(input int mask, input longint t, input int settle_frames);
   import "DPI-C" function void checker_watch_gap(input int mask);
   import "DPI-C" function void checker_watch_loss(input int camera);
+  import "DPI-C" function void checker_watch_lines(input int camera);
   // Channel control for the checker and the model: soft reset, ENABLE, LN_ENABLE, guard and band
   import "DPI-C" function void checker_channel_control(input int channel, input int soft_reset, input int enable,
                                                        input int ln_enable, input int guard, input int band,
