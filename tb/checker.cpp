@@ -617,9 +617,11 @@ void Checker::close_output_frame(int c) {
   }
   bool clean = frame.substituted == 0 && frame.late == 0 && !holding && frame.shown >= 0 && !frame.shown_mixed;
 
-  // Frames never go backwards
+  // Frames never go backwards, except that a hold may show the frame one older than the newest
+  // shown, when that newest frame was closed PARTIAL by the loss (BO-4)
   if (frame.shown >= 0) {
-    if (ch.newest_shown >= 0 && frame.shown < ch.newest_shown) {
+    bool hold_one_older = (flags & FLAG_HOLD) && frame.shown == ch.newest_shown - 1;
+    if (ch.newest_shown >= 0 && frame.shown < ch.newest_shown && !hold_one_older) {
       std::snprintf(text, sizeof text, "channel %d out frame %d shows camera frame %" PRId64 " after %" PRId64,
                     c, frame.out_frame, frame.shown, ch.newest_shown);
       error("frame order", text);
@@ -730,7 +732,9 @@ void Checker::close_output_frame(int c) {
   if (ch.model)
     judge_model(c, frame);
 
-  if (frame.shown >= 0 && !frame.shown_mixed) {
+  // A HOLD frame is no reference for the next frame's REPEAT and DROP: those count from the frame
+  // claimed at its go, and a hold claim that followed a provisional close shows another frame
+  if (frame.shown >= 0 && !frame.shown_mixed && !(flags & FLAG_HOLD)) {
     ch.previous_shown = frame.shown;
     ch.previous_shown_out_frame = frame.out_frame;
     ch.previous_anchors = ch.anchors;

@@ -263,6 +263,24 @@ void allow(const std::string& what, const std::function<void(Run&)>& edit, const
     failures++;
 }
 
+// A stream edit that `check` must accept
+void allow_frames(const std::string& what, const std::function<void(std::vector<Shown>&)>& edit,
+                  const std::string& check) {
+  Run run;
+  run.camera_frames(8);
+  std::vector<Shown> frames = good_frames();
+  edit(frames);
+  script = Script();
+  script.frames = frames;
+  run.output(frames);
+  std::printf("--- %s\n", what.c_str());
+  run.checker.finish(run.end_ps);
+  bool accepted = run.checker.failures(check) == 0 && run.checker.passes(check) > 0;
+  std::printf("%s: %s %s\n", what.c_str(), check.c_str(), accepted ? "accepted" : "MISSED (failed)");
+  if (!accepted)
+    failures++;
+}
+
 }  // namespace
 
 tbc_model::ChannelModel* tbc_create_channel_model(int channel, const tbc_model::Config&) {
@@ -301,6 +319,10 @@ int main() {
   }, "segment payload");
   expect("missing line", [](std::vector<Shown>& f, Run&) { f[3].drop_line = 1; }, "complete frames");
   expect("frame going back", [](std::vector<Shown>& f, Run&) { f[4].frame = 2; }, "frame order");
+  expect("hold going back two frames", [](std::vector<Shown>& f, Run&) {
+    f[4].frame = 1;
+    f[4].flags = tb::FLAG_HOLD | tb::FLAG_LOST;
+  }, "frame order");
   expect("repeat without REPEAT", [](std::vector<Shown>& f, Run&) { f[4].frame = 3; }, "repeat and drop flags");
   expect("skip without DROP", [](std::vector<Shown>& f, Run&) { f[4].frame = 5; f[5].frame = 6; }, "repeat and drop flags");
   expect("latency over two frames", [](std::vector<Shown>& f, Run&) { f[4].latency_error = 200; }, "latency bound");
@@ -365,6 +387,10 @@ int main() {
     s.frames[3].substitute_from = 2;
   });
   expect("missing prediction", unchanged, "model agreement", [](Script& s) { s.missing_frame = 4; });
+  allow_frames("hold one frame older than the newest shown (BO-4)", [](std::vector<Shown>& f) {
+    f[4].frame = 2;
+    f[4].flags = tb::FLAG_HOLD | tb::FLAG_LOST;
+  }, "frame order");
   allow("no prediction after an output reset", [](Run&) {}, "model agreement",
         [](Script& s) { s.decide_jump_frame = 4; });
   allow("line forecast broken by a clock stop", [](Run& run) {
