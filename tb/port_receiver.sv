@@ -35,6 +35,7 @@ module port_receiver #(
   bit          frame_tracked;
   int          expected_out_frame;
   bit          out_frame_known;
+  int          blank_frames;
 
   // Segment
   byte unsigned header [12];
@@ -65,7 +66,10 @@ module port_receiver #(
     if (code == 8'h9D) begin
       active_line = 1'b1;
       if (active_run == 0) begin
-        if (blank_run_whole && blank_run != OUT_TOTAL_LINES - ACTIVE_LINES)
+        // Frames sent as blanking alone (OUTPUT_ENABLE = 0) come whole
+        blank_frames = (blank_run - (OUT_TOTAL_LINES - ACTIVE_LINES)) / OUT_TOTAL_LINES;
+        if (blank_run_whole && (blank_run < OUT_TOTAL_LINES - ACTIVE_LINES ||
+                                (blank_run - (OUT_TOTAL_LINES - ACTIVE_LINES)) % OUT_TOTAL_LINES != 0))
           format_error($sformatf("%0d blanking lines between frames", blank_run));
         active_run_whole = blank_run > 0;
         frame_tracked = active_run_whole;
@@ -140,7 +144,7 @@ module port_receiver #(
       if (line != frame_line)
         format_error($sformatf("header line %0d in active line %0d", line, frame_line));
       if (slot == 0 && frame_line == 0) begin
-        if (out_frame_known && out_frame != ((expected_out_frame + 1) & 16'hFFFF))
+        if (out_frame_known && out_frame != ((expected_out_frame + 1 + blank_frames) & 16'hFFFF))
           format_error($sformatf("out frame %0d after %0d", out_frame, expected_out_frame));
         expected_out_frame = out_frame;
         out_frame_known = 1'b1;

@@ -14,7 +14,7 @@ MODEL_BUILD := $(TB_DIR)/model
 include model/model.mk
 TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
-TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
+TB_DEPENDS := $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
   tb/tb.mk model/model.mk
 TB_VERILATOR := verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \

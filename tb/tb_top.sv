@@ -497,6 +497,7 @@ module tb #(
     host.read_register(16'(channel_base(c) + 16'h04), shown);
 
     checker_disturb(1 << c, now_ps(), 0);
+    checker_watch_lines(c);
     host.write_register(16'(channel_base(c)), 32'h0010_0A02);
     checker_channel_control(c, 0, 0, 1, GUARD_LINES, 16, now_ps());
     host.read_register(16'h000C, status);
@@ -612,6 +613,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+`include "cases_loss.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -657,6 +660,7 @@ module tb #(
     default_cameras();
     if (case_name == "chase_25fps")
       case_chase_25fps();
+    plan_loss_cases(case_name);
     checker_disturb(8'hFF, 0, 1);
     camera_start = 8'hFF;
     if (case_name == "chase_parked" || case_name == "chase_slow")
@@ -693,6 +697,12 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "loss_sweep": case_loss_sweep();
+      "loss_decide_go": case_loss_decide_go();
+      "rejoin_25fps": case_rejoin_25fps();
+      "provisional_last_line_lost": case_provisional_last_line_lost();
+      "hold_drop": case_hold_drop();
+      "output_enable": case_output_enable();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 

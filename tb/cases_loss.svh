@@ -1,0 +1,264 @@
+// Loss, hold and rejoin cases, output enable and frame counts; included in module tb
+
+  // Camera plans that must be set before the cameras start
+  function automatic void plan_loss_cases(input string name);
+    if (name == "rejoin_25fps") begin
+      tb_plan_camera(1, 200000, LINE_CLOCKS_25, 4, 731000, 20, 1);
+      tb_plan_camera(3, 500000, LINE_CLOCKS_25, 10, 3 * 731000, 20, 1);
+    end
+  endfunction
+
+  task automatic stop_camera_for(input int c, input real delay_ns, input real outage_ns);
+    wait_ns(delay_ns);
+    camera_stop[c] = 1'b1;
+    wait_ns(outage_ns);
+    camera_stop[c] = 1'b0;
+  endtask
+
+  // Cameras stop at the given output lines of one frame and return 1.5 frames later at the given
+  // camera lines; the line checks only, with the whole-frame times printed
+  task automatic staggered_losses(input real stop_line [CHANNELS], input int resume_line [CHANNELS],
+                                  input logic [CHANNELS-1:0] mask);
+    int first_line = OUT_TOTAL_LINES - 10;
+    real last_stop = 0.0;
+    wait_output_frames(4);
+    checker_disturb(mask, now_ps(), 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) begin
+        checker_watch_lines(c);
+        camera_resume_line[c] = resume_line[c];
+        if (stop_line[c] > last_stop)
+          last_stop = stop_line[c];
+      end
+    end
+
+    wait_output_line(first_line);
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int k = c;
+      if (mask[k])
+        fork
+          stop_camera_for(k, (stop_line[k] - first_line) * LINE_NS, 1.5 * FRAME_NS);
+        join_none
+    end
+    wait_ns((last_stop - first_line + 1.0) * LINE_NS + 1.5 * FRAME_NS);
+    checker_undisturb(mask, now_ps(), SETTLE_FRAMES);
+    run_frames = 5;
+  endtask
+
+  // Losses before decide, just after go and in each of the last four lines before the frame start.
+  // Channels 5 and 6 run without line numbers.
+  task automatic case_loss_sweep();
+    real stop_line [CHANNELS] = '{0.0, 23.0, 25.7, 26.0, 26.5, 27.0, 28.0, 29.0};
+    int  resume_line [CHANNELS] = '{1, FIRST_ACTIVE_LN + 1, FIRST_ACTIVE_LN + ACTIVE_LINES / 2, FIRST_ACTIVE_LN - 1,
+                                    FIRST_ACTIVE_LN + 5, FIRST_ACTIVE_LN + ACTIVE_LINES / 3, FIRST_ACTIVE_LN + 2,
+                                    FIRST_ACTIVE_LN + ACTIVE_LINES - 4};
+    for (int c = 5; c <= 6; c++) begin
+      host.write_register(16'(channel_base(c)), 32'h0010_0A01);
+      checker_channel_control(c, 0, 1, 0, GUARD_LINES, 16, now_ps());
+    end
+    staggered_losses(stop_line, resume_line, 8'hFE);
+  endtask
+
+  // Losses declared between decide and go, which the re-check at go turns into a hold
+  task automatic case_loss_decide_go();
+    real stop_line [CHANNELS] = '{0.0, 24.2, 24.7, 25.2, 0.0, 0.0, 0.0, 0.0};
+    int  resume_line [CHANNELS] = '{1, FIRST_ACTIVE_LN + 3, FIRST_ACTIVE_LN - 2, FIRST_ACTIVE_LN + ACTIVE_LINES - 2,
+                                    1, 1, 1, 1};
+    staggered_losses(stop_line, resume_line, 8'h0E);
+  endtask
+
+  // Cameras 1 and 3 at 25 frames/s without line numbers. Camera 1 returns at the start of its last
+  // active line, timed so that its rejoined frame just misses a decide, with BAND_LINES 1 (the
+  // reset band of 16 lines scaled to the reduced raster). Camera 3 returns as its first active
+  // line begins, with the reset band.
+  task automatic case_rejoin_25fps();
+    host.write_register(16'(channel_base(1)), 32'h0001_0A01);
+    checker_channel_control(1, 0, 1, 0, GUARD_LINES, 1, now_ps());
+    host.write_register(16'(channel_base(3)), 32'h0010_0A01);
+    checker_channel_control(3, 0, 1, 0, GUARD_LINES, 16, now_ps());
+    wait_output_frames(4);
+    wait_output_line(ACTIVE_LINES / 2);
+    checker_disturb(8'h0A, now_ps(), 0);
+    checker_watch_lines(1);
+    checker_watch_lines(3);
+    camera_resume_line[1] = FIRST_ACTIVE_LN + ACTIVE_LINES - 1;
+    camera_resume_line[3] = FIRST_ACTIVE_LN;
+    camera_stop[1] = 1'b1;
+    camera_stop[3] = 1'b1;
+
+    wait_output_frames(1);
+    wait_ns(0.5 * FRAME_NS);
+    camera_stop[3] = 1'b0;
+
+    // The frame start after the return comes 7.8 camera lines (9.3 output lines) later and needs
+    // max(S, 6 lines) + BAND, about 15.5 lines of phase, so a return at output line 5.7 misses the
+    // decide at line 24 by about half a line
+    wait_output_frames(1);
+    wait_output_line(5);
+    wait_ns(0.7 * LINE_NS);
+    camera_stop[1] = 1'b0;
+    checker_undisturb(8'h0A, now_ps(), SETTLE_FRAMES);
+    run_frames = 5;
+  endtask
+
+  // Camera 1 without line numbers rejoins in mid-frame and the SAV of the last active line of the
+  // rejoined frame is lost, so the provisional frame keeps its counted lines and ends one line short
+  task automatic case_provisional_last_line_lost();
+    int resume_line = FIRST_ACTIVE_LN + ACTIVE_LINES / 2;
+    int resumed_frame;
+    checker_watch_loss(1);
+    host.write_register(16'(channel_base(1)), 32'h0010_0A01);
+    checker_channel_control(1, 0, 1, 0, GUARD_LINES, 16, now_ps());
+    wait_output_frames(4);
+    wait_output_line(ACTIVE_LINES / 2);
+    checker_disturb(8'h02, now_ps(), 0);
+    camera_resume_line[1] = resume_line;
+    camera_stop[1] = 1'b1;
+    wait_ns(1.5 * FRAME_NS);
+    resumed_frame = camera[1].generator.frame_index + 1;
+    tb_plan_code(1, resumed_frame, FIRST_ACTIVE_LN + ACTIVE_LINES - 1, 0, 32'h21);
+    checker_info($sformatf("camera 1 resumes frame %0d at line %0d", resumed_frame, resume_line));
+    camera_stop[1] = 1'b0;
+    checker_undisturb(8'h02, now_ps(), SETTLE_FRAMES);
+    run_frames = 5;
+  endtask
+
+  // Frame counts of a hold claim granted two frames past cur. Camera 1 without line numbers stops
+  // in mid-frame, returns so that its provisional frame closes four lines before a decide, and
+  // stops again before that decide, which claims hold and is granted the provisional frame.
+  task automatic case_hold_drop();
+    int          c = 1;
+    int          resume_line = FIRST_ACTIVE_LN + ACTIVE_LINES / 2;
+    // The provisional frame ends at the EAV of the first blanking line
+    int          end_lines = FIRST_ACTIVE_LN + ACTIVE_LINES - resume_line;
+    logic [31:0] status_before;
+    logic [31:0] dropped_before;
+    logic [31:0] repeated_before;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] repeated;
+    int          moved;
+    checker_require("frame counts");
+    host.write_register(16'(channel_base(c)), 32'h0010_0A01);
+    checker_channel_control(c, 0, 1, 0, GUARD_LINES, 16, now_ps());
+    wait_output_frames(4);
+    wait_output_line(ACTIVE_LINES / 2);
+    checker_disturb(1 << c, now_ps(), 0);
+    camera_resume_line[c] = resume_line;
+    camera_stop[c] = 1'b1;
+
+    // Counters of the frame before the hold that is granted the provisional frame
+    wait_output_frames(2);
+    host.read_register(16'(channel_base(c) + 16'h04), status_before);
+    host.read_register(16'(channel_base(c) + 16'h10), dropped_before);
+    host.read_register(16'(channel_base(c) + 16'h14), repeated_before);
+
+    wait_output_line(ACTIVE_LINES - 4 - end_lines);
+    camera_stop[c] = 1'b0;
+    wait_output_line(ACTIVE_LINES - 2);
+    wait_ns(0.5 * LINE_NS);
+    camera_stop[c] = 1'b1;
+    wait_output_frames(1);
+    wait_output_line(1);
+    host.read_register(16'(channel_base(c) + 16'h04), status);
+    host.read_register(16'(channel_base(c) + 16'h10), dropped);
+    host.read_register(16'(channel_base(c) + 16'h14), repeated);
+    moved = int'((status[15:8] - status_before[15:8]) & 8'hFF);
+    checker_info($sformatf("channel %0d: CH_STATUS 0x%08h -> 0x%08h, DROPPED_FRAMES %0d -> %0d, REPEATED_FRAMES %0d -> %0d",
+                           c, status_before, status, dropped_before, dropped, repeated_before, repeated));
+    if (moved != 2 || status[3:0] !== 4'b1101 || dropped - dropped_before != 1 || repeated != repeated_before)
+      checker_error("frame counts", $sformatf({"channel %0d: SHOWN_SEQ moved by %0d with flags 0x%0h, DROPPED_FRAMES +%0d, ",
+                                               "REPEATED_FRAMES +%0d; expected 2, HOLD DROP LOST (0xd), +1 and +0"},
+                                              c, moved, status[3:0], dropped - dropped_before,
+                                              repeated - repeated_before));
+    else
+      checker_pass("frame counts", 1);
+
+    wait_ns(1.5 * FRAME_NS);
+    camera_stop[c] = 1'b0;
+    checker_undisturb(1 << c, now_ps(), SETTLE_FRAMES);
+    run_frames = 5;
+  endtask
+
+  // Output enable: each write's last SCK edge and value, and the state of every port in each frame
+  real last_sck_rise = 0.0;
+  real enable_write_time [$];
+  bit  enable_write_value [$];
+  bit  enable_watch = 1'b0;
+
+  always @(posedge spi_sck)
+    last_sck_rise = $realtime;
+
+  // A write clocked in at least 1 us before a frame start acts from that frame, one clocked in after
+  // it from the next; one in between may act from either and is not judged
+  task automatic judge_output_enable(input real start);
+    bit expected = 1'b1;
+    bit either = 1'b0;
+    int frame = int'(dut.frame_number);
+    for (int k = 0; k < enable_write_time.size(); k++) begin
+      if (enable_write_time[k] <= start - 1000.0)
+        expected = enable_write_value[k];
+      else if (enable_write_time[k] < start)
+        either = 1'b1;
+    end
+    // Line 0 has reached the pins 1 us after the frame start
+    wait_ns(1000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      bit video = 1'b0;
+      case (p)
+        0: video = port[0].receiver.synced && port[0].receiver.active_line;
+        1: video = port[1].receiver.synced && port[1].receiver.active_line;
+        2: video = port[2].receiver.synced && port[2].receiver.active_line;
+        default: video = port[3].receiver.synced && port[3].receiver.active_line;
+      endcase
+      if (!either && video != expected)
+        checker_error("output enable", $sformatf("port %0d out frame %0d: %s, expected %s", p, frame,
+                                                 video ? "video" : "blanking", expected ? "video" : "blanking"));
+      else if (!either)
+        checker_pass("output enable", 1);
+    end
+  endtask
+
+  always @(posedge dut.out_clk) begin
+    if (enable_watch && dut.frame_start)
+      fork
+        judge_output_enable($realtime);
+      join_none
+  end
+
+  // Write CONTROL.OUTPUT_ENABLE so that its last bit is clocked in `offset_ns` into output line
+  // `line` (a negative line counts back from the next frame start). A write shifts 56 bits at
+  // 100 ns from 100 ns after CS# falls.
+  task automatic write_output_enable_at(input int line, input real offset_ns, input bit value);
+    real lead_ns = 5600.0;
+    real position = (line < 0 ? line + OUT_TOTAL_LINES : line) * LINE_NS + offset_ns - lead_ns;
+    int  start_line = $floor(position / LINE_NS);
+    if (start_line < 0)
+      start_line += OUT_TOTAL_LINES;
+    wait_output_line(start_line);
+    wait_ns(position - $floor(position / LINE_NS) * LINE_NS);
+    host.write_register(16'h0008, value ? 32'h100 : 32'h000);
+    enable_write_time.push_back(last_sck_rise);
+    enable_write_value.push_back(value);
+    checker_info($sformatf("OUTPUT_ENABLE = %0d, last bit clocked in at %.3f us, aimed at output line %0d + %.0f ns",
+                           value, last_sck_rise / 1000.0, line, offset_ns));
+  endtask
+
+  // OUTPUT_ENABLE toggled inside segments, inside a line's blanking, 2 us before a frame start and
+  // just after one
+  task automatic case_output_enable();
+    checker_require("output enable");
+    wait_output_frames(4);
+    enable_watch = 1'b1;
+    write_output_enable_at(5, 500.0, 1'b0);
+    wait_output_frames(1);
+    write_output_enable_at(12, 1800.0, 1'b1);
+    wait_output_frames(1);
+    write_output_enable_at(-1, LINE_NS - 2000.0, 1'b0);
+    write_output_enable_at(0, 300.0, 1'b1);
+    wait_output_frames(1);
+    write_output_enable_at(ACTIVE_LINES - 1, 1500.0, 1'b0);
+    wait_output_frames(1);
+    write_output_enable_at(ACTIVE_LINES - 4, 3000.0, 1'b1);
+    run_frames = 4;
+  endtask
