@@ -81,6 +81,7 @@ Figures below come from the runs named beside them; each run folder in
 | Item | Figure | Source |
 |---|---|---|
 | Testbench | 19 of 22 reduced-raster cases pass; every output frame's seq, flags and latency and every line's source and SUBSTITUTED flag agree with the bit-exact model in all 22; the other three are listed misses | `make sim`, commit 361ae4d, seed 1 |
+| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); reduced-raster runs of the loss cases at commit 5ab8514, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
@@ -99,8 +100,7 @@ Figures below come from the runs named beside them; each run folder in
 
 | Item | State |
 |---|---|
-| Whole-frame hold after a loss | 33.51 ms worst against one frame (33.33 ms); loss_before_ln and loss_before_noln fail their hold-time check on the reduced raster (125.3 us against 121.2 us). Lines are held from 2.82 us (specification, Open items) |
-| Rejoin without line-number words at 25 frames/s | 72.4 ms worst against 66.67 ms, by arithmetic no design can do better (specification, Open items) |
+| Whole-frame hold and rejoin figures | not limits: the hold and rejoin limits are judged line by line (Met). The first frame flagged HOLD can start 33.51 ms after the stop and the first whole rejoined frame without line-number words 72.4 ms after the return at 25 frames/s; loss_before_ln and loss_before_noln still fail their whole-frame hold-time check (125.3 us against 121.2 us) and stay listed misses (specification, Hold and rejoin limits) |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
 | mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
@@ -129,6 +129,19 @@ given there and printed by CI. Others:
 * A hold claim whose grant names a frame more than one past cur counts the
   frames in between as dropped; the specification describes drops for rules 2
   and 3 only.
+* The reference model predicts each output frame at decide and has no second
+  decision at go, so a loss declared between decide and go disagrees with it
+  in HOLD and LOST (loss_decide_go, listed miss).
+* In loss_sweep and loss_decide_go, channel 2's held frame carries a latency one
+  cycle below the model's, and its first rejoined frame 2 to 16 cycles below;
+  the cause is not found (listed misses).
+* In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
+  about 10 us later; the model frees that frame at the loss instead, so its
+  later predictions name the frame before (listed miss).
+* In the reduced raster the reset band of 16 lines is more than half a frame,
+  so a rejoin at the worst output phase can leave held lines on the port past
+  two reduced frames (specification, Hold and rejoin limits). rejoin_25fps sets
+  BAND_LINES 1 for that reason; the other loss cases keep the reset band.
 * The event counters take up to 15 events (code counters) or 3 (others) per
   1.5 us scan; a larger burst loses 16 or 4 events at once.
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
