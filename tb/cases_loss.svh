@@ -45,10 +45,15 @@
     run_frames = 5;
   endtask
 
-  // Losses before decide, just after go and in each of the last four lines before the frame start.
-  // Channels 5 and 6 run without line numbers.
+  // Decide and go, in output lines
+  localparam real DECIDE_LINE = ACTIVE_LINES;
+  localparam real GO_LINE = OUT_TOTAL_LINES - 4;
+
+  // Losses before decide, 1.2 us before go (declared about 1.6 us after it), and in each of the last
+  // four lines before the frame start. Channels 5 and 6 run without line numbers.
   task automatic case_loss_sweep();
-    real stop_line [CHANNELS] = '{0.0, 23.0, 25.7, 26.0, 26.5, 27.0, 28.0, 29.0};
+    real stop_line [CHANNELS] = '{0.0, DECIDE_LINE - 1.0, GO_LINE - 1200.0 / LINE_NS, GO_LINE, GO_LINE + 0.5,
+                                  GO_LINE + 1.0, GO_LINE + 2.0, GO_LINE + 3.0};
     int  resume_line [CHANNELS] = '{1, FIRST_ACTIVE_LN + 1, FIRST_ACTIVE_LN + ACTIVE_LINES / 2, FIRST_ACTIVE_LN - 1,
                                     FIRST_ACTIVE_LN + 5, FIRST_ACTIVE_LN + ACTIVE_LINES / 3, FIRST_ACTIVE_LN + 2,
                                     FIRST_ACTIVE_LN + ACTIVE_LINES - 4};
@@ -59,9 +64,11 @@
     staggered_losses(stop_line, resume_line, 8'hFE);
   endtask
 
-  // Losses declared between decide and go, which the re-check at go turns into a hold
+  // Losses declared between decide and go, the last one 3.2 us before go (declared about 0.4 us
+  // before it), which the re-check at go turns into a hold
   task automatic case_loss_decide_go();
-    real stop_line [CHANNELS] = '{0.0, 24.2, 24.7, 25.2, 0.0, 0.0, 0.0, 0.0};
+    real stop_line [CHANNELS] = '{0.0, DECIDE_LINE + 0.2, DECIDE_LINE + 0.7, GO_LINE - 3200.0 / LINE_NS,
+                                  0.0, 0.0, 0.0, 0.0};
     int  resume_line [CHANNELS] = '{1, FIRST_ACTIVE_LN + 3, FIRST_ACTIVE_LN - 2, FIRST_ACTIVE_LN + ACTIVE_LINES - 2,
                                     1, 1, 1, 1};
     staggered_losses(stop_line, resume_line, 8'h0E);
@@ -138,6 +145,8 @@
     logic [31:0] dropped;
     logic [31:0] repeated;
     int          moved;
+    // Self-test fault: one dropped frame too many expected
+    int          dropped_expected = $test$plusargs("tb_fault=frame_counts") ? 2 : 1;
     checker_require("frame counts");
     host.write_register(16'(channel_base(c)), 32'h0010_0A01);
     checker_channel_control(c, 0, 1, 0, GUARD_LINES, 16, now_ps());
@@ -166,11 +175,12 @@
     moved = int'((status[15:8] - status_before[15:8]) & 8'hFF);
     checker_info($sformatf("channel %0d: CH_STATUS 0x%08h -> 0x%08h, DROPPED_FRAMES %0d -> %0d, REPEATED_FRAMES %0d -> %0d",
                            c, status_before, status, dropped_before, dropped, repeated_before, repeated));
-    if (moved != 2 || status[3:0] !== 4'b1101 || dropped - dropped_before != 1 || repeated != repeated_before)
+    if (moved != 2 || status[3:0] !== 4'b1101 || dropped - dropped_before != dropped_expected ||
+        repeated != repeated_before)
       checker_error("frame counts", $sformatf({"channel %0d: SHOWN_SEQ moved by %0d with flags 0x%0h, DROPPED_FRAMES +%0d, ",
-                                               "REPEATED_FRAMES +%0d; expected 2, HOLD DROP LOST (0xd), +1 and +0"},
+                                               "REPEATED_FRAMES +%0d; expected 2, HOLD DROP LOST (0xd), +%0d and +0"},
                                               c, moved, status[3:0], dropped - dropped_before,
-                                              repeated - repeated_before));
+                                              repeated - repeated_before, dropped_expected));
     else
       checker_pass("frame counts", 1);
 
@@ -190,19 +200,21 @@
     last_sck_rise = $realtime;
 
   // A write clocked in at least 1 us before a frame start acts from that frame, one clocked in after
-  // it from the next; one in between may act from either and is not judged
+  // it from the next; one in between may act from either and is not judged. The self-test fault
+  // expects a write to act at once instead.
   task automatic judge_output_enable(input real start);
     bit expected = 1'b1;
     bit either = 1'b0;
+    bit at_once = $test$plusargs("tb_fault=output_enable");
     int frame = int'(dut.frame_number);
+    // Line 0 has reached the pins 1 us after the frame start
+    wait_ns(1000.0);
     for (int k = 0; k < enable_write_time.size(); k++) begin
-      if (enable_write_time[k] <= start - 1000.0)
+      if (enable_write_time[k] <= (at_once ? $realtime : start - 1000.0))
         expected = enable_write_value[k];
       else if (enable_write_time[k] < start)
         either = 1'b1;
     end
-    // Line 0 has reached the pins 1 us after the frame start
-    wait_ns(1000.0);
     for (int p = 0; p < PORTS; p++) begin
       bit video = 1'b0;
       case (p)
