@@ -177,10 +177,11 @@
                            c, status_before, status, dropped_before, dropped, repeated_before, repeated));
     if (moved != 2 || status[3:0] !== 4'b1101 || dropped - dropped_before != dropped_expected ||
         repeated != repeated_before)
-      checker_error("frame counts", $sformatf({"channel %0d: SHOWN_SEQ moved by %0d with flags 0x%0h, DROPPED_FRAMES +%0d, ",
-                                               "REPEATED_FRAMES +%0d; expected 2, HOLD DROP LOST (0xd), +%0d and +0"},
-                                              c, moved, status[3:0], dropped - dropped_before,
-                                              repeated - repeated_before, dropped_expected));
+      checker_error("frame counts", {$sformatf("channel %0d: SHOWN_SEQ moved by %0d with flags 0x%0h, ", c, moved,
+                                               status[3:0]),
+                                     $sformatf("DROPPED_FRAMES +%0d, REPEATED_FRAMES +%0d; expected 2, 0xd, +%0d and +0",
+                                               dropped - dropped_before, repeated - repeated_before,
+                                               dropped_expected)});
     else
       checker_pass("frame counts", 1);
 
