@@ -133,8 +133,8 @@ given there and printed by CI. Others:
   decision at go, so a loss declared between decide and go disagrees with it
   in HOLD and LOST (loss_decide_go, listed miss).
 * In loss_sweep and loss_decide_go, channel 2's held frame carries a latency one
-  cycle below the model's, and its first rejoined frame 2 to 16 cycles below;
-  the cause is not found (listed misses).
+  cycle below the model's, and in some runs its first rejoined frame 2 to 16
+  cycles below; the cause is not found (listed misses).
 * In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
   about 10 us later; the model frees that frame at the loss instead, so its
   later predictions name the frame before (listed miss).
