@@ -1315,10 +1315,10 @@ Once an output frame shows W2, the camera frame after W1, every line is a line s
 return. Let Lc be the camera line period, P = max(S, 30 lines) + BAND and k the first line of W1.
 
 - Case 1: W1 opens in mid-frame at most 13.9 us + 2 Lc after the return, or at the next frame
-  start at most 13.9 us + 32 Lc after it, and rule 2 claims it at the first decide with
-  phase(W1) >= P. Its start time is never later than its open, so the holding frames end by
-  W1's open + P + F: at most 1.72 + 7.92 + 33.33 = 43.0 ms at 24.75 frames/s and
-  1.44 + 2.04 + 33.33 = 36.8 ms at 29.7 frames/s.
+  start at most 32 Lc after it (1.72 ms at 24.75 frames/s, 1.44 ms at 29.7 frames/s), and rule 2
+  claims it at the first decide with phase(W1) >= P. Its start time is never later than its open,
+  so the holding frames end by W1's open + P + F: at most 1.72 + 7.92 + 33.33 = 43.0 ms at
+  24.75 frames/s and 1.44 + 2.04 + 33.33 = 36.8 ms at 29.7 frames/s.
 - Case 2: the switch comes within 34 output lines of the provisional close, at most 40.3 ms after
   the return (see the table above).
 - Case 3: a decide that claims W1 while W2 has started finds phase(W2) below P, and a decide that
