@@ -80,8 +80,8 @@ Figures below come from the runs named beside them; each run folder in
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | 20 of 28 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other eight are listed misses: two on the whole-frame hold time only, three on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank) and restart_bad_crc | `make sim-gate TB_JOBS=3`, commit c7f2d8a, seed 1 (41.6 min) |
-| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit c7f2d8a, seed 1 |
+| Testbench | 20 of 28 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other eight are listed misses: two on the whole-frame hold time only, three on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank) and restart_bad_crc | `make sim-gate TB_JOBS=3`, commit e362e46, seed 1 (31.4 min) |
+| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
