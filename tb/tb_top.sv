@@ -499,6 +499,7 @@ module tb #(
     host.read_register(16'(channel_base(c) + 16'h04), shown);
 
     checker_disturb(1 << c, now_ps(), 0);
+    checker_watch_lines(c);
     host.write_register(16'(channel_base(c)), 32'h0010_0A02);
     checker_channel_control(c, 0, 0, 1, GUARD_LINES, 16, now_ps());
     host.read_register(16'h000C, status);
@@ -618,6 +619,7 @@ module tb #(
 `include "cases_procamp.svh"
 `include "cases_ownership.svh"
 `include "cases_long.svh"
+`include "cases_loss.svh"
 
   // Run
 
@@ -669,6 +671,7 @@ module tb #(
       case_chase_25fps();
     if (case_name == "long")
       long_cameras();
+    plan_loss_cases(case_name);
     checker_disturb(8'hFF, 0, 1);
     camera_start = 8'hFF;
     if (case_name == "chase_parked" || case_name == "chase_slow")
@@ -729,6 +732,12 @@ module tb #(
       "loss_rejoin_loss_at_decision": case_loss_rejoin_loss_at_decision();
       "substitute_missing_line": case_substitute_missing_line();
       "long": case_long();
+      "loss_sweep": case_loss_sweep();
+      "loss_decide_go": case_loss_decide_go();
+      "rejoin_25fps": case_rejoin_25fps();
+      "provisional_last_line_lost": case_provisional_last_line_lost();
+      "hold_drop": case_hold_drop();
+      "output_enable": case_output_enable();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
