@@ -191,8 +191,9 @@ module camera_generator #(
     end
   endfunction
 
+  // The build runs without zero-delay scheduling, so a wait that rounds to 0 ps is skipped
   task automatic wait_until(input real t);
-    if (t > $realtime)
+    if (t - $realtime >= 0.0005)
       #(t - $realtime);
   endtask
 

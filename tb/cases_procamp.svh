@@ -155,7 +155,7 @@
     // Single writes of M00 on channel 5, closer to the frame start each frame
     foreach (before_ns[k]) begin
       next_frame_start(start_ns);
-      #(start_ns - before_ns[k] - lead_ns - $realtime);
+      wait_ns(start_ns - before_ns[k] - lead_ns - $realtime);
       amp_write(5, 0, (k % 2) ? 32'h300 : 32'h500);
       checker_info($sformatf("channel 5 M00 written with its last SCK edge %.1f ns before the frame_start cycle",
                              start_ns - amp_sck_rise_ns));

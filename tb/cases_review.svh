@@ -82,7 +82,7 @@
   endfunction
 
   task automatic wait_until_ns(input real t);
-    if (t > $realtime)
+    if (t - $realtime >= 0.0005)
       #(t - $realtime);
   endtask
 
