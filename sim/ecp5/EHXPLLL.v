@@ -184,6 +184,7 @@ module EHXPLLL (
                             input reg enabled);
     real vco_period;
     real offset;
+    real high;
     begin
       vco_period = input_period * VCO_RATIO;
       offset = phase * vco_period;
@@ -191,12 +192,15 @@ module EHXPLLL (
         offset = offset + divider * vco_period;
       if (offset > 0.0)
         #(offset);
+      // The high phase is cut to whole picoseconds and the low phase takes the rest, so that
+      // an odd period in picoseconds is kept rather than rounded up in both halves
       while (running) begin
         vco_period = input_period * VCO_RATIO;
+        high = $floor(divider * vco_period * 500.0 + 1.0e-6) / 1000.0;
         drive(index, enabled);
-        #(divider * vco_period / 2.0);
+        #(high);
         drive(index, 1'b0);
-        #(divider * vco_period / 2.0);
+        #(divider * vco_period - high);
       end
       drive(index, 1'b0);
     end
