@@ -2,7 +2,9 @@
 #include "genlock.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
+#include <cstdlib>
 
 namespace tbc_ref {
 
@@ -203,6 +205,68 @@ void GenlockModel::tick(uint32_t now) {
 std::vector<GenlockEvent> GenlockModel::take_events() {
   std::vector<GenlockEvent> result;
   result.swap(events_);
+  return result;
+}
+
+GenlockLoopResult run_genlock_loop(const GenlockLoopPlan& plan) {
+  GenlockModel genlock(plan.config);
+  GenlockLoopResult result;
+  const GenlockConfig& c = plan.config;
+  const int64_t frame_clocks = static_cast<int64_t>(c.out_line_clocks) * c.out_total_lines;
+  const double line_s = c.out_line_clocks / (plan.nominal_hz * (1.0 + plan.reference_ppm * 1e-6));
+
+  // Output clock phase in cycles since the start, advanced between reference pulses with the
+  // VCXO at the code of the last update
+  double cycles = 0;
+  double time_s = 0;
+  int64_t raster_origin = static_cast<int64_t>(std::llround(plan.raster_lead_clocks));
+  int64_t jam_line = -1;
+  int64_t jam_reference = 0;
+  for (int64_t line = 1;; line++) {
+    double pulse_s = line * line_s;
+    if (pulse_s > plan.seconds)
+      break;
+    double hz = plan.nominal_hz *
+                (1.0 + (plan.vcxo_ppm + (genlock.code() - 0x8000) / 32768.0 * plan.pull_ppm) * 1e-6);
+    cycles += (pulse_s - time_s) * hz;
+    time_s = pulse_s;
+
+    // Two synchronizer stages and the edge detect
+    int64_t detect = static_cast<int64_t>(cycles) + 2;
+    if (jam_line >= 0 && line >= jam_line) {
+      raster_origin = jam_reference;
+      genlock.jam_done();
+      jam_line = -1;
+    }
+    int64_t position = ((detect - raster_origin) % frame_clocks + frame_clocks) % frame_clocks;
+    genlock.pulse(static_cast<uint32_t>(detect), static_cast<int>(position / c.out_line_clocks),
+                  static_cast<int>(position % c.out_line_clocks), line % c.out_total_lines == 0);
+
+    for (const GenlockEvent& event : genlock.take_events()) {
+      if (event.kind == GenlockEvent::STATE && event.state == GenlockState::ACQUIRING && result.acquiring_s < 0)
+        result.acquiring_s = time_s;
+      if (event.kind == GenlockEvent::STATE && event.state == GenlockState::LOCKED) {
+        if (result.locked_s < 0)
+          result.locked_s = time_s;
+        result.settled_s = time_s;
+        result.lock_entries++;
+      }
+      if (event.kind == GenlockEvent::JAM) {
+        result.jams++;
+        jam_line = line + plan.active_lines;
+        jam_reference = detect;
+      }
+    }
+    if (result.acquiring_s >= 0 && !genlock.jam_pending()) {
+      int magnitude = std::abs(genlock.last_error());
+      result.peak_error = std::max(result.peak_error, magnitude);
+    }
+  }
+  if (genlock.state() != GenlockState::LOCKED)
+    result.settled_s = -1;
+  result.final_error = genlock.last_error();
+  result.final_code = genlock.code();
+  result.final_state = genlock.state();
   return result;
 }
 

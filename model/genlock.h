@@ -94,6 +94,34 @@ class GenlockModel {
   std::vector<GenlockEvent> events_;
 };
 
+// Closed loop of the model with a VCXO and a house reference, for lock times at any raster.
+// The VCXO follows each code at once, and a jam puts the raster on the reference frame
+// position at the reference's line active_lines after the jam request.
+struct GenlockLoopPlan {
+  GenlockConfig config;
+  int active_lines = 720;
+  double nominal_hz = 74.25e6;
+  double vcxo_ppm = 0;             // VCXO offset at mid-scale
+  double pull_ppm = 50;            // pull over half the DAC range
+  double reference_ppm = 0;        // reference offset against nominal
+  double raster_lead_clocks = 0;   // raster ahead of the reference at the start
+  double seconds = 4;
+};
+
+struct GenlockLoopResult {
+  double acquiring_s = -1;  // first entry into ACQUIRING
+  double locked_s = -1;     // first entry into LOCKED
+  double settled_s = -1;    // last entry into LOCKED, when the loop stays LOCKED to the end
+  int lock_entries = 0;
+  int peak_error = 0;       // largest |e| from the first entry on
+  int jams = 0;
+  int final_error = 0;
+  uint16_t final_code = 0x8000;
+  GenlockState final_state = GenlockState::NONE;
+};
+
+GenlockLoopResult run_genlock_loop(const GenlockLoopPlan& plan);
+
 }  // namespace tbc_ref
 
 #endif

@@ -1,4 +1,5 @@
 // Unit tests of the reference model against hand-worked figures of the specification
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -466,6 +467,46 @@ int main(int argc, char** argv) {
     r.equal("rejected pulses", genlock.rejected(), 2);
     r.equal("held code", genlock.code(), 32376);
     r.truth("still HOLDOVER", genlock.state() == GenlockState::HOLDOVER);
+  });
+
+  // Closed loop with the VCXO: the production constants on the full raster, 40 ppm between the
+  // VCXO and the reference, must stay LOCKED within the specification's 2.1 s of entering
+  // ACQUIRING, with a peak error near 0.46 df / wn = 435 cycles
+  run_test("genlock_lock_time_production", [](Result& r) {
+    GenlockLoopPlan plan;
+    plan.vcxo_ppm = 20;
+    plan.reference_ppm = -20;
+    plan.seconds = 4;
+    GenlockLoopResult result = run_genlock_loop(plan);
+    std::printf("    full raster: ACQUIRING at %.3f s, LOCKED from %.3f s (%d entries), peak error %d, code 0x%04x\n",
+                result.acquiring_s, result.settled_s, result.lock_entries, result.peak_error, result.final_code);
+    r.truth("ACQUIRING entered", result.acquiring_s >= 0);
+    r.truth("LOCKED at the end", result.settled_s >= 0);
+    r.within("lock time after ACQUIRING (ms)", std::llround((result.settled_s - result.acquiring_s) * 1000), 1, 2100);
+    r.within("peak phase error", result.peak_error, 390, 480);
+    // -40 ppm needs 26,214 codes below mid-scale, 0x8000 - 0x6666 = 0x1999 (6553), and the
+  // error still rings by a few codes at 4 s
+    r.within("final code", result.final_code, 0x1999 - 16, 0x1999 + 16);
+  });
+
+  // The same loop on the reduced raster with KI / 2^I_SHIFT scaled by 300 / 3300 (185 / 2^19):
+  // the same peak error and a lock time inside the same 2.1 s
+  run_test("genlock_lock_time_reduced_scaled", [](Result& r) {
+    GenlockLoopPlan plan;
+    plan.config.out_line_clocks = 300;
+    plan.config.out_total_lines = 30;
+    plan.config.ki = 185;
+    plan.config.i_shift = 19;
+    plan.active_lines = 24;
+    plan.vcxo_ppm = 20;
+    plan.reference_ppm = -20;
+    plan.seconds = 4;
+    GenlockLoopResult result = run_genlock_loop(plan);
+    std::printf("    reduced raster: ACQUIRING at %.4f s, LOCKED from %.3f s (%d entries), peak error %d\n",
+                result.acquiring_s, result.settled_s, result.lock_entries, result.peak_error);
+    r.truth("LOCKED at the end", result.settled_s >= 0);
+    r.within("lock time after ACQUIRING (ms)", std::llround((result.settled_s - result.acquiring_s) * 1000), 1, 2100);
+    r.within("peak phase error", result.peak_error, 390, 480);
   });
 
   // Channel scenarios
