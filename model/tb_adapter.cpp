@@ -73,6 +73,10 @@ class TbChannel : public tbc_model::ChannelModel {
   tbc_ref::CameraSynth synth_;
   double out_period_ps_;
   Ps last_decide_ps_ = 0;
+  // out_clk follows the genlock loop, so its period is taken from the last two decides
+  bool have_decide_ = false;
+  Ps previous_decide_time_ = 0;
+  uint64_t previous_decide_cycle_ = 0;
   // The raster restarted after an output reset. Its first decide is anchored by the raster lines
   // themselves, because the channel takes the new cycle count only when it reaches the release.
   bool raster_restarted_ = false;
@@ -287,6 +291,12 @@ Ps TbChannel::decide_start(const tbc_model::Decide& event) {
 
 void TbChannel::push_raster(const tbc_model::Decide& event) {
   const tbc_ref::Raster& r = config_.raster;
+  if (have_decide_ && !raster_restarted_ && event.out_cycle > previous_decide_cycle_)
+    out_period_ps_ = static_cast<double>(event.time_ps - previous_decide_time_) /
+                     static_cast<double>(event.out_cycle - previous_decide_cycle_);
+  have_decide_ = true;
+  previous_decide_time_ = event.time_ps;
+  previous_decide_cycle_ = event.out_cycle;
   Ps decide_ps = decide_start(event);
   last_decide_ps_ = decide_ps;
   if (raster_restarted_) {

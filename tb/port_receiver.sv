@@ -41,6 +41,12 @@ module port_receiver #(
   bit          segment_good;
   longint      sav_ps;
   longint      payload_ps;
+  // Genlock jam: a stretched last active line and added blanking lines, each allowed only
+  // while the genlock checks know of a jam that the port has not yet shown
+  bit          stretch_possible;
+  int          stretch_bytes;
+  int          extensions_seen;
+
   // Planted faults for the testbench self-test
   string       fault = "";
   int          faults_planted;
@@ -65,8 +71,15 @@ module port_receiver #(
     if (code == 8'h9D) begin
       active_line = 1'b1;
       if (active_run == 0) begin
-        if (blank_run_whole && blank_run != OUT_TOTAL_LINES - ACTIVE_LINES)
-          format_error($sformatf("%0d blanking lines between frames", blank_run));
+        if (blank_run_whole && blank_run != OUT_TOTAL_LINES - ACTIVE_LINES) begin
+          if (blank_run > OUT_TOTAL_LINES - ACTIVE_LINES && blank_run < 2 * OUT_TOTAL_LINES - ACTIVE_LINES
+              && genlock_jams_done() > extensions_seen) begin
+            extensions_seen = genlock_jams_done();
+            checker_info($sformatf("port %0d: %0d blanking lines after a jam", PORT, blank_run));
+          end else begin
+            format_error($sformatf("%0d blanking lines between frames", blank_run));
+          end
+        end
         active_run_whole = blank_run > 0;
         frame_tracked = active_run_whole;
         frame_line = 0;
@@ -194,7 +207,25 @@ module port_receiver #(
       return;
     end
 
+    if (offset == 0 && stretch_possible && value != 8'hFF) begin
+      expect_byte(value, fill_byte(LINE_BYTES + stretch_bytes), "stretched line fill");
+      stretch_bytes++;
+      return;
+    end
+    // A line that does not start where it must is reported once, and the parse waits for the
+    // next line code, so that one misplaced line does not fail every byte after it
+    if (offset == 0 && value != 8'hFF) begin
+      format_error($sformatf("line EAV at line offset 0: 0x%02h, expected 0xff; parse restarted", value));
+      synced = 1'b0;
+      history = '{default: 8'h00};
+      checker_out_resync(PORT, now_ps());
+      return;
+    end
     if (offset == 0) begin
+      if (stretch_bytes > 0)
+        checker_info($sformatf("port %0d: last active line stretched by %0d bytes", PORT, stretch_bytes));
+      stretch_possible = 1'b0;
+      stretch_bytes = 0;
       line_start_ps = now_ps();
       segment_good = 1'b1;
     end
@@ -211,6 +242,8 @@ module port_receiver #(
 
     if (offset == LINE_BYTES - 1) begin
       offset = 0;
+      stretch_possible = active_line && active_run == ACTIVE_LINES
+                         && (genlock_jam_open() || genlock_jams_done() > extensions_seen);
       if (frame_tracked)
         frame_line++;
       checker_pass("port format", 1);
@@ -234,6 +267,9 @@ module port_receiver #(
     if (PORT == 0)
       void'($value$plusargs("port_trace_bytes=%d", trace_bytes));
     faults_planted = 0;
+    stretch_possible = 1'b0;
+    stretch_bytes = 0;
+    extensions_seen = 0;
     synced = 1'b0;
     offset = 0;
     last_edge = 0.0;
