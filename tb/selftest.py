@@ -12,6 +12,10 @@ FAULTS = {
     "tcsm": "hyperram protocol",
     "gate": "read gate",
     "queue": "input queue",
+    "dac_bit": "genlock dac",
+    "dac_frame": "dac frames",
+    "genlock_state": "genlock state",
+    "raster": "raster frames",
 }
 
 
@@ -44,7 +48,7 @@ def main():
     for fault, check in FAULTS.items():
         counts = failures(args.binary, args.logs, fault)
         caught = check in counts and counts[check] > baseline.get(check, 0)
-        print("fault %-8s %-18s %d failures against %d without it: %s"
+        print("fault %-13s %-18s %d failures against %d without it: %s"
               % (fault, check, counts.get(check, 0), baseline.get(check, 0), "caught" if caught else "MISSED"))
         missed += not caught
     print("%d passed, %d failed" % (len(FAULTS) - missed, missed))

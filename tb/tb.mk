@@ -3,8 +3,10 @@ TB_DIR := build/tb
 TB_JOBS ?= 4
 TB_SEED ?= 1
 TB_PLUSARGS ?=
-TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv tb/tb_top.sv
+TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv \
+  tb/reference_generator.sv tb/vcxo_model.sv tb/tb_top.sv
 TB_CPP := tb/checker.cpp tb/pattern.cpp tb/verilator_glue.cpp
+TB_CPP += tb/genlock_checks.cpp
 TB_RTL := $(wildcard sim/ecp5/*.v) $(wildcard rtl/*/*.sv)
 
 # Reference model, built for the testbench into its own folder. Verilator runs the C++
@@ -15,7 +17,7 @@ include model/model.mk
 TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
 TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
-  tb/tb.mk model/model.mk
+  tb/tb.mk model/model.mk $(wildcard tb/cases_*.svh)
 TB_VERILATOR := verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb"

@@ -65,6 +65,27 @@ package tb_dpi;
   import "DPI-C" function int checker_finish(input longint t);
   import "DPI-C" function int tb_rtl_error_count();
 
+  // Genlock checks (genlock_checks.cpp)
+  import "DPI-C" function void genlock_check_init(input int out_line_clocks, input int out_total_lines);
+  import "DPI-C" function void genlock_check_reset(input int asserted, input longint t);
+  import "DPI-C" function void genlock_check_config(input int control, input int window, input int manual);
+  import "DPI-C" function void genlock_check_cycle(input int now, input int v, input int h, input int line_pulse,
+                                                   input int frame_level);
+  import "DPI-C" function void genlock_check_state(input int rtl_state, input int now);
+  import "DPI-C" function void genlock_check_jam_request(input int now);
+  import "DPI-C" function void genlock_check_jam_done(input int now);
+  import "DPI-C" function void genlock_check_frame_start(input int now);
+  import "DPI-C" function void genlock_check_dac(input int code, input longint t);
+  import "DPI-C" function int genlock_expected_irq(input int clear);
+  import "DPI-C" function int genlock_model_state();
+  import "DPI-C" function int genlock_model_code();
+  import "DPI-C" function int genlock_model_rejected();
+  import "DPI-C" function int genlock_model_error();
+  import "DPI-C" function int genlock_extended_frames();
+  import "DPI-C" function int genlock_jams_done();
+  import "DPI-C" function int genlock_jam_open();
+  import "DPI-C" function void genlock_check_finish();
+
   // Simulation time in picoseconds (every testbench file runs at 1 ns / 1 ps)
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);

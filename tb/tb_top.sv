@@ -39,7 +39,7 @@ module tb #(
 
   // Board clocks and reset
   logic osc_50m = 1'b0;
-  logic vcxo_clk = 1'b0;
+  logic vcxo_clk;
   logic vcxo_run = 1'b1;
   logic rst_n = 1'b1;
 
@@ -48,14 +48,6 @@ module tb #(
   initial #10.0 rst_n = 1'b0;
 
   always #10.0 osc_50m = !osc_50m;
-
-  always begin
-    #(OUT_PERIOD_NS / 2.0);
-    if (vcxo_run)
-      vcxo_clk = !vcxo_clk;
-    else
-      vcxo_clk = 1'b0;
-  end
 
   // Pins
   logic [7:0]  cam_clk;
@@ -75,6 +67,8 @@ module tb #(
   logic        spi_mosi;
   wire         spi_miso;
   logic        irq_n;
+  logic        ref_a_line;
+  logic        ref_a_frame;
 
   tbc_top #(
     .ACTIVE_WORDS(ACTIVE_WORDS), .ACTIVE_LINES(ACTIVE_LINES), .FIRST_ACTIVE_LN(FIRST_ACTIVE_LN),
@@ -86,8 +80,81 @@ module tb #(
     .hr_dq, .hr_rwds, .hr_cs_n, .hr_ck, .hr_reset_n,
     .out_data, .out_clk_fwd, .vcxo_clk, .dac_sclk, .dac_sync_n, .dac_din,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n,
-    .ref_a_line(1'b0), .ref_a_frame(1'b0), .ref_b_line(1'b0), .ref_b_frame(1'b0)
+    .ref_a_line, .ref_a_frame, .ref_b_line(1'b0), .ref_b_frame(1'b0)
   );
+
+  // VCXO steered through the DAC pins, and house reference A (reference B stays idle)
+  vcxo_model vcxo (
+    .run(vcxo_run), .output_reset(dut.out_rst), .dac_sclk, .dac_sync_n, .dac_din, .vcxo_clk
+  );
+
+  reference_generator #(.OUT_LINE_CLOCKS(OUT_LINE_CLOCKS), .OUT_TOTAL_LINES(OUT_TOTAL_LINES)) reference (
+    .sample_clock(dut.out_clk), .ref_line(ref_a_line), .ref_frame(ref_a_frame)
+  );
+
+  // The reference starts with its frame pulse detected reference_offset_clocks after the
+  // raster's second frame start, so that the raster is that many cycles ahead of it
+  real reference_offset_clocks = 0.0;
+
+  initial begin
+    @(negedge dut.out_rst);
+    reference.start($realtime + (OUT_TOTAL_LINES * OUT_LINE_CLOCKS - 0.5 + reference_offset_clocks) * 13.468);
+
+    // A later output reset restarts the raster at a new phase, and the reference is moved with
+    // it, so that a case about the reset sees no jam. The genlock cases test the jam.
+    forever begin
+      @(negedge dut.out_rst);
+      reference.restart($realtime + (OUT_TOTAL_LINES * OUT_LINE_CLOCKS - 0.5 + reference_offset_clocks) * 13.468);
+    end
+  end
+
+  // Genlock monitor: the testbench's own copy of the reference synchronizer and edge detect,
+  // with the raster position and loop settings of the same cycle, for the model's genlock loop
+  logic [1:0]  reference_line_sync = '0;
+  logic [1:0]  reference_frame_sync = '0;
+  logic        reference_line_last = 1'b1;
+  logic [1:0]  genlock_state_seen = '0;
+  logic [56:0] genlock_settings_seen = '0;
+
+  // Self-test faults: state changes reported 20 cycles late, frame starts one cycle late
+  int          state_delay = 0;
+  int          frame_delay = 0;
+
+  initial begin
+    if ($test$plusargs("tb_fault=genlock_state"))
+      state_delay = 20;
+    if ($test$plusargs("tb_fault=raster"))
+      frame_delay = 1;
+  end
+
+  always @(posedge dut.out_clk) begin
+    if (!dut.out_rst) begin
+      if ({dut.out_genlock_control, dut.out_genlock_window, dut.out_dac_manual} != genlock_settings_seen) begin
+        genlock_settings_seen = {dut.out_genlock_control, dut.out_genlock_window, dut.out_dac_manual};
+        genlock_check_config(int'(dut.out_genlock_control), int'(dut.out_genlock_window), int'(dut.out_dac_manual));
+      end
+      if (dut.jam_done)
+        genlock_check_jam_done(int'(dut.now));
+      genlock_check_cycle(int'(dut.now), int'(dut.line_count), int'(dut.clock_count),
+                          int'(reference_line_sync[1] && !reference_line_last), int'(reference_frame_sync[1]));
+      if (dut.jam_valid)
+        genlock_check_jam_request(int'(dut.now));
+      if (dut.frame_start)
+        genlock_check_frame_start(int'(dut.now) + ($realtime > 300000.0 ? frame_delay : 0));
+    end
+    if (dut.out_rst) begin
+      genlock_state_seen = '0;
+    end else if (dut.reference_state != genlock_state_seen) begin
+      genlock_state_seen = dut.reference_state;
+      genlock_check_state(int'(dut.reference_state), int'(dut.now) + state_delay);
+    end
+    reference_line_sync <= {reference_line_sync[0], ref_a_line};
+    reference_frame_sync <= {reference_frame_sync[0], ref_a_frame};
+    reference_line_last <= dut.out_rst ? 1'b1 : reference_line_sync[1];
+  end
+
+  always @(dut.out_rst)
+    genlock_check_reset(int'(dut.out_rst), now_ps());
 
   // Cameras, memories and ports
   logic [CHANNELS-1:0] camera_start = '0;
@@ -612,6 +679,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+  `include "cases_genlock.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -626,6 +695,7 @@ module tb #(
     #(limit_ns);
     if (!early)
       checker_error("run time", $sformatf("case still running after %.0f us", limit_ns / 1000.0));
+    genlock_check_finish();
     void'(checker_finish(now_ps()));
     $finish;
   end
@@ -651,6 +721,8 @@ module tb #(
     checker_set_case(case_name);
     checker_verbose(int'($test$plusargs("verbose")));
     checker_info($sformatf("case %s, seed %0d", case_name, seed));
+    genlock_check_init(OUT_LINE_CLOCKS, OUT_TOTAL_LINES);
+    genlock_plan();
     for (int c = 0; c < CHANNELS; c++)
       camera_resume_line[c] = 1;
 
@@ -693,6 +765,12 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "genlock_acquire_ahead": case_genlock_acquire();
+      "genlock_acquire_behind": case_genlock_acquire();
+      "genlock_holdover": case_genlock_holdover();
+      "genlock_glitches": case_genlock_glitches();
+      "genlock_return_late": case_genlock_return();
+      "genlock_return_early": case_genlock_return();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
@@ -710,6 +788,7 @@ module tb #(
       checker_error("rtl assertions", $sformatf("%0d assertion failures in the RTL", tb_rtl_error_count()));
     else
       checker_pass("rtl assertions", 1);
+    genlock_check_finish();
     void'(checker_finish(now_ps()));
     $finish;
   end
