@@ -797,6 +797,40 @@ in proportion to 1 / wn. The DAC code starts at 0x8000 after the output reset an
 DAC's three-wire SPI (``doc/interface.rst``) once per accepted line pulse. The host can freeze the
 loop or drive the DAC from DAC_MANUAL.
 
+Gains on a reduced raster
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The raster enters the loop through G, which grows with OUT_LINE_CLOCKS, and through the line
+rate fs = 74.25 MHz / OUT_LINE_CLOCKS. The proportional path depends on G x fs, in which the line
+length cancels, and the integral path on G x fs^2, which falls as the line grows longer:
+
+    2 zeta wn = G x kp x fs = 1.53 x 10^-9 x 74.25 MHz x kp
+    wn^2 = G x ki x fs^2 = 1.53 x 10^-9 x (74.25 MHz)^2 x ki / OUT_LINE_CLOCKS
+
+A raster with other line lengths therefore keeps the production loop, with the same wn and zeta in
+seconds, when KP and P_SHIFT stay and ki = KI / 2^I_SHIFT is scaled by OUT_LINE_CLOCKS / 3300. We
+take I_SHIFT as 16 plus the number of doublings that bring 254 x OUT_LINE_CLOCKS / 3300 to 128 or
+more, and KI as that value rounded. For the CI raster of 300 clocks, 254 x 300 / 3300 = 23.09
+doubles three times to 184.7, so KI = 185 and I_SHIFT = 19, and GENLOCK_CONTROL = 0x13B99D25
+(ki = 3.529 x 10^-4, 0.15 % above the exact scale). With G = 300 x 1.53 x 10^-9 = 4.58 x 10^-7
+and fs = 247,500 Hz:
+
+    2 zeta wn = 4.58 x 10^-7 x 39.25 x 247,500 = 4.45 (s^-1), against 4.44 at full size
+    wn^2 = 4.58 x 10^-7 x 3.529 x 10^-4 x 247,500^2 = 9.90 (s^-2), against 9.88
+
+The lock time stays in seconds and cannot be scaled to the raster's frames. The pull range is a
+fixed +-50 ppm, so the VCXO moves the raster by at most 3712 cycles per second, 0.45 cycles in a
+CI frame of 121.2 us, and even the largest proportional gain (KP = 255, P_SHIFT = 0) decays an
+error with at most G x kp x fs / 2 = 14.4 s^-1, a time constant of 570 CI frames. A CI case
+therefore sees LOCKED, which is a phase criterion, within a few frames only when the error starts
+small: after a jam, or from a start within a cycle or two, with the reference at most 25 ppm off,
+which moves the error by at most 0.23 cycles a frame. The lock time from a frequency offset comes
+from the model with the VCXO in the loop (``make model-test``, tests genlock_lock_time_production
+and genlock_lock_time_reduced_scaled, commit fddfcfa). With the VCXO 40 ppm from the reference
+and the raster in phase at the start, the production constants at full size are LOCKED for good
+1.43 s after entering ACQUIRING, inside the 2.1 s above, with a peak error of 433 cycles against
+the estimate of 435, and the CI raster with the scaled gains 1.31 s after, with a peak of 431.
+
 
 Frame aligner
 -------------

@@ -47,9 +47,9 @@ planted bad cases; the flow settings check and the listed-miss gate's planted
 runs; the routed-check self-tests; the model's unit tests; synthesis of the
 whole design (`synth_ecp5` with `read_slang`), the per-unit LUT, block RAM and
 multiplier trace against the budget, and the nextpnr-ecp5 packer with the
-global-clock check; the 22 reduced-raster testbench cases with the model as
+global-clock check; the 28 reduced-raster testbench cases with the model as
 scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
-in Icarus with its planted fault; and five planted RTL, pin and flow faults,
+in Icarus with its planted fault; and six planted RTL, pin and flow faults,
 each of which must be caught.
 
 Other targets:
@@ -109,7 +109,7 @@ Figures below come from the runs named beside them; each run folder in
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
 | Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
-| Genlock loop in the testbench | reference inputs tied low; the loop has its own unit bench only |
+| Genlock loop in the testbench | closed through the reference and DAC pins in every case, with every DAC word and state change compared with the model; the jam stretches the last added blanking line instead of the last active line, so genlock_return_late and genlock_return_early fail port format (listed misses, see Known issues); the channels are not checked under a pull of more than about 1 ppm (tb/README.rst, Genlock) |
 | Second house reference with failover | next release; reference B's pins are placed |
 
 ## Known issues
@@ -131,6 +131,15 @@ given there and printed by CI. Others:
   and 3 only.
 * The event counters take up to 15 events (code counters) or 3 (others) per
   1.5 us scan; a larger burst loses 16 or 4 events at once.
+* A jam whose extension is not a whole number of lines stretches the last
+  added blanking line, where the interface and the specification stretch the
+  last active line and add whole blanking lines after it: output_timing adds
+  the blanking lines first and stretches the line in which the target raster
+  enters its last active line. genlock_return_late and genlock_return_early
+  fail port format on it.
+* The reference model of the channels takes out_clk at exactly 13,468 ps, and
+  a pull of a few tenths of a ppm moves some of its latency forecasts by one
+  cycle, so the testbench cases keep the VCXO near mid-scale.
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
   synchronizers, so a read in the cycle of a state change can return a mixed
   code.
