@@ -24,8 +24,8 @@ module vcxo_model #(
   int          frames = 0;
   int          aborted = 0;
 
-  // Self-test faults: the third frame's code LSB (dac_bit) or a control bit (dac_frame) read
-  // inverted
+  // Self-test faults: the code LSB of the third frame (dac_bit), or a control bit from the third
+  // frame on (dac_frame), read inverted
   string       fault = "";
 
   initial void'($value$plusargs("tb_fault=%s", fault));
