@@ -332,13 +332,14 @@ void Checker::out_resync(int port, int64_t t) {
     channels_[2 * port + slot].frame = OutputFrame();
 }
 
-// Predictions are kept by the output frame they are for. A decide less than a frame after the
-// previous one comes after an output reset, which restarts the cycle count and the frame
-// numbers, so every older prediction is dropped then. A genlock jam only delays a decide.
+// Predictions are kept by the output frame they are for. A decide whose cycle does not
+// follow the previous one comes after an output reset, which restarts the frame numbers,
+// so every older prediction is dropped then. A genlock jam only delays the next decide.
 void Checker::out_decide(int64_t t, uint64_t cycle, int next_out_frame) {
   now_ps_ = t;
-  bool after_reset = have_decide_ && cycle < last_decide_cycle_ + static_cast<uint64_t>(out_total_lines_) *
-                                                                      static_cast<uint64_t>(out_line_clocks_);
+  uint64_t due = last_decide_cycle_ + static_cast<uint64_t>(out_total_lines_) * static_cast<uint64_t>(out_line_clocks_);
+  bool after_reset = have_decide_ && cycle != due && !(late_decide_ && cycle > due);
+  late_decide_ = false;
   have_decide_ = true;
   last_decide_cycle_ = cycle;
   for (Channel& ch : channels_) {

@@ -179,6 +179,8 @@ class Checker {
   }
   void watch_loss(int camera) { channels_[camera].loss.enabled = true; }
   void control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t);
+  // A genlock jam was requested: the next decide comes late, after the extended blanking
+  void expect_late_decide() { late_decide_ = true; }
   void memory_reset(bool asserted, int64_t t);
   void output_reset(bool asserted, int64_t t);
 
@@ -221,6 +223,7 @@ class Checker {
   int64_t now_ps_ = 0;
   bool have_decide_ = false;
   uint64_t last_decide_cycle_ = 0;
+  bool late_decide_ = false;
   int64_t memory_reset_ps_ = -1;
   Channel channels_[CHANNELS];
   std::vector<uint8_t> payload_[PORTS][2];

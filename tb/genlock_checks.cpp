@@ -236,6 +236,7 @@ void genlock_check_state(int rtl_state, int now) {
 }
 
 void genlock_check_jam_request(int now) {
+  tb::checker().expect_late_decide();
   state.rtl_jams.push_back({static_cast<uint32_t>(now), 0});
   state.match_jams();
 }
