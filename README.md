@@ -82,7 +82,7 @@ Figures below come from the runs named beside them; each run folder in
 |---|---|---|
 | Testbench | 19 of 22 reduced-raster cases pass; every output frame's seq, flags and latency and every line's source and SUBSTITUTED flag agree with the bit-exact model in all 22; the other three are listed misses | `make sim`, commit 361ae4d, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
-| Genlock loop in the testbench | steady, genlock_acquire_ahead, genlock_acquire_behind, genlock_holdover and genlock_glitches pass with every DAC word, state change and jam agreeing with the model's genlock loop; the two return cases are listed misses (Known issues) | `tb/run_cases.py` on the CI list, commit ab7353c, seed 1 |
+| Genlock loop in the testbench | 23 of the 28 cases pass with the live reference, the 19 older ones as before; every DAC word, state change and jam agrees with the model's genlock loop in every case; the five failures are listed misses, the two new ones genlock_return_late and genlock_return_early (Known issues); `tests/known_misses.txt` gate passes | `tb/run_cases.py` with the CI list, seed 1, in three parts: steady to reset_memory on a build of commit ab7353c, the rest on commit 8b53215 (which changes only the checker's rule for a late decide) |
 | Genlock lock time | production constants LOCKED for good 1.43 s after entering ACQUIRING with the VCXO 40 ppm from the reference (specification 2.1 s), peak error 433 cycles (estimate 435) | `make model-test`, commit fddfcfa |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
@@ -111,7 +111,7 @@ Figures below come from the runs named beside them; each run folder in
 | Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
 | Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
 | Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
-| Genlock loop in the testbench | closed through the reference and DAC pins in every case, with every DAC word and state change compared with the model; the jam stretches the last added blanking line instead of the last active line, so genlock_return_late and genlock_return_early fail port format (listed misses, see Known issues); the channels are not checked under a pull of more than about 1 ppm (tb/README.rst, Genlock). The 28 cases have not been run together on one commit: the 22 older ones were run with the live reference on a working tree before ab7353c (18 pass, the 3 listed misses fail, and reset_output failed on a jam until the reference was moved with the raster after an output reset, after which it passed on its own) |
+| Genlock loop in the testbench | closed through the reference and DAC pins in every case, with every DAC word and state change compared with the model; the jam stretches the last added blanking line instead of the last active line, so genlock_return_late and genlock_return_early fail port format (listed misses, see Known issues); the channels are not checked under a pull of more than about 1 ppm (tb/README.rst, Genlock). Before the reference was moved with the raster after an output reset, reset_output failed port format on the jam that follows it |
 | Second house reference with failover | next release; reference B's pins are placed |
 
 ## Known issues
