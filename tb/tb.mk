@@ -3,8 +3,10 @@ TB_DIR := build/tb
 TB_JOBS ?= 4
 TB_SEED ?= 1
 TB_PLUSARGS ?=
-TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv tb/tb_top.sv
+TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv \
+  tb/reference_generator.sv tb/vcxo_model.sv tb/tb_top.sv
 TB_CPP := tb/checker.cpp tb/pattern.cpp tb/verilator_glue.cpp
+TB_CPP += tb/genlock_checks.cpp
 TB_RTL := $(wildcard sim/ecp5/*.v) $(wildcard rtl/*/*.sv)
 
 # Reference model, built for the testbench into its own folder. Verilator runs the C++
