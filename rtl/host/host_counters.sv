@@ -159,6 +159,7 @@ module host_counters #(
   logic [3:0]  arrived_a;
   logic [1:0]  arrived_b;
   logic [3:0]  pending_a;
+  logic [1:0]  pending_b;
   logic [2:0]  high_addend;
   logic [16:0] low_sum;
   logic [15:0] high_sum;
@@ -184,7 +185,8 @@ module host_counters #(
     arrived_b   = 2'(johnson_count(gathered_b, 1'b0));
     pending_a   = update_bursty ? arrived_a - word[3:0] : {2'b0, arrived_a[1:0] - word[1:0]};
     low_sum     = {1'b0, word[15:0]} + 17'(pending_a);
-    high_addend = 3'(arrived_b - word[33:32]) + 3'(low_sum[16]);
+    pending_b   = arrived_b - word[33:32];
+    high_addend = 3'(pending_b) + 3'(low_sum[16]);
     high_sum    = word[31:16] + 16'(high_addend);
   end
 
