@@ -217,6 +217,8 @@ void Checker::memory_reset(bool asserted, int64_t t) {
 
 void Checker::output_reset(bool asserted, int64_t t) {
   now_ps_ = t;
+  if (asserted)
+    host_output_reset();
   for (Channel& ch : channels_)
     if (ch.model)
       ch.model->output_reset({t, asserted});
@@ -299,6 +301,15 @@ std::string Checker::identify(int channel, const std::vector<uint8_t>& payload) 
     }
   }
   return "no recent camera line";
+}
+
+std::vector<uint32_t> Checker::predicted_latencies(int c, int out_frame) const {
+  std::vector<uint32_t> latencies;
+  auto found = channels_[c].predictions.find(out_frame & 0xFFFF);
+  if (found != channels_[c].predictions.end() && found->second.prediction.valid)
+    for (const tbc_model::Outcome& outcome : found->second.prediction.outcomes)
+      latencies.push_back(outcome.latency_cycles);
+  return latencies;
 }
 
 int64_t Checker::map_seq(int channel, int seq) const {
@@ -625,8 +636,11 @@ void Checker::close_output_frame(int c) {
   // REPEAT and DROP against the frames shown
   // REPEAT and DROP count in the writer's numbering, so a renumbering between the two frames
   // (a new anchor) leaves them unchecked
-  if (frame.shown >= 0 && ch.previous_shown >= 0 && ch.previous_shown_out_frame == ((frame.out_frame - 1) & 0xFFFF)
-      && !holding && !frame.shown_mixed && ch.previous_anchors == ch.anchors) {
+  bool comparable = frame.shown >= 0 && ch.previous_shown >= 0 &&
+                    ch.previous_shown_out_frame == ((frame.out_frame - 1) & 0xFFFF) && !holding &&
+                    !frame.shown_mixed && ch.previous_anchors == ch.anchors;
+  host_output_frame(c, frame, ch.previous_shown, comparable);
+  if (comparable) {
     check("repeat and drop flags").required = false;
     bool repeat = frame.shown == ch.previous_shown;
     bool drop = frame.shown > ch.previous_shown + 1;

@@ -196,6 +196,12 @@ class Checker {
     return found == checks_.end() ? 0 : found->second.passed;
   }
 
+  // Read access for the host checks
+  const std::map<uint32_t, CameraFrame>& camera_frames(int c) const { return channels_[c].frames; }
+  std::vector<uint32_t> predicted_latencies(int c, int out_frame) const;
+  double out_clock_ps() const { return out_clock_ps_; }
+  int active_lines() const { return active_lines_; }
+
  private:
   Check& check(const std::string& name);
   bool expected_line(int channel, uint32_t frame, int line, std::vector<uint8_t>& out);
@@ -229,6 +235,10 @@ class Checker {
 };
 
 Checker& checker();
+
+// Host checks (host_checks.cpp): every output frame as it closes, and output resets
+void host_output_frame(int channel, const OutputFrame& frame, int64_t previous_shown, bool comparable);
+void host_output_reset();
 
 }  // namespace tb
 

@@ -5,6 +5,7 @@ TB_SEED ?= 1
 TB_PLUSARGS ?=
 TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv tb/tb_top.sv
 TB_CPP := tb/checker.cpp tb/pattern.cpp tb/verilator_glue.cpp
+TB_CPP += tb/host_checks.cpp
 TB_RTL := $(wildcard sim/ecp5/*.v) $(wildcard rtl/*/*.sv)
 
 # Reference model, built for the testbench into its own folder. Verilator runs the C++
@@ -14,7 +15,7 @@ MODEL_BUILD := $(TB_DIR)/model
 include model/model.mk
 TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
-TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h \
+TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h $(wildcard tb/*.svh) \
   tb/tb.mk model/model.mk
 TB_VERILATOR := verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
@@ -64,7 +65,7 @@ $(TB_DIR)/trace/Vtb: $(TB_DEPENDS)
 # runs with one planted fault each, every one of which must add failures to its own check
 tb-selftest: tb-build
 	mkdir -p $(TB_DIR)/selftest
-	g++ -O1 -std=c++17 -Itb tb/checker_selftest.cpp tb/checker.cpp tb/pattern.cpp -o $(TB_DIR)/selftest/checker_selftest
+	g++ -O1 -std=c++17 -Itb tb/checker_selftest.cpp tb/checker.cpp tb/host_checks.cpp tb/pattern.cpp -o $(TB_DIR)/selftest/checker_selftest
 	$(TB_DIR)/selftest/checker_selftest > $(TB_DIR)/selftest/checker.log
 	grep -E "caught|accepted|MISSED" $(TB_DIR)/selftest/checker.log
 	tail -1 $(TB_DIR)/selftest/checker.log

@@ -65,6 +65,17 @@ package tb_dpi;
   import "DPI-C" function int checker_finish(input longint t);
   import "DPI-C" function int tb_rtl_error_count();
 
+  // Host block checks (host_checks.cpp)
+  import "DPI-C" function void host_checks_fault(input int on);
+  import "DPI-C" function int host_frame_starts(input int camera, input longint t0, input longint t1);
+  import "DPI-C" function void host_latency_read(input int channel, input int out_frame, input int value);
+  import "DPI-C" function void host_frame_counts(input int channel, input int first, input int last,
+                                                 input int dropped, input int repeated, input int substituted);
+  import "DPI-C" function void host_log_expect(input int camera, input int frame, input int flags);
+  import "DPI-C" function int host_log_record(input int camera, input int data0, input int data1, input int data2,
+                                              input longint zero_ps, input int first_frame);
+  import "DPI-C" function void host_checks_finish();
+
   // Simulation time in picoseconds (every testbench file runs at 1 ns / 1 ps)
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);

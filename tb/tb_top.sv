@@ -75,6 +75,8 @@ module tb #(
   logic        spi_mosi;
   wire         spi_miso;
   logic        irq_n;
+  logic        ref_a_line = 1'b0;
+  logic        ref_a_frame = 1'b0;
 
   tbc_top #(
     .ACTIVE_WORDS(ACTIVE_WORDS), .ACTIVE_LINES(ACTIVE_LINES), .FIRST_ACTIVE_LN(FIRST_ACTIVE_LN),
@@ -86,7 +88,7 @@ module tb #(
     .hr_dq, .hr_rwds, .hr_cs_n, .hr_ck, .hr_reset_n,
     .out_data, .out_clk_fwd, .vcxo_clk, .dac_sclk, .dac_sync_n, .dac_din,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n,
-    .ref_a_line(1'b0), .ref_a_frame(1'b0), .ref_b_line(1'b0), .ref_b_frame(1'b0)
+    .ref_a_line, .ref_a_frame, .ref_b_line(1'b0), .ref_b_frame(1'b0)
   );
 
   // Cameras, memories and ports
@@ -612,6 +614,8 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+  `include "cases_host.svh"
+
   // Run
 
   // Run length limit: +stop_us ends a run early for debugging, and no case may run past
@@ -693,6 +697,16 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+      "registers": case_registers();
+      "channel_registers": case_channel_registers();
+      "counters": case_counters();
+      "interrupts": case_interrupts();
+      "soft_reset_interrupts": case_soft_reset_interrupts();
+      "loss_chased_frame": case_loss_chased_frame();
+      "pll_lock": case_pll_lock();
+      "memory_reset_at_burst": case_memory_reset_at_burst();
+      "latency_read": case_latency_read();
+      "timing_log": case_timing_log();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
