@@ -8,7 +8,7 @@ RTL_FILES := $(shell cat flow/rtl.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
 LINT_WAIVERS := -Wno-PROCASSINIT -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD -Irtl/output
 
-.PHONY: ci lint pins flowcheck routed-test model-gate sim-gate sim-quick faults synth pack model pnr clean coverage
+.PHONY: ci lint pins flowcheck routed-test model-gate sim-gate sim-quick sim-host faults synth pack model pnr clean coverage
 
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint pins flowcheck routed-test model-gate pack sim-gate fourstate faults
@@ -74,6 +74,11 @@ coverage: tb-coverage
 sim-quick: tb-build
 	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \
 	  --logs $(TB_DIR)/logs-quick --jobs 1 --seed $(TB_SEED) steady
+
+# Lint and the register case, the check that planted host-block faults must fail
+sim-host: lint tb-build
+	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \
+	  --logs $(TB_DIR)/logs-host --jobs 1 --seed $(TB_SEED) registers
 
 # Planted faults: every row of tests/cases/faults.tsv must be caught
 faults:

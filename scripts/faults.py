@@ -46,6 +46,7 @@ OPERATORS = {
 
 CHECKS = {
     "sim": ["make", "sim-quick"],
+    "host": ["make", "sim-host"],
     "pins": ["make", "pins"],
     "pack": ["make", "pack"],
     "lint": ["make", "lint"],
