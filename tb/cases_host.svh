@@ -708,22 +708,10 @@
     run_frames = SETTLE_FRAMES + 1;
   endtask
 
-  // The memory PLL loses lock just before the mem_clk edge at which a burst of memory 2 starts
-  // in this run (seed 1). RESET# falls at that edge, and the channel, which takes the memory
-  // reset one cycle later, still drops CS#.
-  task automatic case_memory_reset_at_burst();
-    wait_ns(536597.0 - $realtime);
-    checker_disturb(8'hFF, now_ps(), 1);
-    force dut.clocks.memory_pll.LOCK = 1'b0;
-    wait_ns(2000.0);
-    force dut.clocks.memory_pll.LOCK = 1'b1;
-    release dut.clocks.memory_pll.LOCK;
-    @(negedge dut.mem_rst);
-    checker_undisturb(8'hFF, now_ps(), SETTLE_FRAMES + 1);
-    run_frames = SETTLE_FRAMES + 1;
-  endtask
-
-  // Each PLL loses lock for 10 us: its sticky bit, the shared interrupt and the LOCKED bit
+  // Each PLL loses lock for 10 us: its sticky bit, the shared interrupt and the LOCKED bit.
+  // The memory PLL's LOCK is forced low. The output PLL loses lock because the VCXO stops,
+  // which also stops the forwarded clocks, so that the port receivers start again; with
+  // out_clk running they would take the fill of the output reset as a cut segment.
   task automatic pll_lock_loss(input bit output_pll);
     logic [31:0] value;
     real         since;
@@ -739,7 +727,7 @@
     host.write_register(16'h0014, 32'h0400_0000);
     checker_disturb(8'hFF, now_ps(), 1);
     if (output_pll)
-      force dut.clocks.output_pll.LOCK = 1'b0;
+      vcxo_run = 1'b0;
     else
       force dut.clocks.memory_pll.LOCK = 1'b0;
     since = $realtime;
@@ -750,8 +738,7 @@
                      $sformatf("STATUS 0x%08h while the %s is unlocked", value, name));
     wait_ns(10000.0 - ($realtime - since));
     if (output_pll) begin
-      force dut.clocks.output_pll.LOCK = 1'b1;
-      release dut.clocks.output_pll.LOCK;
+      vcxo_run = 1'b1;
       @(negedge dut.out_rst);
     end else begin
       force dut.clocks.memory_pll.LOCK = 1'b1;

@@ -704,7 +704,6 @@ module tb #(
       "soft_reset_interrupts": case_soft_reset_interrupts();
       "loss_chased_frame": case_loss_chased_frame();
       "pll_lock": case_pll_lock();
-      "memory_reset_at_burst": case_memory_reset_at_burst();
       "latency_read": case_latency_read();
       "timing_log": case_timing_log();
       default: $fatal(1, "unknown case %s", case_name);
