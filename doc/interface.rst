@@ -204,8 +204,9 @@ final inversion) over the 2 x ACTIVE_WORDS active bytes of line k, then the four
 EAV bytes and the two line-number words of line k + 1. With c the result,
 CR0 = {~c[6], c[6:0]} and CR1 = {~c[13], c[13:7]}, and bits 15 and 14 are not
 sent. The receiver checks it while LN_ENABLE is 1 and only when line k is an
-active line, and a mismatch only increments CRC_ERRORS. The line is still
-stored.
+active line whose SAV was good or corrected, and a mismatch only increments
+CRC_ERRORS. The line is still stored. A line lost to an SAV in error is
+therefore never counted in CRC_ERRORS.
 
 As a test vector, a full-size active line of black (80 10 repeated 1280 times)
 followed by FF 00 00 9D 9B 80 (the EAV and line number of line 27) gives
@@ -604,9 +605,9 @@ each further 32  MOSI or MISO  next word at address + 4 (wraps at 0xFFFF)
 
 A write of a word takes effect in the ctrl_clk cycle after its 32nd bit has
 been sampled. A word cut short by CS# rising is discarded. An unknown command
-is ignored up to CS# rising. MISO is 0 while CS# is high and through the
-command and address bytes, and carries read data during the data words of a
-read. A read cut short by a PLL lock loss returns 0 when no word has been read
+is ignored up to CS# rising. MISO is released while CS# is high, is 0 through
+the command, address and dummy bytes, and carries read data during the data
+words of a read. A read cut short by a PLL lock loss returns 0 when no word has been read
 since the control reset.
 
 A read takes a snapshot. The first word is asked for when the last address bit
@@ -862,8 +863,10 @@ the control reset) and keep their values through memory and output resets,
 soft resets and losses. A read returns one coherent word. An event is in every
 read that starts at least 2 us after it. Between two visits a source can take
 up to 15 events (CODE_ERRORS and CODE_CORRECTIONS) or 3 events (every other
-counter), more than a camera produces in 1.5 us. A burst beyond that loses 16
-or 4 events at once.
+counter), more than a camera that keeps the line layout produces
+(specification, Event counter rates). A stream that sends timing codes closer
+together can lose events without notice. The counters cannot be preset, and
+each wraps modulo 2^32.
 SHORT_LONG_FRAMES adds 1 for a short frame and 0x10000 for a long frame, so
 its low half carries into the high half when it passes 0xFFFF.
 
@@ -988,7 +991,7 @@ resource, and what happens. Cycle figures are in the clock of the resource.
      - The segment goes out black with LATE, and the line is dropped when it
        arrives.
    * - SPI read of a counter while it counts
-     - The word is coherent. An event is in it if it came at least 5 us
+     - The word is coherent. An event is in it if it came at least 2 us
        before the read.
    * - SPI read of a register with parts in two domains
      - No register has parts in two domains. Each register of the memory or

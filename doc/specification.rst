@@ -165,6 +165,121 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
 - A per-channel soft reset in CONTROL holds that channel's pin side, core and writer as if its
   camera were lost (see `Resets of one domain`_).
 
+Event counter rates
+~~~~~~~~~~~~~~~~~~~
+
+Each counter event leaves its channel through a pacing register in mem_clk, which sends at most one
+pulse per 8 cycles (80 ns) and keeps up to 7 events waiting. The pulse crosses to ctrl_clk and
+steps the arrival counter of its source, which holds 15 arrivals (the two code counters, 16 states)
+or 3 (every other source, 4 states) between two visits of the scanner. The scanner visits the 72
+counter words one per cycle. A host read takes one cycle from it, and a read asks for a counter at
+most once per SPI word (3.2 us), so a round takes at most 73 cycles, 1.46 us. An event is therefore
+in the word within 0.1 us (pacing and synchronizer) + 1.46 us + 0.1 us (update) of its pulse, and
+in every read that starts 2 us after it.
+
+The table gives the most events that a camera keeping the line layout of ``doc/interface.rst`` can
+put into one source within 1.46 us. Lines are at least 44.0 us long at full size and 4.0 us in the
+CI raster (both at +1 %).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 8 8 8
+
+   * - Counter
+     - Fastest arrivals
+     - Full size
+     - CI
+     - Capacity
+   * - FRAMES_IN
+     - one per frame start, at least a line apart
+     - 1
+     - 1
+     - 3
+   * - DROPPED_LINES
+     - one per line start
+     - 1
+     - 1
+     - 3
+   * - REPEATED_LINES
+     - one per line written again, each ACTIVE_WORDS / BURST_WORDS bursts (13.9 us, 1.85 us)
+     - 1
+     - 1
+     - 3
+   * - CODE_ERRORS, CODE_CORRECTIONS
+     - two codes per line, an SAV and the EAV after it 2 x ACTIVE_WORDS byte slots apart (17.2 us, 1.07 us)
+     - 1
+     - 2
+     - 15
+   * - CRC_ERRORS
+     - one per line
+     - 1
+     - 1
+     - 3
+   * - LOSSES
+     - one per loss, and a loss needs the 13.8 us release of the last one
+     - 1
+     - 1
+     - 3
+   * - SUBSTITUTED_LINES
+     - one per line fetched, a black line taking ACTIVE_WORDS mem_clk cycles (12.8 us, 0.8 us)
+     - 1
+     - 2
+     - 3
+   * - SHORT_LONG_FRAMES
+     - short and long one per frame end each, on arrival counters of their own
+     - 1
+     - 1
+     - 3 each
+
+The worst burst is therefore an SAV and the EAV that ends its line, both corrected or both in
+error, on every line of a frame. In the CI raster that puts two code events into one round, against
+15. No counter of a stream that keeps the layout loses an event, and the pacing register never
+holds more than one.
+
+A stream that breaks the layout is not covered. A decoder that sends timing codes back to back,
+down to one every two words (27 ns), fills the pacing register (one pulse per 80 ns against one
+event per 27 ns) and then drops events, and the paced pulses alone can bring 19 arrivals into one
+round against 15, which loses 16. SAV codes without video do the same to DROPPED_LINES. Neither loss
+is flagged. The frames concerned are flagged in the timing log (codes in error or corrected,
+missing codes, incomplete lines), so the host can see that their counts are not to be trusted.
+
+The counters are read-only and have no preset. Every counter wraps modulo 2^32, and
+SHORT_LONG_FRAMES adds 1 and 0x10000 to one 32-bit word, so its low half carries into the high
+half. To test the wrap, the testbench sets the counter word in the block RAM in simulation to a
+value near 2^32. It keeps the arrival bits of the word (bits 3:0 of a code counter, 1:0 of the
+others and 33:32 of SHORT_LONG_FRAMES), because the scanner takes them as the arrivals already
+added, and it writes while the scanner is on another channel.
+
+Interrupt timing
+~~~~~~~~~~~~~~~~
+
+The table gives the time from each cause to irq_n low with the cause enabled. Pulses from the
+memory and output domains take up to 0.1 us to reach IRQ_STATUS.
+
+=============  ====================================================================  ==============
+Cause          Event                                                                 irq_n low by
+=============  ====================================================================  ==============
+LATENCY        output frame start                                                    0.5 us
+LOSS           last camera clock edge (2.82 us detection), or the soft reset write   3.5 us, 1 us
+REJOIN         first camera clock edge, or the write that ends the soft reset        16 us
+               (64 heartbeat toggles, 13.9 us at -1 %)
+REF_ACQUIRED   first reference pulse (two accepted frame pulses)                     3.5 frames
+REF_LOST       last reference line pulse                                             2 lines
+PLL_LOCK_LOST  PLL lock falling                                                      0.5 us
+=============  ====================================================================  ==============
+
+Latency reads by the host
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC learns each channel's latency from the LATENCY interrupt at every output frame start. A
+read sequence of IRQ_STATUS (64 SCK periods), a W1C of the LATENCY bits (56), OUTPUT_FRAME (64) and
+the eight LATENCY registers (8 x 64) takes 696 SCK periods at 10 MHz, 69.6 us, and 74.0 us with
+tCSS, tCSH and tCSW of each of the 11 transactions. That is 0.2 % of a full-size frame and 61 % of
+the 121.2 us frame of the CI raster, so in both every channel is read in every frame. The value
+read is the one in the headers of the frame's lines, because LATENCY changes only at the frame start.
+The latency_read case (``build/tb/ci/Vtb +case=latency_read +seed=1``, commit d26ffd1) does exactly
+this in 12 consecutive frames and finishes at most 73.8 us after the frame start.
+
 
 Camera port
 -----------
@@ -301,6 +416,12 @@ of its 512x36 shape. A record holds the frame's start time (32-bit mem_clk count
 count, the line period and the frame's error flags (codes corrected or uncorrectable, CRC, short,
 long, loss). It is written in mem_clk and read in ctrl_clk through the window described in
 ``doc/interface.rst``. The write index crosses to ctrl_clk in gray code.
+
+The start time is the mem_clk count in the cycle in which the core sees the SAV, after the capture
+FIFO and its synchronizers. In the timing_log case of the CI raster (``build/tb/ci/Vtb
++case=timing_log +seed=1``, commit d26ffd1) it was 5.7 to 6.7 cycles after the SAV at the camera
+pins, and the testbench accepts 0 to 30 cycles. The line period is that of the
+last two SAVs of the frame, so it reads one cycle either side of the true period.
 
 
 Input line queue

@@ -47,9 +47,9 @@ planted bad cases; the flow settings check and the listed-miss gate's planted
 runs; the routed-check self-tests; the model's unit tests; synthesis of the
 whole design (`synth_ecp5` with `read_slang`), the per-unit LUT, block RAM and
 multiplier trace against the budget, and the nextpnr-ecp5 packer with the
-global-clock check; the 22 reduced-raster testbench cases with the model as
+global-clock check; the 31 reduced-raster testbench cases with the model as
 scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
-in Icarus with its planted fault; and five planted RTL, pin and flow faults,
+in Icarus with its planted fault; and seven planted RTL, pin and flow faults,
 each of which must be caught.
 
 Other targets:
@@ -82,6 +82,7 @@ Figures below come from the runs named beside them; each run folder in
 |---|---|---|
 | Testbench | 19 of 22 reduced-raster cases pass; every output frame's seq, flags and latency and every line's source and SUBSTITUTED flag agree with the bit-exact model in all 22; the other three are listed misses | `make sim`, commit 361ae4d, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
+| Host block | every register through the SPI pins at 10 MHz with MISO 40.2 to 59.8 ns after SCK (40 to 60 allowed); every event counter against the planted events, including the densest code burst and three counters across their wrap; every interrupt cause with its enable, W1C and irq_n; LATENCY of all eight channels read in every frame within 73.8 us and equal to the headers and the model; the timing log against the generator | host cases of `tests/cases/tb/ci.list` run one by one, seed 1, commit d26ffd1 (pll_lock at a7b998f); see tb/README.rst |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
 | Resources | 38,851 TRELLIS_COMB of 83,640 (37,669 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/08-write-stage-four-seeds |
@@ -129,8 +130,19 @@ given there and printed by CI. Others:
 * A hold claim whose grant names a frame more than one past cur counts the
   frames in between as dropped; the specification describes drops for rules 2
   and 3 only.
-* The event counters take up to 15 events (code counters) or 3 (others) per
-  1.5 us scan; a larger burst loses 16 or 4 events at once.
+* A loss that cuts the frame the output is showing while it is still written
+  makes the hold show the newest complete frame, one camera frame older, so
+  the output goes back (loss_chased_frame, a listed miss).
+* After a memory PLL lock loss RESET# falls one mem_clk edge before the
+  channels take the memory reset, so a HyperRAM can see CS# fall at the edge
+  at which RESET# falls (pll_lock, a listed miss).
+* After a soft reset of about 45 us the held frame's latency is one cycle
+  below the model's (soft_reset_interrupts, a listed miss); which of the two
+  follows the specification is not settled.
+* A camera stream that breaks the line layout, with timing codes closer
+  together than a line allows, can overflow the event counters' pacing
+  register and arrival counters, and the lost events are not flagged
+  (specification, Event counter rates). A stream that keeps the layout cannot.
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
   synchronizers, so a read in the cycle of a state change can return a mixed
   code.
