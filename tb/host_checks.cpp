@@ -114,7 +114,8 @@ int host_frame_starts(int camera, long long t0, long long t1) {
 void host_latency_read(int channel, int out_frame, int value) {
   char text[200];
   tb::HostState& host = tb::state();
-  uint32_t read = static_cast<uint32_t>(value) - (host.fault ? 1u : 0u);
+  // The planted fault moves the value well clear of the one-cycle spread between outcomes
+  uint32_t read = static_cast<uint32_t>(value) - (host.fault ? 1000u : 0u);
   std::vector<uint32_t> predicted = tb::checker().predicted_latencies(channel, out_frame);
   if (predicted.empty()) {
     std::snprintf(text, sizeof text, "channel %d out frame %d: no model prediction to compare LATENCY with",
