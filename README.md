@@ -93,7 +93,7 @@ Figures below come from the runs named beside them; each run folder in
 | Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/08-write-stage-four-seeds |
 | Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
-| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb) |
+| Unit budget | host 1,949 of 2,000 LUTs, 1,947 after the counter fix of commit 7f39654; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb); `make synth`, commit 69fce97 |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
 | CI | all nine gates pass on a clean clone in 11 min 13 s; five planted faults caught | clean-clone run of commit 361ae4d (the RTL of run 8) |
 
