@@ -82,8 +82,9 @@ Figures below come from the runs named beside them; each run folder in
 |---|---|---|
 | Testbench | 19 of 22 reduced-raster cases pass; every output frame's seq, flags and latency and every line's source and SUBSTITUTED flag agree with the bit-exact model in all 22; the other three are listed misses | `make sim`, commit 361ae4d, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
-| Host block | every register through the SPI pins at 10 MHz with MISO 40.2 to 59.8 ns after SCK (40 to 60 allowed); every event counter against the planted events, including the densest code burst and three counters across their wrap; every interrupt cause with its enable, W1C and irq_n; LATENCY of all eight channels read in every frame within 73.8 us and equal to the headers and the model; the timing log against the generator | host cases of `tests/cases/tb/ci.list` run one by one, seed 1, commit d26ffd1 (pll_lock at a7b998f); see tb/README.rst |
+| Host block | every register through the SPI pins at 10 MHz with MISO 40.2 to 59.8 ns after SCK (40 to 60 allowed); every event counter against the planted events, including the densest code burst and three counters across their wrap; every interrupt cause with its enable, W1C and irq_n; LATENCY of all eight channels read in every frame within 73.8 us and equal to the headers and the model; the timing log against the generator | the nine host cases of `tests/cases/tb/ci.list` through `tb/run_cases.py`, commit 921327f, seed 1; see tb/README.rst |
 | Planted host faults | row 6 (a synchronizer 8 bits wider, equivalent in simulation) caught by lint, row 7 (GENLOCK_WINDOW write stuck at 0) caught by the register case; the clean baseline of the host check passes | `FAULT_DIR=build/faults python3 scripts/faults.py run 6 7 --jobs 1` (the rows alone, not the whole `make faults`), commit b3d97ae |
+| Testbench at commit 921327f | 25 of the 31 cases pass; the six others are listed misses (three from before, and pll_lock, soft_reset_interrupts and loss_chased_frame, whose host checks pass) | every case of `tests/cases/tb/ci.list` through `tb/run_cases.py`, in three batches on one binary, judged with `scripts/known_misses.py tb`; not `make sim-gate` itself |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
 | Resources | 38,851 TRELLIS_COMB of 83,640 (37,669 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/08-write-stage-four-seeds |
