@@ -67,8 +67,10 @@ module tb #(
   logic        spi_mosi;
   wire         spi_miso;
   logic        irq_n;
-  logic        ref_a_line;
-  logic        ref_a_frame;
+  wire         ref_a_line;
+  wire         ref_a_frame;
+  logic        generator_ref_line;
+  logic        generator_ref_frame;
 
   tbc_top #(
     .ACTIVE_WORDS(ACTIVE_WORDS), .ACTIVE_LINES(ACTIVE_LINES), .FIRST_ACTIVE_LN(FIRST_ACTIVE_LN),
@@ -89,7 +91,7 @@ module tb #(
   );
 
   reference_generator #(.OUT_LINE_CLOCKS(OUT_LINE_CLOCKS), .OUT_TOTAL_LINES(OUT_TOTAL_LINES)) reference (
-    .sample_clock(dut.out_clk), .ref_line(ref_a_line), .ref_frame(ref_a_frame)
+    .sample_clock(dut.out_clk), .ref_line(generator_ref_line), .ref_frame(generator_ref_frame)
   );
 
   // The reference starts with its frame pulse detected reference_offset_clocks after the
@@ -690,6 +692,7 @@ module tb #(
 `include "cases_long.svh"
 `include "cases_loss.svh"
 `include "cases_genlock.svh"
+`include "cases_host.svh"
 
   // Run
 
@@ -817,6 +820,15 @@ module tb #(
       "genlock_glitches": case_genlock_glitches();
       "genlock_return_late": case_genlock_return();
       "genlock_return_early": case_genlock_return();
+      "registers": case_registers();
+      "channel_registers": case_channel_registers();
+      "counters": case_counters();
+      "interrupts": case_interrupts();
+      "soft_reset_interrupts": case_soft_reset_interrupts();
+      "loss_chased_frame": case_loss_chased_frame();
+      "pll_lock": case_pll_lock();
+      "latency_read": case_latency_read();
+      "timing_log": case_timing_log();
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 

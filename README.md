@@ -50,6 +50,9 @@ multiplier trace against the budget, and the nextpnr-ecp5 packer with the
 global-clock check; the 28 reduced-raster testbench cases with the model as
 scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
 in Icarus with its planted fault; and six planted RTL, pin and flow faults,
+global-clock check; the 31 reduced-raster testbench cases with the model as
+scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
+in Icarus with its planted fault; and seven planted RTL, pin and flow faults,
 each of which must be caught.
 
 Other targets:
@@ -89,6 +92,9 @@ Figures below come from the runs named beside them; each run folder in
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Genlock loop in the testbench | 23 of the 28 cases pass with the live reference, the 19 older ones as before; every DAC word, state change and jam agrees with the model's genlock loop in every case; the five failures are listed misses, the two new ones genlock_return_late and genlock_return_early (Known issues); `tests/known_misses.txt` gate passes | `tb/run_cases.py` with the CI list, seed 1, in three parts: steady to reset_memory on a build of commit ab7353c, the rest on commit 8b53215 (which changes only the checker's rule for a late decide) |
 | Genlock lock time | production constants LOCKED for good 1.43 s after entering ACQUIRING with the VCXO 40 ppm from the reference (specification 2.1 s), peak error 433 cycles (estimate 435) | `make model-test`, commit fddfcfa |
+| Host block | every register through the SPI pins at 10 MHz with MISO 40.2 to 59.8 ns after SCK (40 to 60 allowed); every event counter against the planted events, including the densest code burst and three counters across their wrap; every interrupt cause with its enable, W1C and irq_n; LATENCY of all eight channels read in every frame within 73.8 us and equal to the headers and the model; the timing log against the generator | the nine host cases of `tests/cases/tb/ci.list` through `tb/run_cases.py`, commit 921327f, seed 1; see tb/README.rst |
+| Planted host faults | row 6 (a synchronizer 8 bits wider, equivalent in simulation) caught by lint, row 7 (GENLOCK_WINDOW write stuck at 0) caught by the register case; the clean baseline of the host check passes | `FAULT_DIR=build/faults python3 scripts/faults.py run 6 7 --jobs 1` (the rows alone, not the whole `make faults`), commit b3d97ae |
+| Testbench at commit 921327f | 25 of the 31 cases pass; the six others are listed misses (three from before, and pll_lock, soft_reset_interrupts and loss_chased_frame, whose host checks pass) | every case of `tests/cases/tb/ci.list` through `tb/run_cases.py`, in three batches on one binary, judged with `scripts/known_misses.py tb`; not `make sim-gate` itself |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
 | Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
 | Resources | 38,851 TRELLIS_COMB of 83,640 (37,669 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/08-write-stage-four-seeds |
@@ -99,6 +105,7 @@ Figures below come from the runs named beside them; each run folder in
 | Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
 | Unit budget | every unit inside its LUT, block RAM and multiplier share: host 1,959 of 2,000 LUTs, camera port 5,538 of 5,600, aligner 6,344 of 6,400; 37,427 LUTs in all | `make synth`, commit c30bb23 |
+| Unit budget | host 1,949 of 2,000 LUTs, 1,947 after the counter fix of commit 7f39654; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb); `make synth`, commit 69fce97 |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
 | Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb) |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, provisional rejoin 4.3 M states, no error or deadlock; all 25 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit b7474eb (doc/protocol_models.rst) |
@@ -179,6 +186,19 @@ given there and printed by CI. Others:
 * The reference model of the channels takes out_clk at exactly 13,468 ps, and
   a pull of a few tenths of a ppm moves some of its latency forecasts by one
   cycle, so the testbench cases keep the VCXO near mid-scale.
+* A loss that cuts the frame the output is showing while it is still written
+  makes the hold show the newest complete frame, one camera frame older, so
+  the output goes back (loss_chased_frame, a listed miss).
+* After a memory PLL lock loss RESET# falls one mem_clk edge before the
+  channels take the memory reset, so a HyperRAM can see CS# fall at the edge
+  at which RESET# falls (pll_lock, a listed miss).
+* After a soft reset of about 45 us the held frame's latency is one cycle
+  below the model's (soft_reset_interrupts, a listed miss); which of the two
+  follows the specification is not settled.
+* A camera stream that breaks the line layout, with timing codes closer
+  together than a line allows, can overflow the event counters' pacing
+  register and arrival counters, and the lost events are not flagged
+  (specification, Event counter rates). A stream that keeps the layout cannot.
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
   synchronizers, so a read in the cycle of a state change can return a mixed
   code.
