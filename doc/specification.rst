@@ -904,7 +904,8 @@ where e enters the multipliers clamped to 18 bits (+-131,071 cycles), which matt
 jam. KP and KI are 8-bit unsigned, P_SHIFT is 4 bits and I_SHIFT 5 bits. They are fields of
 GENLOCK_CONTROL, which resets to the values below, and each accepted line pulse uses the values of
 its detection cycle. This specification sets the loop with KP = 157, P_SHIFT = 2, KI = 254 and I_SHIFT = 16, which
-gives kp = 39.25 codes per cycle, ki = 3.88 x 10^-3 codes per cycle per line and a 32-bit acc. At
+gives kp = 39.25 codes per cycle, ki = 3.88 x 10^-3 codes per cycle per line and an acc of
+32 bits. The RTL holds acc in 48 bits, so the clamp of any I_SHIFT up to its field's 31 fits. At
 the line rate fs = 22,500 Hz:
 
     wn^2 = G x ki x fs^2 = 9.88 (s^-2), wn = 3.14 rad/s (0.50 Hz)
@@ -944,8 +945,9 @@ and fs = 247,500 Hz:
 
 The lock time stays in seconds and cannot be scaled to the raster's frames. The pull range is a
 fixed +-50 ppm, so the VCXO moves the raster by at most 3712 cycles per second, 0.45 cycles in a
-CI frame of 121.2 us, and even the largest proportional gain (KP = 255, P_SHIFT = 0) decays an
-error with at most G x kp x fs / 2 = 14.4 s^-1, a time constant of 570 CI frames. A CI case
+CI frame of 121.2 us, and even the largest proportional gain (KP = 255, P_SHIFT = 0) with the
+scaled integral gain puts the loop's faster pole at about 28.6 s^-1, a time constant of 289 CI
+frames. A CI case
 therefore sees LOCKED, which is a phase criterion, within a few frames only when the error starts
 small: after a jam, or from a start within a cycle or two, with the reference at most 25 ppm off,
 which moves the error by at most 0.23 cycles a frame. The lock time from a frequency offset comes

@@ -57,13 +57,14 @@ module output_timing #(
   wire target_in_last = (target_line == LAST_ACTIVE);
   wire target_at_hold = target_in_last && (target_clock == LAST_CLOCK);
 
-  // Hold point at the end of the last active line. While the target is in its
-  // own last active line the current line is stretched past LAST_CLOCK, so the
+  // Hold point at the end of the last active line. The last active line is
+  // stretched past LAST_CLOCK until the target ends a line, and whole blanking
+  // lines follow until the target ends its own last active line, so the
   // formatter must send fill for clock_count >= OUT_LINE_CLOCKS.
   wire line_end = (clock_count >= LAST_CLOCK);
   wire hold_check = jam_pending && line_end && (extending || line_count == LAST_ACTIVE);
   wire release_hold = hold_check && target_at_hold;
-  wire extend = hold_check && !target_in_last;
+  wire extend = hold_check && !target_in_last && (target_clock == LAST_CLOCK);
   wire wrap = line_end && !hold_check;
 
   always_ff @(posedge out_clk) begin
