@@ -686,7 +686,10 @@ module tb #(
       checker_pass("code counters", 1);
   endtask
 
+// The review cases reach RTL internals that a netlist does not keep
+`ifndef TB_NETLIST
 `include "cases_review.svh"
+`endif
 `include "cases_procamp.svh"
 `include "cases_ownership.svh"
 `include "cases_long.svh"
@@ -784,6 +787,7 @@ module tb #(
       "enable_off": case_enable_off();
       "provisional_end_lost": case_provisional(1'b1);
       "provisional_first_line_lost": case_provisional(1'b0);
+`ifndef TB_NETLIST
       "capture_pointer_stops": case_capture_pointer_stops(1'b1);
       "capture_stops_unaligned": case_capture_pointer_stops(1'b0);
       "code_burst": case_code_burst();
@@ -800,6 +804,7 @@ module tb #(
       "enable_off_saturates": case_enable_off_saturates();
       "return_in_blanking": case_return_in_blanking();
       "reset_output_long": case_reset_output_long();
+`endif
       "proc_amp": case_proc_amp();
       "proc_amp_change": case_proc_amp_change();
       "phase_at_guard": case_phase_at_guard();
