@@ -256,7 +256,9 @@ module input_line_queue #(
   logic [7:0]            frame_seq;
   logic [7:0]            opening_seq;
   logic [9:0]            tail_offset;
-  logic [10:0]           lines_counted;
+  logic                  use_core_count;
+  logic [9:0]            core_offset;
+  logic [9:0]            seen_offset;
   logic                  tail_complete;
   logic                  last_complete;
 
@@ -339,9 +341,12 @@ module input_line_queue #(
   // its ending EAV may be lost together with the SAV of the first blanking
   // line, and the core then counts that blanking line as active, so the count
   // ends with the last line seen instead.
+  // Both candidate offsets are formed side by side and chosen last, which keeps
+  // the compares and subtracts off one carry chain after another.
   assign last_complete = hand_line || (tail_complete && !incomplete_repeat && !tail_repeat);
-  assign lines_counted = (frame_end && last_complete && frame_lines > 11'(last_seen)) ? frame_lines
-                       : 11'(last_seen) + 11'd1;
+  assign use_core_count = frame_end && last_complete && frame_lines > 11'(last_seen);
+  assign core_offset = (frame_lines >= 11'(ACTIVE_LINES)) ? '0 : 10'(11'(ACTIVE_LINES) - frame_lines);
+  assign seen_offset = (last_seen >= 10'(ACTIVE_LINES - 1)) ? '0 : 10'(ACTIVE_LINES - 1) - last_seen;
 
   // Descriptor to push, at most one per cycle. A line is handed only while it
   // is the last one seen, so last_seen also stands for the filling line here.
@@ -428,7 +433,7 @@ module input_line_queue #(
       end
 
       if (close_at_end && !close_due)
-        tail_offset <= (lines_counted >= 11'(ACTIVE_LINES)) ? '0 : 10'(11'(ACTIVE_LINES) - lines_counted);
+        tail_offset <= use_core_count ? core_offset : seen_offset;
       tail_complete <= last_complete;
 
       // Provisional numbering, from the marker to the next line that opens
