@@ -218,6 +218,8 @@ $(NETLIST_DIR)/obj/Vtb: $(NETLIST_DIR)/tbc_top_netlist.v $(NETLIST_DIR)/tbc_top_
 	$(TB_VERILATOR) --output-groups 0 +define+NO_INCLUDES +define+TB_NETLIST -Werror-USERFATAL --Mdir $(NETLIST_DIR)/obj -o Vtb \
 	  $(NETLIST_MODELS) $(NETLIST_DIR)/tbc_top_shell.sv $(NETLIST_DIR)/tbc_top_netlist.v $(TB_SOURCES) $(TB_CPP) \
 	  $(TB_MODEL_LINK) > $(NETLIST_DIR)/verilator.log 2>&1 || { tail -40 $(NETLIST_DIR)/verilator.log; exit 1; }
+	$(call tb_compile,$(NETLIST_DIR)/obj) >> $(NETLIST_DIR)/verilator.log 2>&1 || \
+	  { tail -40 $(NETLIST_DIR)/verilator.log; exit 1; }
 
 netlist-sim: $(NETLIST_DIR)/obj/Vtb | netlist-tools
 	python3 tb/run_cases.py --binary $< --list tests/cases/tb/ci.list --logs $(NETLIST_DIR)/logs --jobs 1 \

@@ -19,12 +19,21 @@ TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
 TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) $(wildcard tb/*.svh) tb/checker.h \
   tb/pattern.h tb/model_interface.h tb/tb.mk model/model.mk
-TB_VERILATOR := verilator --binary --timing --no-sched-zero-delay --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
-TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) tb/checker.h tb/pattern.h tb/model_interface.h $(wildcard tb/*.svh) \
-  tb/tb.mk model/model.mk
-TB_VERILATOR := verilator --binary --timing --assert -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
+TB_VERILATOR := verilator --cc --exe --main --timing --no-sched-zero-delay --assert -O2 -Wno-fatal -Wno-lint \
+  -Wno-style --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb"
+
+# C++ build of a Verilated testbench in folder $(1). Verilator puts the main initial block, with
+# every case task inlined, into one coroutine of about 150,000 lines, which gcc needs over twenty
+# minutes to compile at -O2 and one at -O0. The largest testbench file is therefore compiled at -O0,
+# after the precompiled headers, and the rest at -O2.
+define tb_compile
+	$(MAKE) -C $(1) -f Vtb.mk Vtb__pch.h.fast.gch Vtb__pch.h.slow.gch
+	largest=$$(ls -S $(1)/Vtb_tb__*.cpp | grep -v Slow | head -1) && test -n "$$largest" && \
+	  $(MAKE) -C $(1) -f Vtb.mk $$(basename $$largest .cpp).o VM_USER_CFLAGS="-O0 -std=c++17 -I$(CURDIR)/tb" \
+	    VK_PCH_I_FAST="-include Vtb__pch.h"
+	$(MAKE) -C $(1) -f Vtb.mk -j 3 Vtb
+endef
 
 # Full-size raster parameters
 TB_FULL_PARAMETERS := -GACTIVE_WORDS=1280 -GACTIVE_LINES=720 -GFIRST_ACTIVE_LN=26 -GBURST_WORDS=256 \
@@ -38,18 +47,21 @@ $(TB_DIR)/ci/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/ci
 	rm -f $(TB_DIR)/ci/Vtb
 	$(TB_VERILATOR) --Mdir $(TB_DIR)/ci -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
+	$(call tb_compile,$(TB_DIR)/ci)
 
 tb-build-full: $(TB_DIR)/full/Vtb
 $(TB_DIR)/full/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/full
 	rm -f $(TB_DIR)/full/Vtb
 	$(TB_VERILATOR) $(TB_FULL_PARAMETERS) --Mdir $(TB_DIR)/full -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
+	$(call tb_compile,$(TB_DIR)/full)
 
 tb-coverage: $(TB_DIR)/coverage/Vtb
 $(TB_DIR)/coverage/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/coverage
 	rm -f $(TB_DIR)/coverage/Vtb
 	$(TB_VERILATOR) --coverage-line --Mdir $(TB_DIR)/coverage -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
+	$(call tb_compile,$(TB_DIR)/coverage)
 
 sim: tb-build
 	python3 tb/run_cases.py --binary $(TB_DIR)/ci/Vtb --list tests/cases/tb/ci.list \
@@ -75,6 +87,7 @@ $(TB_DIR)/trace/Vtb: $(TB_DEPENDS)
 	mkdir -p $(TB_DIR)/trace
 	rm -f $(TB_DIR)/trace/Vtb
 	$(TB_VERILATOR) --trace +define+TB_TRACE --Mdir $(TB_DIR)/trace -o Vtb $(TB_RTL) $(TB_SOURCES) $(TB_CPP) $(TB_MODEL_LINK)
+	$(call tb_compile,$(TB_DIR)/trace)
 
 # Self-test of the checks: the checker against synthetic good and bad streams, then short
 # runs with one planted fault each, every one of which must add failures to its own check
