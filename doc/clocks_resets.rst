@@ -197,7 +197,7 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - 16-entry LUT-RAM FIFO beside the pins, 5-bit gray write pointer, two-flop synchronizer into
        mem_clk. No read pointer crosses back, because the FIFO has no full flag (see below).
      - each pointer bit below one source period (13.3 ns); LUT-RAM write to read-side register
-       below two mem_clk periods
+       below 11.8 ns (see `LUT-RAM reads`_)
    * - cam_clk to mem_clk
      - heartbeat
      - free-running toggle, two-flop synchronizer, timeout counter
@@ -213,7 +213,7 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
        synchronizers. The gray pointer moves on the rising strobe edge that writes the word and
        the binary address follows on the falling edge, so no register on the strobe loads from
        another on the same edge
-     - each pointer bit below 10 ns; data registers below two mem_clk periods
+     - each pointer bit below 10 ns; LUT-RAM write to read-side register below 18.5 ns
    * - mem_clk to rwds
      - read gate
      - none: the gate changes only while RWDS is quiet, asserted in the testbench
@@ -226,7 +226,8 @@ captures on their fabric clocks. Both run in ``flow/pnr.sh``.
      - line data and tags
      - output line queue: dual-clock DP16KD, LUT-RAM tags, 3-bit gray line pointers both ways,
        two-flop synchronizers
-     - each pointer bit below one source period; a line is read only after its pointer has crossed
+     - each pointer bit below one source period; LUT-RAM tag write to out_clk register below
+       26.9 ns; a line is read only after its pointer has crossed
    * - mem_clk to out_clk
      - writer status
      - request and acknowledge bundle
@@ -297,6 +298,55 @@ destination samples the data when the synchronized request changes, which is two
 destination cycles after the request edge, so the data has at least one destination period more than
 the request. A gray bus changes one bit per source cycle, and a bit that arrives within one source
 period can only make the destination see the old or the new value.
+
+LUT-RAM reads
+~~~~~~~~~~~~~
+
+Three FIFOs keep their words in LUT RAM and read them on another clock: the capture FIFO
+(cam_clk to mem_clk), the HyperRAM read FIFO (rwds to mem_clk) and the tags of the output line
+queue (mem_clk to out_clk). The reader looks at a slot as soon as the synchronized write pointer
+shows it, so the word must be written and through to the reader's register within a time set by
+the pointer, not by the word's own net. No net joins the two clocks on this path, and nextpnr has
+no arc from the write clock to the LUT-RAM output, so the crossing check bounds it itself.
+
+Take the capture FIFO. Let t0 be the rising camera clock edge at the write pointer's flip-flops.
+The pointer reaches the first synchronizer stage at t0 + d, where d is its clock-to-output and
+route delay. The first mem_clk edge that can take the step is therefore no earlier than t0 + d,
+the second stage follows one period later, and the camera core's input register takes the slot at
+the edge after that, 2 x 10 = 20 ns after the first. The word itself is written on the falling
+edge, half a camera period after t0 (6.67 ns at 75.0 MHz, the fastest camera), and the camera
+clock can reach the LUT RAM up to 1.53 ns later than the pointer flip-flops (the largest skew seen
+inside one camera's logic, in the second routed build). The write-to-register path W must
+therefore meet::
+
+  W <= 20 + d - 6.67 - 1.53 = 11.80 + d ns
+
+The check leaves d out, which only removes margin, because it never falls below the 0.27 ns hold
+window of the synchronizer's flip-flop and we do not want the bound to depend on where nextpnr
+starts its arrival times. With d = 1 ns, for example, the window is 12.8 ns, so a 15 ns path
+returns the old word, and the earlier bound of two mem_clk periods passed it. W is the LUT RAM's
+write clock to output delay (0.823 ns, SDPRAME WCK to F in the speed-7 timing database of Project
+Trellis) plus the routed arrival at the reader's register. That arrival is timed by nextpnr from
+the read address's clock edge, so it also holds the read address's clock-to-output, route and LUT
+delay and is larger than the route from the LUT-RAM output alone. The register's setup time on M
+and DI is zero at speed 7, and nextpnr models no skew on the global mem_clk.
+
+The same rule covers the other two FIFOs with their own figures. The read FIFO writes on the
+rising strobe edge that moves its pointer, so there is no half-period term, but the strobe is a
+fabric clock and keeps the skew term: 20 - 1.53 = 18.47 ns. The tags are written on mem_clk a
+cycle before their pointer moves, and both clocks are global: 2 x 13.47 = 26.94 ns. The check
+takes the pointer of a LUT RAM from the gray-pointer synchronizer named sync_write in the same
+instance, and a LUT-RAM read with no such pointer from its write clock into its read clock fails.
+Two planted cases in ``scripts/test_routed_checks.sh`` fail as expected: lut_ram_read_slow, with a
+15.0 ns write-to-register path against 11.80 ns (the check of commit 6382ad4, without this rule,
+passed the same routed run), and lut_ram_other_clock, with the storage moved to another write
+clock.
+
+The 1.53 ns skew is the largest seen, not a bound derived from the device, and a later build can
+exceed it. On the routed design of run 10 (seed 1, RTL of commit c30bb23), ``python3
+flow/crossing_check.py`` gives a capture FIFO write-to-register path of 3.93 to 5.01 ns across
+the eight channels against 11.80 ns, a worst margin of 6.80 ns (channel 6), so the skew would have
+to reach 8.3 ns before that path failed.
 
 Crossings and one-sided resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,14 @@ INDEPENDENT_BITS = {
 
 FLOP_SUFFIX = r"(_TRELLIS_FF_Q(_\d+)?|\$.*)$"
 
+# LUT-RAM FIFO reads
+# The storage of a gray-pointer FIFO is read on the reader's clock two cycles
+# after the pointer step reaches the synchronizer, and the word must be in the
+# LUT RAM and through to the reader's register by then. nextpnr has no arc from
+# the write clock to the LUT-RAM output, so these figures are added here.
+LUT_RAM_WRITE_TO_OUTPUT_NS = 0.823   # SDPRAME WCK to F1, speed 7, Project Trellis timing database
+FABRIC_CLOCK_SKEW_NS = 1.53          # largest fabric clock skew inside one camera's logic (second routed build)
+
 
 class CheckError(Exception):
     pass
@@ -90,7 +98,8 @@ class Design:
         if kind in ("IOLOGIC", "SIOLOGIC"):
             return self.bit(cell, "CLK"), "rise"
         if kind == "TRELLIS_COMB":
-            return self.bit(cell, "WCK"), "rise"
+            edge = "fall" if self.cells[cell]["parameters"].get("WCKMUX", "").strip() == "INV" else "rise"
+            return self.bit(cell, "WCK"), edge
         if kind == "DP16KD":
             # In the 36-bit mode port A writes and port B reads, and both
             # halves of the read word leave on DOA and DOB.
@@ -261,6 +270,50 @@ def pll_window(design, launch_root, capture_root, capture_edge):
     return offset or 1.0
 
 
+def lut_ram_reads(design):
+    """Group LUT-RAM outputs that reach registers on a clock other than the write clock."""
+    groups = {}
+    for name, cell in design.cells.items():
+        if cell["type"] != "TRELLIS_COMB" or cell["parameters"].get("MODE", "").strip() != "DPRAM":
+            continue
+        write_clock = design.bit(name, "WCK")
+        output = design.bit(name, "F")
+        if write_clock is None or output is None:
+            continue
+        write_root = design.clock_root(write_clock)
+        edge = design.clock_of(name, "WCK")[1]
+
+        # forward through logic to the first registers
+        sinks, seen, stack = [], set(), [output]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for user, port in design.users.get(bit, []):
+                kind = design.cells[user]["type"]
+                if port in SEQUENTIAL_INPUTS.get(kind, ()) and design.clock_of(user, port):
+                    sinks.append((user, port))
+                elif kind in COMBINATIONAL and port not in CLOCK_PORTS:
+                    for out, direction in design.cells[user].get("port_directions", {}).items():
+                        out_bit = design.bit(user, out)
+                        if direction == "output" and out_bit is not None:
+                            stack.append(out_bit)
+
+        # the FIFO instance, without the memory's name and slice indices
+        instance = re.sub(r"\.\w+(\.\d+)*\$DPRAM.*$", "", name)
+        for sink, port in sinks:
+            capture_bit = design.clock_of(sink, port)[0]
+            if design.clock_root(capture_bit) == write_root:
+                continue
+            key = (instance, design.clock_root(write_clock), design.clock_root(capture_bit))
+            group = groups.setdefault(key, {"write_clock": write_clock, "capture_clock": capture_bit,
+                                            "edges": set(), "sinks": set()})
+            group["edges"].add(edge)
+            group["sinks"].add((sink, port))
+    return groups
+
+
 def short(name):
     return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
@@ -411,6 +464,57 @@ def main():
         print(f"{kind:26} {short(launch):>10} -> {short(capture):10} {len(delays):4d} {low:7.3f} {high:7.3f}"
               f" {skew:7.3f} {limit_text:>18} {margin_text}  {instance}")
 
+    # LUT-RAM reads behind a gray pointer
+    pointers = {}
+    for kind, instance, _, _, group in rows:
+        if kind == "gray pointer" and instance.endswith(".sync_write"):
+            for launch_bit in group["launch_bits"]:
+                key = (instance.rsplit(".", 1)[0], design.clock_root(launch_bit),
+                       design.clock_root(group["capture_bit"]))
+                pointers[key] = group
+    for (instance, write_root, capture_root), group in sorted(lut_ram_reads(design).items(),
+                                                              key=lambda item: item[0][0]):
+        launch = short(design.net_name(write_root)[0])
+        capture = short(design.net_name(group["capture_clock"])[0])
+        pointer = pointers.get((instance, write_root, capture_root))
+        counted["LUT-RAM read"] = counted.get("LUT-RAM read", 0) + 1
+        if pointer is None:
+            failures.append(f"LUT-RAM read {instance} ({launch} -> {capture}) has no gray write pointer from its "
+                            "write clock into its read clock, so the read is not bounded")
+            print(f"{'LUT-RAM read':26} {launch:>10} -> {capture:10} {len(group['sinks']):4d} {'':7} {'':7} {'':7}"
+                  f" {'not bounded':>18} {'':9}  {instance}")
+            continue
+
+        # The sink arrival runs from the read address's clock edge, through the
+        # LUT-RAM output, so it bounds the route from that output from above.
+        delays = []
+        for sink, port in sorted(group["sinks"]):
+            found = arrivals.get((sink, port, clock_key(group["capture_clock"])))
+            if not found:
+                failures.append(f"LUT-RAM read {instance}: no routed delay for {sink}.{port} in report.json")
+                continue
+            delays.append((min(d[0] for d in found), max(d[1] for d in found)))
+        source = periods.get(clock_key(group["write_clock"]))
+        destination = periods.get(clock_key(group["capture_clock"]))
+        if source is None or destination is None or not pointer["delays"]:
+            failures.append(f"LUT-RAM read {instance}: write or read clock period, or pointer delays, not found")
+            continue
+        if not delays:
+            continue
+        write_offset = source / 2 if "fall" in group["edges"] else 0.0
+        driver = design.driver.get(group["write_clock"])
+        skew = 0.0 if driver and design.cells[driver[0]]["type"] in CLOCK_BUFFERS else FABRIC_CLOCK_SKEW_NS
+        limit = 2 * destination - write_offset - skew
+        low = LUT_RAM_WRITE_TO_OUTPUT_NS + min(d[0] for d in delays)
+        high = LUT_RAM_WRITE_TO_OUTPUT_NS + max(d[1] for d in delays)
+        margin = limit - high
+        if margin < 0:
+            failures.append(f"LUT-RAM read {instance} over its limit: margin {margin:.3f} ns against two read "
+                            f"periods less the write offset {write_offset:.3f} ns and clock skew {skew:.3f} ns "
+                            f"(write to register {high:.3f} ns)")
+        print(f"{'LUT-RAM read':26} {launch:>10} -> {capture:10} {len(delays):4d} {low:7.3f} {high:7.3f}"
+              f" {high - low:7.3f} {'< ' + format(limit, '.3f') + ' 2 read':>18} {margin:9.3f}  {instance}")
+
     print()
     for (register, capture_root), sinks in sorted(plain_bits.items(), key=lambda item: item[0][0]):
         if len(sinks) < 2:
@@ -423,13 +527,14 @@ def main():
             failures.append(f"multi-bit register {register} crosses into {capture} through {len(sinks)} plain "
                             "synchronizers, not as a gray code or a handshake")
     print("crossings by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counted.items())))
-    print("not covered: data written into LUT RAM or block RAM on one clock and read on another, "
-          "which has no net between the two domains")
+    print("not covered: data written into block RAM on one clock and read on another, which has no net "
+          "between the two domains")
     for failure in failures:
         print(f"crossing_check: FAIL {failure}")
     if failures:
         return 1
-    print(f"crossing_check: {len(rows)} crossings listed, every bounded one within its limit")
+    listed = len(rows) + counted.get("LUT-RAM read", 0)
+    print(f"crossing_check: {listed} crossings listed, every bounded one within its limit")
     return 0
 
 

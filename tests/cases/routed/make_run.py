@@ -148,6 +148,16 @@ def build():
         crossing(f"{fifo}.write_gray_TRELLIS_FF_Q_{i}", "cam_clk[0]$TRELLIS_IO_IN",
                  "posedge cam_clk[0]$TRELLIS_IO_IN", f"{fifo}.sync_write.chain[0]_TRELLIS_FF_Q_{i}",
                  "$glbnet$mem_clk", "posedge $glbnet$mem_clk", 2.0 + 0.2 * i)
+    # Capture FIFO storage, written on the falling camera clock edge and read into the camera core
+    word = "channel[0].path.camera.capture_data[0]"
+    register = "channel[0].path.camera.u_core.input_word_TRELLIS_FF_Q"
+    address = run.flop(f"{fifo}.read_binary_TRELLIS_FF_Q", "$glbnet$mem_clk", f"{fifo}.read_binary$d")
+    run.cell(f"{fifo}.storage.0.0$DPRAM_COMB0", "TRELLIS_COMB", {"MODE": "DPRAM", "WCKMUX": "INV"},
+             {"WCK": ("input", "cam_clk[0]$TRELLIS_IO_IN"), "A": ("input", address), "F": ("output", word)})
+    run.flop(register, "$glbnet$mem_clk", word)
+    run.timing(word, f"{fifo}.storage.0.0$DPRAM_COMB0", "F", "posedge $glbnet$mem_clk", register, "M",
+               "posedge $glbnet$mem_clk", (2.1, 2.6))
+
     grant = "channel[0].path.grant_bundle"
     crossing(f"{grant}.request_TRELLIS_FF_Q", "$glbnet$mem_clk", "posedge $glbnet$mem_clk",
              f"{grant}.sync_request.chain[0]_TRELLIS_FF_Q", "$glbnet$out_clk", "posedge $glbnet$out_clk", 1.2)
