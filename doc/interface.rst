@@ -53,7 +53,7 @@ dac_din      out    1      LVCMOS33   out_clk      VCXO DAC serial data
 spi_sck      in     1      LVCMOS33   async        host SPI clock, mode 0, at most 10 MHz
 spi_cs_n     in     1      LVCMOS33   async        host SPI select, active low
 spi_mosi     in     1      LVCMOS33   async        host SPI data in
-spi_miso     out    1      LVCMOS33   ctrl_clk     host SPI data out
+spi_miso     out    1      LVCMOS33   ctrl_clk     host SPI data out, tristate, released while CS# is high
 irq_n        out    1      LVCMOS33   ctrl_clk     interrupt to the host, active low, push-pull
 ref_a_line   in     1      LVCMOS33   async        house reference A line pulse, active high
 ref_a_frame  in     1      LVCMOS33   async        house reference A frame pulse, active high
@@ -605,10 +605,14 @@ each further 32  MOSI or MISO  next word at address + 4 (wraps at 0xFFFF)
 
 A write of a word takes effect in the ctrl_clk cycle after its 32nd bit has
 been sampled. A word cut short by CS# rising is discarded. An unknown command
-is ignored up to CS# rising. MISO is released while CS# is high, is 0 through
-the command, address and dummy bytes, and carries read data during the data
-words of a read. A read cut short by a PLL lock loss returns 0 when no word has been read
-since the control reset.
+is ignored up to CS# rising. MISO is released (high impedance) while CS# is
+high. While CS# is low it is 0 through the command and address bytes and the
+first seven bits of the dummy byte. The first bit of the first data word is put
+out at the last rising edge of the dummy byte (SCK cycle 31), so MISO may go
+to 1 inside the dummy byte, 40 to 75 ns after that edge. After writing 0xFFF to
+M01, for example, a read of M01 (0xFFFFFFFF) drives MISO high at that point. A
+read cut short by a PLL lock loss returns 0 when no word has been read since
+the control reset.
 
 A read takes a snapshot. The first word is asked for when the last address bit
 has been sampled, and each further word when the word before it starts, so

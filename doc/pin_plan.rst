@@ -443,7 +443,7 @@ hr_rwds                       SLEWRATE=FAST, PULLMODE=DOWN  stays low while neit
 hr_ck, hr_cs_n, hr_reset_n    none                          SSTL outputs take no pull or slew setting
 out_data, out_clk_fwd         DRIVE=8, SLEWRATE=FAST        74.25 MHz DDR to the SoC connector
 dac_*, irq_n                  DRIVE=4, SLEWRATE=SLOW        slow control wires
-spi_miso                      DRIVE=8, SLEWRATE=SLOW        10 MHz at most
+spi_miso                      DRIVE=8, SLEWRATE=SLOW        10 MHz at most, tristate buffer, off while CS# is high
 spi_sck, spi_mosi             PULLMODE=DOWN                 idle low in SPI mode 0 when no host is fitted
 spi_cs_n, rst_n               PULLMODE=UP                   deselected and out of reset when undriven
 ref_*                         PULLMODE=DOWN                 a missing reference gives no pulses

@@ -127,7 +127,8 @@ either PLL is unlocked.
 SPI is mode 0 with SCK up to 10 MHz. SCK, CS# and MOSI pass through a two-flop synchronizer and
 are sampled at 50 MHz. A transaction is a command byte (0x02 write, 0x0B read), a 16-bit byte
 address, for a read one dummy byte, then 32-bit words, most significant byte first. Every further
-word moves the address on by 4. MISO is driven only while CS# is low.
+word moves the address on by 4. MISO is driven only while CS# is low, through a tristate buffer
+that is off while CS# is high.
 
 MISO changes on the detected rising edge of SCK, not on the falling edge. A detected edge is 40 to
 60 ns old (up to one sample, two synchronizer stages, one output register), plus the output delay,
@@ -1142,10 +1143,15 @@ next output frame, and CH_STATUS (with SHOWN_SEQ) and both counters change with 
 cycle of frame_start. A d from 64 to 127 cannot occur, because g is never newer than W and a cur 64
 or more behind W is not valid.
 
-Between two output or memory resets, and with no step back to an older frame, this gives a check
-that needs no knowledge of the rules: DROPPED_FRAMES plus the number of output frames whose
-SHOWN_SEQ differs from the frame before equals the distance that SHOWN_SEQ has moved, and
-REPEATED_FRAMES counts the output frames that show the camera frame of the frame before.
+Between two output or memory resets, with no step back to an older frame and no claim made while
+cur was stale, this gives a check that needs no knowledge of the rules: DROPPED_FRAMES plus the
+number of output frames whose SHOWN_SEQ differs from the frame before equals the distance that
+SHOWN_SEQ has moved, and REPEATED_FRAMES counts the output frames that show the camera frame of the
+frame before. A stale cur breaks the sum, because a claim with cur not valid counts no drop. For
+example, frame 40 is held while frames 41 to 105 all close PARTIAL. Frame 40 becomes stale when
+104 opens (64 behind W), and 106 is then claimed with cur not valid. SHOWN_SEQ moves by 66 and the
+shown frame changes once, but DROPPED_FRAMES does not move, so the check finds 1 against 66. A
+check over such a stretch must leave out the claim that follows the stale cur.
 
 For example, a channel shows camera frame 40 and its camera stops while frame 41 is being written,
 so 41 is closed PARTIAL. The next decide finds the loss and claims hold, the newest complete frame
@@ -1509,9 +1515,11 @@ provisionally and numbered backwards.
   first_line above 720 - m, and output lines before first_line come from the substitute as usual.
   A lost last line leaves last_line below 719, and output lines after last_line are read from
   last_line, as in the tail of a short frame. A last line whose SAV was lost is never declared
-  missing, because the EAV of the first blanking line ends the frame at most 1.39 line periods
-  after the SAV before it (4444 + 1724 mem_clk cycles at 30 frames/s), before the limit of 1.5
-  line periods.
+  missing, because the EAV of the first blanking line (V = 1) disarms the missing-line timeout.
+  That EAV comes 1.39 line periods after the SAV before it (4444 + 1724 mem_clk cycles at 30
+  frames/s), before the limit of 1.5 line periods (6666 cycles). The provisional frame itself
+  closes later, at the next code, normally the SAV of that blanking line 2.0 line periods (8888
+  cycles) after the last SAV, so it is the EAV and not the close that must come in time.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
   frame at its next line fetch, in the middle of an output frame if need be. The lines that the
   rejoined frame lacks then come from the frame that the output frame started with, and they are
