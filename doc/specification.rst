@@ -144,7 +144,8 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
 - The channel event counters are 32 bits, run free and wrap. They are kept in the host block, in
   one block RAM on ctrl_clk: each event crosses from its domain as a pulse and moves a small
   arrival counter of its source (4 bits for the code counters, 2 bits for the others), and a
-  scanner visits every counter word every 1.5 us and adds all arrivals since its last visit. Reads
+  scanner visits every counter word at least every 1.46 us (73 ctrl_clk cycles) and adds all
+  arrivals since its last visit. Reads
   select the addressed word into its own register in one cycle, so the host needs no wide read
   multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
   domain. Values that live in other domains (latency, line period, frame counts of the aligner,
@@ -1409,8 +1410,8 @@ the bit in the cycle of frame_start (v = 0, h = 0) and keeps that value for the 
 lines 0 to 749 and any line added by a jam. In a frame taken with the bit at 0, every line is a
 blanking line: the EAV FF 00 00 B6 at byte offsets 0 to 3 and fill at every other offset, with no
 SAV, header or payload. Lines 720 to 749 are blanking lines either way, so a change is seen at the
-ports from byte offset 4 of line 0 of the first frame that takes it (the EAV of line 0 is the
-blanking EAV in a disabled frame and the active EAV FF 00 00 9D otherwise). A change can never cut
+ports from byte offset 3 of line 0 of the first frame that takes it, the last byte of the EAV of
+line 0 (B6 of the blanking EAV in a disabled frame, 9D of the active EAV FF 00 00 9D otherwise). A change can never cut
 a segment short or leave part of a frame on a port.
 
 The formatter keeps asking its two queues for every line, reads each granted line and releases it
@@ -1461,7 +1462,7 @@ being fetched runs on with substituted lines, and the hold starts one frame late
 
 This exceeds one frame time (33.33 ms) by up to 0.18 ms, for a loss in the last four lines before an
 output frame start. No prefetch can avoid it, because the lines fetched before go already belong
-to the frame being shown. The frame that runs on has left the port by 32.15 ms, so the line-level
+to the frame being shown. The frame that runs on has left the port by 32.18 ms, so the line-level
 limit of `Hold and rejoin limits`_ is met, and the whole-frame figure is kept as a figure.
 
 Rejoin
@@ -1614,7 +1615,9 @@ its port at the SAV of its segment.
 - Held lines. Every line of the channel that leaves later than F after the camera's last clock edge,
   and before the clock returns, is a line of the held frame H in an output frame flagged HOLD. H is
   the newest camera frame that ended (or was cut by a restart) before the stop, which is the
-  newest COMPLETE buffer that the hold claim is granted. From the return until 2F after it, every
+  newest COMPLETE buffer that the hold claim is granted. Where H lacks a line, the line is the
+  substitute that the read engine takes in its place, as in any frame: an H opened in mid-frame
+  at line 300, for example, shows lines 0 to 299 from an older frame. From the return until 2F after it, every
   line is either a line of H or a line that the camera sent after the return.
 - Rejoined lines. Every line that leaves later than 2F after the first clock edge of the return is
   a line that the camera sent after the return.
@@ -1631,7 +1634,13 @@ of it has therefore left by
 
     2.82 us + (4 + 719.4) x 44.44 us = 32.15 ms
 
-after the stop, 1.18 ms inside F, and every later line is in a HOLD frame read from H.
+after the stop, 1.18 ms inside F, and every later line is in a HOLD frame read from H. A loss
+declared while the status of a provisional frame is held for the writer's close reaches the aligner
+up to one line write (30.8 us) later, so the worst case is
+
+    2.82 us + 30.8 us + (4 + 719.4) x 44.44 us = 32.18 ms
+
+after the stop, 1.15 ms inside F.
 
 Rejoined lines. After the return, lines of H reach the port in three ways:
 
@@ -1672,7 +1681,7 @@ Both limits are met at full size:
      - Limit value
      - Whole-frame figure (kept for reference)
    * - Held lines
-     - 32.15 ms (last line of a frame not held)
+     - 32.18 ms (last line of a frame not held, loss declared behind a held status)
      - 33.33 ms
      - first frame flagged HOLD 33.51 ms
    * - Rejoined lines, 24.75 frames/s
@@ -1889,7 +1898,7 @@ These limits are not met by the design as specified, or the design is not yet bu
    * - Item
      - Figures
    * - Whole-frame hold and rejoin figures
-     - The requirement's hold and rejoin limits are judged line by line and met (32.15 ms and 48.4 ms
+     - The requirement's hold and rejoin limits are judged line by line and met (32.18 ms and 48.4 ms
        worst, see `Hold and rejoin limits`_). The whole-frame figures stay open. The first frame
        flagged HOLD can start 33.51 ms after the stop (floor 33.336 ms for any design). Without
        line-number words at 24.75 frames/s the first whole rejoined frame, the first whose header

@@ -88,7 +88,7 @@ Figures below come from the runs named beside them; each run folder in
 | Item | Figure | Source |
 |---|---|---|
 | Testbench | 20 of 28 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other eight are listed misses: two on the whole-frame hold time only, three on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank) and restart_bad_crc | `make sim-gate TB_JOBS=3`, commit e362e46, seed 1 (31.4 min) |
-| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
+| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.18 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Genlock loop in the testbench | 23 of the 28 cases pass with the live reference, the 19 older ones as before; every DAC word, state change and jam agrees with the model's genlock loop in every case; the five failures are listed misses, the two new ones genlock_return_late and genlock_return_early (Known issues); `tests/known_misses.txt` gate passes | `tb/run_cases.py` with the CI list, seed 1, in three parts: steady to reset_memory on a build of commit ab7353c, the rest on commit 8b53215 (which changes only the checker's rule for a late decide) |
 | Genlock lock time | production constants LOCKED for good 1.43 s after entering ACQUIRING with the VCXO 40 ppm from the reference (specification 2.1 s), peak error 433 cycles (estimate 435) | `make model-test`, commit fddfcfa |
@@ -174,7 +174,7 @@ given there and printed by CI. Others:
   two reduced frames (specification, Hold and rejoin limits). rejoin_25fps sets
   BAND_LINES 1 for that reason; the other loss cases keep the reset band.
 * The event counters take up to 15 events (code counters) or 3 (others) per
-  1.5 us scan; a larger burst loses 16 or 4 events at once.
+  1.46 us scan; a larger burst loses 16 or 4 events at once.
 * The HyperRAM model keeps driving RWDS after RESET# falls, and Verilator
   resolves the bus in two states, so bus contention is not seen.
 * A jam whose extension is not a whole number of lines stretches the last
@@ -202,6 +202,10 @@ given there and printed by CI. Others:
 * GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
   synchronizers, so a read in the cycle of a state change can return a mixed
   code.
+* STATUS.REF_STATE keeps its last value while the output PLL is unlocked,
+  because the output domain in reset sends no update, so it can read 2
+  (LOCKED) while GENLOCK_STATUS reads 0. The control side should force it to 0
+  while OUT_LOCKED is 0; this needs an RTL change.
 * The HyperRAM model keeps driving RWDS after RESET# falls. Bus contention is
   judged per mem_clk cycle from the PHY's and the model's drive enables
   (`drive conflict`), without pad or board delays.
