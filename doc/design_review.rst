@@ -976,3 +976,141 @@ are in ``tb/cases_ownership.svh`` and the CI case list.
        claim ends it. README known issue.
      - Found by an assertion in the first version of the provisional model, which was then
        removed. No case.
+
+Review of the genlock, loss and host changes
+--------------------------------------------
+
+The changed specification, with the genlock gains, the line-level hold and rejoin limits, the host
+timing and the falling-edge capture FIFO, was reviewed again independently, by reading and
+arithmetic only. Rows S1 to S3 are its serious findings, M1 to M6 its minor ones and N1 to N6 the
+smaller figure errors. Where a row is open, the text it names is still on its own line of work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - Capture FIFO: the write pointer steps on the rising camera clock edge and the word lands in
+       the slot behind it on the next falling edge, 6.7 ns later at 75 MHz, plus up to 1.53 ns of
+       fabric clock skew. With the pointer at the first synchronizer stage 1 ns after the edge,
+       the reader's register samples 21 ns after it, so the write-to-register path has about
+       12.8 ns. The crossing check allowed two mem_clk periods (20 ns), and a 15 ns routed path
+       that returns the old word passed.
+     - serious
+     - The crossing check bounds the LUT-RAM write to the reader's register of every gray-pointer
+       FIFO at two read periods less the falling-edge offset and the fabric clock skew, 11.80 ns
+       for the capture FIFO, and fails a LUT-RAM read with no such pointer (``doc/clocks_resets.rst``,
+       LUT-RAM reads). The skew is the largest seen, not a device bound.
+     - ``scripts/test_routed_checks.sh``: lut_ram_read_slow (15.0 ns against 11.80 ns) and
+       lut_ram_other_clock fail as planted. Run 10, seed 1: worst margin 6.80 ns.
+   * - S2
+     - Genlock: with I_SHIFT = 19 the integrator clamp is +-2^34, so acc needs 35 bits, but the
+       specification gives a 32-bit acc. At 40 ppm the integral must hold 26,144 codes
+       (acc = 1.37 x 10^10 against 2^31 = 2.15 x 10^9). A 32-bit acc caps the integral term at
+       4,096 codes, leaving a steady error of (26,144 - 4,096) x 4 / 157 = 562 cycles, never
+       LOCKED. At 25 ppm the error is still 312 cycles.
+     - serious
+     - Open. acc is to be sized as 16 + the largest I_SHIFT allowed, with that limit stated, or the
+       scaled gains kept within I_SHIFT <= 16.
+     - None yet. Only a long RTL run at a pulled VCXO shows it.
+   * - S3
+     - A 24.75 frames/s camera returns without line numbers. Its lines reach the port from 40.3 ms,
+       but every header and CH_STATUS carries HOLD and LOST, with SHOWN_SEQ = H, until 72.4 ms,
+       5.7 ms past two frames, while the open items called the limits met.
+     - serious
+     - The whole-frame figures stay an open item beside the line-level limits, with their figures
+       (Open items, merge commit 2021053).
+     - loss_before_ln and loss_before_noln stay listed misses.
+   * - M1
+     - The reduced-raster P leaves the 30-line term undefined. Scaled to 30 x OUT_LINE_CLOCKS,
+       P = 30 + BAND, and with BAND_LINES 1 case 1 is 11.4 + 31 + 30 = 72.4 lines and case 3
+       3.4 + 31 + 31 + 0.3 = 65.7 lines, over the 60-line limit. With the reset band of 16 a CI
+       case near the worst phase fails (60.7 and 67.4 lines).
+     - minor
+     - Open. S, P and T_next are to be written in raster parameters, and BAND_LINES set to 1 in
+       every CI case with a loss. README known issue for the band.
+     - rejoin_25fps sets BAND_LINES 1; the other loss cases keep the reset band.
+   * - M2
+     - The loss side still carried the "Output enable acts at once" open item, which the merged
+       OUTPUT_ENABLE change had removed.
+     - minor
+     - The row is not in the merged specification (removed in d96e2d6, kept out by merge commit
+       2021053).
+     - None, a document row.
+   * - M3
+     - STATUS.REF_STATE goes stale while the output PLL is unlocked, because an output domain in
+       reset starts no transfer. With the PLL unlocked for 1 ms while LOCKED, GENLOCK_STATUS reads 0
+       and REF_STATE reads 2 for the whole 1 ms.
+     - minor
+     - None in this release, because it needs an RTL change: the control side is to force
+       REF_STATE to 0 while OUT_LOCKED is 0. README known issue.
+     - No case.
+   * - M4
+     - The frame-count check fails when cur goes stale. Frame 40 is held while 41 to 105 close
+       PARTIAL, 40 turns stale when 104 opens and 106 is claimed with cur not valid: SHOWN_SEQ
+       moves by 66, DROPPED_FRAMES by 0, and the check finds 1 against 66.
+     - minor
+     - A claim after a stale cur is listed as an exception to the check, with this example
+       (Frame counts).
+     - No case holds a frame for 64 camera frames.
+   * - M5
+     - The argument that a lost last SAV is never declared missing measured 1.39 line periods to
+       the EAV of the first blanking line, while the provisional frame closes at the next code,
+       2.0 periods (8,888 cycles) after the last SAV, later than the 1.5-period timeout (6,666
+       cycles).
+     - minor
+     - The specification states that the V = 1 EAV disarms the timeout, as the RTL does
+       (camera_core clears missing_armed at frame_finish), so the example stands (Rejoin).
+     - provisional_last_line_lost.
+   * - M6
+     - MISO was said to be 0 through the dummy byte, but the first data bit goes out at the last
+       rising edge of the dummy byte. After 0xFFF is written to M01, a read of M01 drives MISO to 1
+       40 to 75 ns after the rising SCK edge of cycle 31. spi_miso also has a tristate buffer that
+       the pin tables did not show.
+     - minor
+     - ``doc/interface.rst`` and the specification give MISO in the dummy byte and the tristate
+       buffer. The pin plan's Dir column stays out, as the netlist declares the port, and its
+       settings table names the buffer.
+     - No case checks MISO inside the dummy byte.
+   * - N1
+     - With KP = 255 the loop decays at 28.6 s^-1 (poles at -28.6 and -0.35), not at most
+       14.4 s^-1: 289 CI frames, not 570. The conclusion holds.
+     - minor
+     - Open, the text is on the genlock line of work.
+     - None, a figure.
+   * - N2
+     - The interface gave the counter scan as 75 cycles (1.5 us), the new host section as 73
+       cycles (1.46 us).
+     - minor
+     - 73 cycles (1.46 us) in ``doc/interface.rst`` and the specification: 72 visits and at most
+       one host read per round. The comment in host_counters.sv still says about 75 cycles.
+     - None, a figure.
+   * - N3
+     - latency_read is reported finishing 73.8 us after the frame start, but the read sequence
+       alone is quoted at 74.0 us.
+     - minor
+     - Open, the text is on the host line of work.
+     - None, a figure.
+   * - N4
+     - OUTPUT_ENABLE was said to show from byte offset 4, but the last EAV byte of line 0, at
+       offset 3, already differs (B6 against 9D).
+     - minor
+     - Byte offset 3 (Output enable).
+     - None, a figure.
+   * - N5
+     - The held-lines bound is 32.18 ms, not 32.15 ms, when the loss is declared while a
+       provisional status is held (up to 30.8 us more). Still under 33.33 ms.
+     - minor
+     - 32.18 ms with its arithmetic (Hold and rejoin limits, Open items, README).
+     - None, a figure.
+   * - N6
+     - A held frame H whose first lines are missing (opened at line 300) shows lines 0 to 299 from
+       an older frame, not from H.
+     - minor
+     - The held-lines rule names the substitute for a line that H lacks (Hold and rejoin limits).
+     - The testbench's held-line check was not reviewed for it.
