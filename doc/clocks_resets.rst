@@ -336,11 +336,12 @@ rising strobe edge that moves its pointer, so there is no half-period term, but 
 fabric clock and keeps the skew term: 20 - 1.53 = 18.47 ns. The tags are written on mem_clk a
 cycle before their pointer moves, and both clocks are global: 2 x 13.47 = 26.94 ns. The check
 takes the pointer of a LUT RAM from the gray-pointer synchronizer named sync_write in the same
-instance, and a LUT-RAM read with no such pointer from its write clock into its read clock fails.
-Two planted cases in ``scripts/test_routed_checks.sh`` fail as expected: lut_ram_read_slow, with a
-15.0 ns write-to-register path against 11.80 ns (the check of commit 6382ad4, without this rule,
-passed the same routed run), and lut_ram_other_clock, with the storage moved to another write
-clock.
+instance. A LUT-RAM read with no such pointer from its write clock into its read clock fails, and
+so does one into a falling-edge register, which the two-period bound does not cover. Three planted
+cases in ``scripts/test_routed_checks.sh`` fail as expected: lut_ram_read_slow, with a 15.0 ns
+write-to-register path against 11.80 ns (the check of commit 6382ad4, without this rule, passed the
+same routed run), lut_ram_other_clock, with the storage moved to another write clock, and
+lut_ram_read_falling, with the reader's register on the falling edge.
 
 The 1.53 ns skew is the largest seen, not a bound derived from the device, and a later build can
 exceed it. On the routed design of run 10 (seed 1, RTL of commit c30bb23), ``python3

@@ -1006,8 +1006,9 @@ smaller figure errors. Where a row is open, the text it names is still on its ow
        FIFO at two read periods less the falling-edge offset and the fabric clock skew, 11.80 ns
        for the capture FIFO, and fails a LUT-RAM read with no such pointer (``doc/clocks_resets.rst``,
        LUT-RAM reads). The skew is the largest seen, not a device bound.
-     - ``scripts/test_routed_checks.sh``: lut_ram_read_slow (15.0 ns against 11.80 ns) and
-       lut_ram_other_clock fail as planted. Run 10, seed 1: worst margin 6.80 ns.
+     - ``scripts/test_routed_checks.sh``: lut_ram_read_slow (15.0 ns against 11.80 ns),
+       lut_ram_other_clock and lut_ram_read_falling fail as planted. Run 10, seed 1: worst margin
+       6.80 ns.
    * - S2
      - Genlock: with I_SHIFT = 19 the integrator clamp is +-2^34, so acc needs 35 bits, but the
        specification gives a 32-bit acc. At 40 ppm the integral must hold 26,144 codes

@@ -308,9 +308,10 @@ def lut_ram_reads(design):
                 continue
             key = (instance, design.clock_root(write_clock), design.clock_root(capture_bit))
             group = groups.setdefault(key, {"write_clock": write_clock, "capture_clock": capture_bit,
-                                            "edges": set(), "sinks": set()})
+                                            "edges": set(), "sinks": set(), "read_edges": set()})
             group["edges"].add(edge)
             group["sinks"].add((sink, port))
+            group["read_edges"].add(design.clock_of(sink, port)[1])
     return groups
 
 
@@ -498,6 +499,10 @@ def main():
         destination = periods.get(clock_key(group["capture_clock"]))
         if source is None or destination is None or not pointer["delays"]:
             failures.append(f"LUT-RAM read {instance}: write or read clock period, or pointer delays, not found")
+            continue
+        if "fall" in group["read_edges"]:
+            failures.append(f"LUT-RAM read {instance}: a reader register on the falling edge, which the "
+                            "two-period bound does not cover")
             continue
         if not delays:
             continue
