@@ -329,7 +329,8 @@ write clock to output delay (0.823 ns, SDPRAME WCK to F in the speed-7 timing da
 Trellis) plus the routed arrival at the reader's register. That arrival is timed by nextpnr from
 the read address's clock edge, so it also holds the read address's clock-to-output, route and LUT
 delay and is larger than the route from the LUT-RAM output alone. The register's setup time on M
-and DI is zero at speed 7, and nextpnr models no skew on the global mem_clk.
+and DI is zero at speed 7. The skew of the global mem_clk between the synchronizer and the reader's
+register is taken as zero, an assumption that no report checks.
 
 The same rule covers the other two FIFOs with their own figures. The read FIFO writes on the
 rising strobe edge that moves its pointer, so there is no half-period term, but the strobe is a
@@ -345,7 +346,7 @@ lut_ram_read_falling, with the reader's register on the falling edge.
 
 The 1.53 ns skew is the largest seen, not a bound derived from the device, and a later build can
 exceed it. On the routed design of run 10 (seed 1, RTL of commit c30bb23), ``python3
-flow/crossing_check.py`` gives a capture FIFO write-to-register path of 3.93 to 5.01 ns across
+flow/crossing_check.py`` of commit 16fb195 gives a capture FIFO write-to-register path of 3.93 to 5.01 ns across
 the eight channels against 11.80 ns, a worst margin of 6.80 ns (channel 6), so the skew would have
 to reach 8.3 ns before that path failed.
 
