@@ -867,9 +867,9 @@ domain and wrap. They are kept in one block RAM in the control domain: each
 event crosses as a pulse and moves a small arrival counter of its source, and a
 scanner visits every counter word at least once every 73 ctrl_clk cycles
 (1.46 us: 72 visits and at most one host read, which comes at most once per
-SPI word) and adds all arrivals since its last visit. They are cleared only by rst_n (through
-the control reset) and keep their values through memory and output resets,
-soft resets and losses. A read returns one coherent word. An event is in every
+SPI word) and adds all arrivals since its last visit. They are cleared only by
+rst_n (through the control reset) and keep their values through memory and
+output resets, soft resets and losses. A read returns one coherent word. An event is in every
 read that starts at least 2 us after it. Between two visits a source can take
 up to 15 events (CODE_ERRORS and CODE_CORRECTIONS) or 3 events (every other
 counter), more than a camera that keeps the line layout produces

@@ -145,9 +145,8 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
   one block RAM on ctrl_clk: each event crosses from its domain as a pulse and moves a small
   arrival counter of its source (4 bits for the code counters, 2 bits for the others), and a
   scanner visits every counter word at least every 1.46 us (73 ctrl_clk cycles) and adds all
-  arrivals since its last visit. Reads
-  select the addressed word into its own register in one cycle, so the host needs no wide read
-  multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
+  arrivals since its last visit. Reads select the addressed word into its own register in one
+  cycle, so the host needs no wide read multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
   domain. Values that live in other domains (latency, line period, frame counts of the aligner,
   genlock status) cross as a snapshot by handshake, and read 0 while their domain's PLL is
   unlocked. Every other value of more than one bit crosses as a gray code or through a handshake
@@ -1411,8 +1410,8 @@ lines 0 to 749 and any line added by a jam. In a frame taken with the bit at 0, 
 blanking line: the EAV FF 00 00 B6 at byte offsets 0 to 3 and fill at every other offset, with no
 SAV, header or payload. Lines 720 to 749 are blanking lines either way, so a change is seen at the
 ports from byte offset 3 of line 0 of the first frame that takes it, the last byte of the EAV of
-line 0 (B6 of the blanking EAV in a disabled frame, 9D of the active EAV FF 00 00 9D otherwise). A change can never cut
-a segment short or leave part of a frame on a port.
+line 0 (B6 of the blanking EAV in a disabled frame, 9D of the active EAV FF 00 00 9D otherwise). A
+change can never cut a segment short or leave part of a frame on a port.
 
 The formatter keeps asking its two queues for every line, reads each granted line and releases it
 at the usual point, and only the bytes at the pins are replaced. The output line queues, the read
@@ -1617,8 +1616,8 @@ its port at the SAV of its segment.
   the newest camera frame that ended (or was cut by a restart) before the stop, which is the
   newest COMPLETE buffer that the hold claim is granted. Where H lacks a line, the line is the
   substitute that the read engine takes in its place, as in any frame: an H opened in mid-frame
-  at line 300, for example, shows lines 0 to 299 from an older frame. From the return until 2F after it, every
-  line is either a line of H or a line that the camera sent after the return.
+  at line 300, for example, shows lines 0 to 299 from an older frame. From the return until 2F
+  after it, every line is either a line of H or a line that the camera sent after the return.
 - Rejoined lines. Every line that leaves later than 2F after the first clock edge of the return is
   a line that the camera sent after the return.
 
