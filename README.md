@@ -199,9 +199,6 @@ given there and printed by CI. Others:
   together than a line allows, can overflow the event counters' pacing
   register and arrival counters, and the lost events are not flagged
   (specification, Event counter rates). A stream that keeps the layout cannot.
-* GENLOCK_STATUS.REF_STATE reaches the control domain through two plain
-  synchronizers, so a read in the cycle of a state change can return a mixed
-  code.
 * STATUS.REF_STATE keeps its last value while the output PLL is unlocked,
   because the output domain in reset sends no update, so it can read 2
   (LOCKED) while GENLOCK_STATUS reads 0. The control side should force it to 0
