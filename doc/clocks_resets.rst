@@ -348,7 +348,18 @@ The 1.53 ns skew is the largest seen, not a bound derived from the device, and a
 exceed it. On the routed design of run 10 (seed 1, RTL of commit c30bb23), ``python3
 flow/crossing_check.py`` of commit 16fb195 gives a capture FIFO write-to-register path of 3.93 to 5.01 ns across
 the eight channels against 11.80 ns, a worst margin of 6.80 ns (channel 6), so the skew would have
-to reach 8.3 ns before that path failed.
+to reach 8.3 ns before that path failed. On the routed designs of the four seeds of commit 83d0265
+(``bash flow/pnr.sh`` 1 to 4, where seeds 1 and 2 miss mem_clk at 96.3 and 96.4 MHz), the same
+check gives:
+
+====  ==========================  =================  ===========
+Seed  Write to register (ns)      Worst margin (ns)  Channel
+====  ==========================  =================  ===========
+1     4.14 to 4.60                7.20               7
+2     3.91 to 5.13                6.67               6
+3     3.93 to 4.55                7.26               6
+4     3.81 to 4.38                7.43               6
+====  ==========================  =================  ===========
 
 Crossings and one-sided resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

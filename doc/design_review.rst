@@ -1008,7 +1008,7 @@ smaller figure errors. Where a row is open, the text it names is still on its ow
        LUT-RAM reads). The skew is the largest seen, not a device bound.
      - ``scripts/test_routed_checks.sh``: lut_ram_read_slow (15.0 ns against 11.80 ns),
        lut_ram_other_clock and lut_ram_read_falling fail as planted. Run 10, seed 1: worst margin
-       6.80 ns.
+       6.80 ns. Seeds 1 to 4 of commit 83d0265: 7.20, 6.67, 7.26 and 7.43 ns.
    * - S2
      - Genlock: with I_SHIFT = 19 the integrator clamp is +-2^34, so acc needs 35 bits, but the
        specification gives a 32-bit acc. At 40 ppm the integral must hold 26,144 codes
