@@ -983,7 +983,7 @@ Review of the genlock, loss and host changes
 The changed specification, with the genlock gains, the line-level hold and rejoin limits, the host
 timing and the falling-edge capture FIFO, was reviewed again independently, by reading and
 arithmetic only. Rows S1 to S3 are its serious findings, M1 to M6 its minor ones and N1 to N6 the
-smaller figure errors. Where a row is open, the text it names is still on its own line of work.
+smaller figure errors.
 
 .. list-table::
    :header-rows: 1
@@ -1016,9 +1016,9 @@ smaller figure errors. Where a row is open, the text it names is still on its ow
        4,096 codes, leaving a steady error of (26,144 - 4,096) x 4 / 157 = 562 cycles, never
        LOCKED. At 25 ppm the error is still 312 cycles.
      - serious
-     - Open. acc is to be sized as 16 + the largest I_SHIFT allowed, with that limit stated, or the
-       scaled gains kept within I_SHIFT <= 16.
-     - None yet. Only a long RTL run at a pulled VCXO shows it.
+     - The RTL holds acc in 48 bits, so the clamp of any I_SHIFT up to its field's 31 fits
+       (Genlock, merge commit 7b09f68).
+     - None. Only a long RTL run at a pulled VCXO would show it.
    * - S3
      - A 24.75 frames/s camera returns without line numbers. Its lines reach the port from 40.3 ms,
        but every header and CH_STATUS carries HOLD and LOST, with SHOWN_SEQ = H, until 72.4 ms,
@@ -1082,7 +1082,7 @@ smaller figure errors. Where a row is open, the text it names is still on its ow
      - With KP = 255 the loop decays at 28.6 s^-1 (poles at -28.6 and -0.35), not at most
        14.4 s^-1: 289 CI frames, not 570. The conclusion holds.
      - minor
-     - Open, the text is on the genlock line of work.
+     - 28.6 s^-1 and 289 CI frames (Genlock, merge commit 7b09f68).
      - None, a figure.
    * - N2
      - The interface gave the counter scan as 75 cycles (1.5 us), the new host section as 73
@@ -1095,8 +1095,9 @@ smaller figure errors. Where a row is open, the text it names is still on its ow
      - latency_read is reported finishing 73.8 us after the frame start, but the read sequence
        alone is quoted at 74.0 us.
      - minor
-     - Open, the text is on the host line of work.
-     - None, a figure.
+     - The read sequence is 73.8 us with tCSS and tCSH of every transaction and tCSW only between
+       them, which agrees with the case (Host SPI, registers, counters and interrupts).
+     - latency_read, a figure.
    * - N4
      - OUTPUT_ENABLE was said to show from byte offset 4, but the last EAV byte of line 0, at
        offset 3, already differs (B6 against 9D).

@@ -276,8 +276,8 @@ Latency reads by the host
 
 The SoC learns each channel's latency from the LATENCY interrupt at every output frame start. A
 read sequence of IRQ_STATUS (64 SCK periods), a W1C of the LATENCY bits (56), OUTPUT_FRAME (64) and
-the eight LATENCY registers (8 x 64) takes 696 SCK periods at 10 MHz, 69.6 us, and 74.0 us with
-tCSS, tCSH and tCSW of each of the 11 transactions. That is 0.2 % of a full-size frame and 61 % of
+the eight LATENCY registers (8 x 64) takes 696 SCK periods at 10 MHz, 69.6 us, and 73.8 us with
+tCSS and tCSH of each of the 11 transactions and tCSW between them (11 x 0.2 + 10 x 0.2 = 4.2 us). That is 0.2 % of a full-size frame and 61 % of
 the 121.2 us frame of the CI raster, so in both every channel is read in every frame. The value
 read is the one in the headers of the frame's lines, because LATENCY changes only at the frame start.
 The latency_read case (``build/tb/ci/Vtb +case=latency_read +seed=1``, commit d26ffd1) does exactly
