@@ -346,9 +346,9 @@ lut_ram_read_falling, with the reader's register on the falling edge.
 
 The 1.53 ns skew is the largest seen, not a bound derived from the device, and a later build can
 exceed it. On the routed design of run 10 (seed 1, RTL of commit c30bb23), ``python3
-flow/crossing_check.py`` of commit 871efe7 gives a capture FIFO write-to-register path of 3.93 to 5.01 ns across
-the eight channels against 11.80 ns, a worst margin of 6.80 ns (channel 6), so the skew would have
-to reach 8.3 ns before that path failed. On the routed designs of the four seeds of commit 83d0265
+flow/crossing_check.py`` of commit 871efe7 gives a capture FIFO write-to-register path of 3.93 to
+5.01 ns across the eight channels against 11.80 ns, a worst margin of 6.80 ns (channel 6), so the
+skew would have to reach 8.3 ns before that path failed. On the routed designs of the four seeds of commit 83d0265
 (``bash flow/pnr.sh`` 1 to 4, where seeds 1 and 2 miss mem_clk at 96.3 and 96.4 MHz), the same
 check gives:
 
