@@ -53,7 +53,7 @@ dac_din      out    1      LVCMOS33   out_clk      VCXO DAC serial data
 spi_sck      in     1      LVCMOS33   async        host SPI clock, mode 0, at most 10 MHz
 spi_cs_n     in     1      LVCMOS33   async        host SPI select, active low
 spi_mosi     in     1      LVCMOS33   async        host SPI data in
-spi_miso     out    1      LVCMOS33   ctrl_clk     host SPI data out
+spi_miso     out    1      LVCMOS33   ctrl_clk     host SPI data out, tristate, released while CS# is high
 irq_n        out    1      LVCMOS33   ctrl_clk     interrupt to the host, active low, push-pull
 ref_a_line   in     1      LVCMOS33   async        house reference A line pulse, active high
 ref_a_frame  in     1      LVCMOS33   async        house reference A frame pulse, active high
@@ -605,10 +605,14 @@ each further 32  MOSI or MISO  next word at address + 4 (wraps at 0xFFFF)
 
 A write of a word takes effect in the ctrl_clk cycle after its 32nd bit has
 been sampled. A word cut short by CS# rising is discarded. An unknown command
-is ignored up to CS# rising. MISO is released while CS# is high, is 0 through
-the command, address and dummy bytes, and carries read data during the data
-words of a read. A read cut short by a PLL lock loss returns 0 when no word has been read
-since the control reset.
+is ignored up to CS# rising. MISO is released (high impedance) while CS# is
+high. While CS# is low it is 0 through the command and address bytes and the
+first seven bits of the dummy byte. The first bit of the first data word is put
+out at the last rising edge of the dummy byte (SCK cycle 31), so MISO may go
+to 1 inside the dummy byte, 40 to 75 ns after that edge. After writing 0xFFF to
+M01, for example, a read of M01 (0xFFFFFFFF) drives MISO high at that point. A
+read cut short by a PLL lock loss returns 0 when no word has been read since
+the control reset.
 
 A read takes a snapshot. The first word is asked for when the last address bit
 has been sampled, and each further word when the word before it starts, so
@@ -861,10 +865,11 @@ Event counters
 The counters marked ctrl above are 32 bits wide, count events of the memory
 domain and wrap. They are kept in one block RAM in the control domain: each
 event crosses as a pulse and moves a small arrival counter of its source, and a
-scanner visits every counter word once every 75 ctrl_clk cycles (1.5 us) and
-adds all arrivals since its last visit. They are cleared only by rst_n (through
-the control reset) and keep their values through memory and output resets,
-soft resets and losses. A read returns one coherent word. An event is in every
+scanner visits every counter word at least once every 73 ctrl_clk cycles
+(1.46 us: 72 visits and at most one host read, which comes at most once per
+SPI word) and adds all arrivals since its last visit. They are cleared only by
+rst_n (through the control reset) and keep their values through memory and
+output resets, soft resets and losses. A read returns one coherent word. An event is in every
 read that starts at least 2 us after it. Between two visits a source can take
 up to 15 events (CODE_ERRORS and CODE_CORRECTIONS) or 3 events (every other
 counter), more than a camera that keeps the line layout produces

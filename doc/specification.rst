@@ -127,7 +127,8 @@ either PLL is unlocked.
 SPI is mode 0 with SCK up to 10 MHz. SCK, CS# and MOSI pass through a two-flop synchronizer and
 are sampled at 50 MHz. A transaction is a command byte (0x02 write, 0x0B read), a 16-bit byte
 address, for a read one dummy byte, then 32-bit words, most significant byte first. Every further
-word moves the address on by 4. MISO is driven only while CS# is low.
+word moves the address on by 4. MISO is driven only while CS# is low, through a tristate buffer
+that is off while CS# is high.
 
 MISO changes on the detected rising edge of SCK, not on the falling edge. A detected edge is 40 to
 60 ns old (up to one sample, two synchronizer stages, one output register), plus the output delay,
@@ -143,9 +144,9 @@ The register map with every bit is in ``doc/interface.rst``. The rules that appl
 - The channel event counters are 32 bits, run free and wrap. They are kept in the host block, in
   one block RAM on ctrl_clk: each event crosses from its domain as a pulse and moves a small
   arrival counter of its source (4 bits for the code counters, 2 bits for the others), and a
-  scanner visits every counter word every 1.5 us and adds all arrivals since its last visit. Reads
-  select the addressed word into its own register in one cycle, so the host needs no wide read
-  multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
+  scanner visits every counter word at least every 1.46 us (73 ctrl_clk cycles) and adds all
+  arrivals since its last visit. Reads select the addressed word into its own register in one
+  cycle, so the host needs no wide read multiplexer. A read therefore returns one coherent value, and the counters survive a reset of the memory
   domain. Values that live in other domains (latency, line period, frame counts of the aligner,
   genlock status) cross as a snapshot by handshake, and read 0 while their domain's PLL is
   unlocked. Every other value of more than one bit crosses as a gray code or through a handshake
@@ -275,8 +276,8 @@ Latency reads by the host
 
 The SoC learns each channel's latency from the LATENCY interrupt at every output frame start. A
 read sequence of IRQ_STATUS (64 SCK periods), a W1C of the LATENCY bits (56), OUTPUT_FRAME (64) and
-the eight LATENCY registers (8 x 64) takes 696 SCK periods at 10 MHz, 69.6 us, and 74.0 us with
-tCSS, tCSH and tCSW of each of the 11 transactions. That is 0.2 % of a full-size frame and 61 % of
+the eight LATENCY registers (8 x 64) takes 696 SCK periods at 10 MHz, 69.6 us, and 73.8 us with
+tCSS and tCSH of each of the 11 transactions and tCSW between them (11 x 0.2 + 10 x 0.2 = 4.2 us). That is 0.2 % of a full-size frame and 61 % of
 the 121.2 us frame of the CI raster, so in both every channel is read in every frame. The value
 read is the one in the headers of the frame's lines, because LATENCY changes only at the frame start.
 The latency_read case (``build/tb/ci/Vtb +case=latency_read +seed=1``, commit d26ffd1) does exactly
@@ -1142,10 +1143,15 @@ next output frame, and CH_STATUS (with SHOWN_SEQ) and both counters change with 
 cycle of frame_start. A d from 64 to 127 cannot occur, because g is never newer than W and a cur 64
 or more behind W is not valid.
 
-Between two output or memory resets, and with no step back to an older frame, this gives a check
-that needs no knowledge of the rules: DROPPED_FRAMES plus the number of output frames whose
-SHOWN_SEQ differs from the frame before equals the distance that SHOWN_SEQ has moved, and
-REPEATED_FRAMES counts the output frames that show the camera frame of the frame before.
+Between two output or memory resets, with no step back to an older frame and no claim made while
+cur was stale, this gives a check that needs no knowledge of the rules: DROPPED_FRAMES plus the
+number of output frames whose SHOWN_SEQ differs from the frame before equals the distance that
+SHOWN_SEQ has moved, and REPEATED_FRAMES counts the output frames that show the camera frame of the
+frame before. A stale cur breaks the sum, because a claim with cur not valid counts no drop. For
+example, frame 40 is held while frames 41 to 105 all close PARTIAL. Frame 40 becomes stale when
+104 opens (64 behind W), and 106 is then claimed with cur not valid. SHOWN_SEQ moves by 66 and the
+shown frame changes once, but DROPPED_FRAMES does not move, so the check finds 1 against 66. A
+check over such a stretch must leave out the claim that follows the stale cur.
 
 For example, a channel shows camera frame 40 and its camera stops while frame 41 is being written,
 so 41 is closed PARTIAL. The next decide finds the loss and claims hold, the newest complete frame
@@ -1403,9 +1409,9 @@ the bit in the cycle of frame_start (v = 0, h = 0) and keeps that value for the 
 lines 0 to 749 and any line added by a jam. In a frame taken with the bit at 0, every line is a
 blanking line: the EAV FF 00 00 B6 at byte offsets 0 to 3 and fill at every other offset, with no
 SAV, header or payload. Lines 720 to 749 are blanking lines either way, so a change is seen at the
-ports from byte offset 4 of line 0 of the first frame that takes it (the EAV of line 0 is the
-blanking EAV in a disabled frame and the active EAV FF 00 00 9D otherwise). A change can never cut
-a segment short or leave part of a frame on a port.
+ports from byte offset 3 of line 0 of the first frame that takes it, the last byte of the EAV of
+line 0 (B6 of the blanking EAV in a disabled frame, 9D of the active EAV FF 00 00 9D otherwise). A
+change can never cut a segment short or leave part of a frame on a port.
 
 The formatter keeps asking its two queues for every line, reads each granted line and releases it
 at the usual point, and only the bytes at the pins are replaced. The output line queues, the read
@@ -1455,7 +1461,7 @@ being fetched runs on with substituted lines, and the hold starts one frame late
 
 This exceeds one frame time (33.33 ms) by up to 0.18 ms, for a loss in the last four lines before an
 output frame start. No prefetch can avoid it, because the lines fetched before go already belong
-to the frame being shown. The frame that runs on has left the port by 32.15 ms, so the line-level
+to the frame being shown. The frame that runs on has left the port by 32.18 ms, so the line-level
 limit of `Hold and rejoin limits`_ is met, and the whole-frame figure is kept as a figure.
 
 Rejoin
@@ -1509,9 +1515,11 @@ provisionally and numbered backwards.
   first_line above 720 - m, and output lines before first_line come from the substitute as usual.
   A lost last line leaves last_line below 719, and output lines after last_line are read from
   last_line, as in the tail of a short frame. A last line whose SAV was lost is never declared
-  missing, because the EAV of the first blanking line ends the frame at most 1.39 line periods
-  after the SAV before it (4444 + 1724 mem_clk cycles at 30 frames/s), before the limit of 1.5
-  line periods.
+  missing, because the EAV of the first blanking line (V = 1) disarms the missing-line timeout.
+  That EAV comes 1.39 line periods after the SAV before it (4444 + 1724 mem_clk cycles at 30
+  frames/s), before the limit of 1.5 line periods (6666 cycles). The provisional frame itself
+  closes later, at the next code, normally the SAV of that blanking line 2.0 line periods (8888
+  cycles) after the last SAV, so it is the EAV and not the close that must come in time.
 - The hold claim follows the newest complete frame, so the read engine switches to the rejoined
   frame at its next line fetch, in the middle of an output frame if need be. The lines that the
   rejoined frame lacks then come from the frame that the output frame started with, and they are
@@ -1606,8 +1614,10 @@ its port at the SAV of its segment.
 - Held lines. Every line of the channel that leaves later than F after the camera's last clock edge,
   and before the clock returns, is a line of the held frame H in an output frame flagged HOLD. H is
   the newest camera frame that ended (or was cut by a restart) before the stop, which is the
-  newest COMPLETE buffer that the hold claim is granted. From the return until 2F after it, every
-  line is either a line of H or a line that the camera sent after the return.
+  newest COMPLETE buffer that the hold claim is granted. Where H lacks a line, the line is the
+  substitute that the read engine takes in its place, as in any frame: an H opened in mid-frame
+  at line 300, for example, shows lines 0 to 299 from an older frame. From the return until 2F
+  after it, every line is either a line of H or a line that the camera sent after the return.
 - Rejoined lines. Every line that leaves later than 2F after the first clock edge of the return is
   a line that the camera sent after the return.
 
@@ -1623,7 +1633,13 @@ of it has therefore left by
 
     2.82 us + (4 + 719.4) x 44.44 us = 32.15 ms
 
-after the stop, 1.18 ms inside F, and every later line is in a HOLD frame read from H.
+after the stop, 1.18 ms inside F, and every later line is in a HOLD frame read from H. A loss
+declared while the status of a provisional frame is held for the writer's close reaches the aligner
+up to one line write (30.8 us) later, so the worst case is
+
+    2.82 us + 30.8 us + (4 + 719.4) x 44.44 us = 32.18 ms
+
+after the stop, 1.15 ms inside F.
 
 Rejoined lines. After the return, lines of H reach the port in three ways:
 
@@ -1664,7 +1680,7 @@ Both limits are met at full size:
      - Limit value
      - Whole-frame figure (kept for reference)
    * - Held lines
-     - 32.15 ms (last line of a frame not held)
+     - 32.18 ms (last line of a frame not held, loss declared behind a held status)
      - 33.33 ms
      - first frame flagged HOLD 33.51 ms
    * - Rejoined lines, 24.75 frames/s
@@ -1881,7 +1897,7 @@ These limits are not met by the design as specified, or the design is not yet bu
    * - Item
      - Figures
    * - Whole-frame hold and rejoin figures
-     - The requirement's hold and rejoin limits are judged line by line and met (32.15 ms and 48.4 ms
+     - The requirement's hold and rejoin limits are judged line by line and met (32.18 ms and 48.4 ms
        worst, see `Hold and rejoin limits`_). The whole-frame figures stay open. The first frame
        flagged HOLD can start 33.51 ms after the stop (floor 33.336 ms for any design). Without
        line-number words at 24.75 frames/s the first whole rejoined frame, the first whose header
