@@ -191,7 +191,7 @@ module camera_generator #(
     end
   endfunction
 
-  // The build runs without zero-delay scheduling, so a wait that rounds to 0 ps is skipped
+  // A wait that rounds to 0 ps is skipped
   task automatic wait_until(input real t);
     if (t - $realtime >= 0.0005)
       #(t - $realtime);

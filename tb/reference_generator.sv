@@ -106,8 +106,9 @@ module reference_generator #(
     return stop_line >= 0 && number >= stop_line && (return_line < 0 || number < return_line);
   endfunction
 
+  // A wait that rounds to 0 ps is skipped
   task automatic wait_until(input real t);
-    if (t > $realtime)
+    if (t - $realtime >= 0.0005)
       #(t - $realtime);
   endtask
 

@@ -50,8 +50,12 @@ module spi_host #(
   int  miso_changes = 0;
   logic miso_seen;
 
+  // No delay when it is 0
   always @(miso)
-    miso_seen <= #(miso_seen_delay) miso;
+    if (miso_seen_delay > 0.0)
+      miso_seen <= #(miso_seen_delay) miso;
+    else
+      miso_seen <= miso;
 
   always @(posedge sck)
     if (!cs_n)

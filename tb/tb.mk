@@ -19,7 +19,7 @@ TB_MODEL_DEPENDS := $(MODEL_TB_LINK)
 TB_MODEL_LINK := $(abspath $(MODEL_TB_LINK))
 TB_DEPENDS := $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_MODEL_DEPENDS) $(wildcard tb/*.svh) tb/checker.h \
   tb/pattern.h tb/model_interface.h tb/tb.mk model/model.mk
-TB_VERILATOR := verilator --cc --exe --main --timing --no-sched-zero-delay --assert -O2 -Wno-fatal -Wno-lint \
+TB_VERILATOR := verilator --cc --exe --main --timing --assert -O2 -Wno-fatal -Wno-lint \
   -Wno-style --timescale 1ns/1ps -Irtl/output -Itb +define+DELAY_MODEL --top-module tb \
   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb"
 

@@ -270,7 +270,7 @@ module tb #(
     return 16'h0100 + 16'h0080 * c;
   endfunction
 
-  // The build runs without zero-delay scheduling, so a wait that rounds to 0 ps is skipped
+  // A wait that rounds to 0 ps is skipped
   task automatic wait_ns(input real duration);
     if (duration >= 0.0005)
       #(duration);

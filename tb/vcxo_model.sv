@@ -44,7 +44,8 @@ module vcxo_model #(
   // the mean rate carries the pull to well below one ppm although a period is resolved to 1 ps.
   always begin
     next_edge += NOMINAL_PERIOD_NS / 2.0 / (1.0 + frequency_ppm() * 1.0e-6);
-    #(next_edge - $realtime);
+    if (next_edge - $realtime >= 0.0005)
+      #(next_edge - $realtime);
     if (run)
       vcxo_clk = !vcxo_clk;
     else
