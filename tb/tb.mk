@@ -1,6 +1,6 @@
 # Top-level testbench targets: tb-build, sim, sim-full, tb-coverage
 TB_DIR := build/tb
-TB_JOBS ?= 4
+TB_JOBS ?= 8
 TB_SEED ?= 1
 TB_PLUSARGS ?=
 TB_SOURCES := tb/tb_dpi.sv tb/camera_generator.sv tb/hyperram_model.sv tb/port_receiver.sv tb/spi_host.sv \

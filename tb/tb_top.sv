@@ -98,8 +98,12 @@ module tb #(
   // raster's second frame start, so that the raster is that many cycles ahead of it
   real reference_offset_clocks = 0.0;
 
+  // The register, channel register and interrupt cases judge the reset state without a house
+  // reference, as at power-up, so the generator stays idle there
   initial begin
     @(negedge dut.out_rst);
+    if (case_name == "registers" || case_name == "channel_registers" || case_name == "interrupts")
+      wait (0);
     reference.start($realtime + (OUT_TOTAL_LINES * OUT_LINE_CLOCKS - 0.5 + reference_offset_clocks) * 13.468);
 
     // A later output reset restarts the raster at a new phase, and the reference is moved with
