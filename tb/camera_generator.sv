@@ -191,8 +191,10 @@ module camera_generator #(
     end
   endfunction
 
+  // A wait shorter than half the 1 ps precision rounds to #0, which the testbench, built
+  // with --no-sched-zero-delay, must never execute
   task automatic wait_until(input real t);
-    if (t > $realtime)
+    if (t - $realtime >= 0.0005)
       #(t - $realtime);
   endtask
 
