@@ -33,6 +33,7 @@ class TbChannel : public tbc_model::ChannelModel {
   void memory_reset(const tbc_model::DomainReset& event) override;
   void output_reset(const tbc_model::DomainReset& event) override;
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override;
+  tbc_model::Prediction output_go(const tbc_model::Go& event) override;
   void follow(int outcome_index) override;
 
  private:
@@ -65,6 +66,7 @@ class TbChannel : public tbc_model::ChannelModel {
   void apply_patch();
   bool forecast(const ChannelSim& base, uint16_t out_frame, Ps until, bool force, bool take_writer,
                 std::vector<tbc_model::Outcome>& outcomes, std::vector<Key>& keys, bool& edge, bool& took_writer);
+  tbc_model::Prediction predict(uint16_t out_frame);
 
   int channel_;
   tbc_model::Config tb_;
@@ -73,6 +75,9 @@ class TbChannel : public tbc_model::ChannelModel {
   tbc_ref::CameraSynth synth_;
   double out_period_ps_;
   Ps last_decide_ps_ = 0;
+  Ps forecast_until_ = 0;
+  bool decided_ = false;
+  uint16_t decided_frame_ = 0;
   // The raster restarted after an output reset. Its first decide is anchored by the raster lines
   // themselves, because the channel takes the new cycle count only when it reaches the release.
   bool raster_restarted_ = false;
@@ -263,6 +268,7 @@ void TbChannel::output_reset(const tbc_model::DomainReset& event) {
   sim_->push_out_reset(event.time_ps, event.asserted);
   phase_known_ = false;
   raster_restarted_ = !event.asserted;
+  decided_ = false;
 }
 
 // Output lines from this decide to the next: the blanking lines, then the next frame
@@ -436,23 +442,54 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
     }
   }
 
-  Ps until = decide_ps + static_cast<Ps>(std::llround(
-                             (r.out_total_lines - r.active_lines + r.active_lines + 1) * r.out_line_clocks *
-                             out_period_ps_));
+  forecast_until_ = decide_ps + static_cast<Ps>(std::llround(
+                                 (r.out_total_lines - r.active_lines + r.active_lines + 1) * r.out_line_clocks *
+                                 out_period_ps_));
+  decided_ = true;
+  decided_frame_ = event.next_out_frame;
+  return predict(event.next_out_frame);
+}
+
+// The aligner checks again at go, for a loss since decide and for a rejoin after a hold
+// decision. The channel itself stays before decide, so that a phase decision that the RTL
+// takes the other way can still be forced, and the forecast starts from there again with
+// the camera reports that came in since decide.
+tbc_model::Prediction TbChannel::output_go(const tbc_model::Go& event) {
+  if (!decided_ || event.next_out_frame != decided_frame_)
+    return tbc_model::Prediction{false, false, {}};
+  synth_.note_time(event.time_ps);
+  synth_.fill_blank(event.time_ps, sink(*sim_));
+  sim_->run_until(std::min(last_decide_ps_ - 1, synth_.confirmed()));
+  apply_patch();
+  sim_->take_edge_cases();
+  trace(sim_->take_notes());
+  if (trace_)
+    std::printf("model %d go now %llu at %lld\n", channel_, static_cast<unsigned long long>(event.out_cycle),
+                static_cast<long long>(event.time_ps));
+  // Without a new prediction the checker keeps the one made at decide, and follow() its keys
+  std::vector<Key> kept = keys_;
+  tbc_model::Prediction prediction = predict(event.next_out_frame);
+  if (!prediction.valid)
+    keys_ = kept;
+  return prediction;
+}
+
+tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
+  Ps until = forecast_until_;
   tbc_model::Prediction prediction;
   prediction.valid = false;
   prediction.edge_dependent = false;
   keys_.clear();
   bool edge = false;
   bool took_writer = false;
-  if (!forecast(*sim_, event.next_out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))
+  if (!forecast(*sim_, out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))
     return prediction;
   if (edge) {
     // The other side of the phase decision, whichever way the forecast went
     std::vector<tbc_model::Outcome> more;
     std::vector<Key> more_keys;
     bool unused = false, unused_writer = false;
-    if (forecast(*sim_, event.next_out_frame, until, true, !took_writer, more, more_keys, unused, unused_writer)) {
+    if (forecast(*sim_, out_frame, until, true, !took_writer, more, more_keys, unused, unused_writer)) {
       for (size_t i = 0; i < more.size(); i++) {
         prediction.outcomes.push_back(more[i]);
         keys_.push_back(more_keys[i]);

@@ -374,6 +374,22 @@ void Checker::out_decide(int64_t t, uint64_t cycle, int next_out_frame) {
   }
 }
 
+// The prediction made at go replaces the one made at decide. A frame without a prediction at
+// decide keeps none.
+void Checker::out_go(int64_t t, uint64_t cycle, int next_out_frame) {
+  now_ps_ = t;
+  for (Channel& ch : channels_) {
+    if (!ch.model)
+      continue;
+    auto found = ch.predictions.find(next_out_frame & 0xFFFF);
+    if (found == ch.predictions.end() || !found->second.prediction.valid)
+      continue;
+    tbc_model::Prediction again = ch.model->output_go({t, cycle, static_cast<uint16_t>(next_out_frame)});
+    if (again.valid && !again.outcomes.empty())
+      found->second.prediction = again;
+  }
+}
+
 void Checker::payload_byte(int port, int slot, int index, int value) {
   std::vector<uint8_t>& buffer = payload_[port][slot];
   if (index == 0)
@@ -1494,6 +1510,10 @@ void checker_out_resync(int port, long long t) { tb::checker().out_resync(port, 
 
 void checker_out_decide(long long t, long long cycle, int next_out_frame) {
   tb::checker().out_decide(t, static_cast<uint64_t>(cycle), next_out_frame);
+}
+
+void checker_out_go(long long t, long long cycle, int next_out_frame) {
+  tb::checker().out_go(t, static_cast<uint64_t>(cycle), next_out_frame);
 }
 
 void checker_payload_byte(int port, int slot, int index, int value) {

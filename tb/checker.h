@@ -202,6 +202,7 @@ class Checker {
   void out_frame_start(int port, int64_t t);
   void out_resync(int port, int64_t t);
   void out_decide(int64_t t, uint64_t cycle, int next_out_frame);
+  void out_go(int64_t t, uint64_t cycle, int next_out_frame);
   void payload_byte(int port, int slot, int index, int value);
   void segment(int port, int slot, int channel, int line, int out_frame, int src_seq, int flags,
                uint32_t latency, int64_t sav_ps, int64_t payload_ps, bool well_formed);

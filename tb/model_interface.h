@@ -96,6 +96,13 @@ struct Decide {
   uint16_t next_out_frame;
 };
 
+// Output go (v = OUT_TOTAL_LINES - 4, h = 0) of the same output frame, reported like decide
+struct Go {
+  int64_t time_ps;
+  uint64_t out_cycle;
+  uint16_t next_out_frame;
+};
+
 // What one output frame of the channel shows. seq follows the writer's numbering (0 at
 // reset, one per camera frame start, modulo 256). line_source[n] gives for output line n:
 // -1 black, otherwise the camera frame index whose line fills it; line_substituted[n] is
@@ -140,8 +147,15 @@ class ChannelModel {
   virtual void memory_reset(const DomainReset& event) = 0;
   virtual void output_reset(const DomainReset& event) = 0;
   virtual Prediction output_decide(const Decide& event) = 0;
-  // The outcome the RTL took for the frame decided last (index into the prediction's
-  // outcomes), so that the model follows the RTL after an edge-dependent decision
+  // The prediction again at go, with the camera known up to go, because the aligner checks
+  // once more at go. A model that predicts at decide only returns an invalid prediction, and
+  // the one made at decide stands.
+  virtual Prediction output_go(const Go& event) {
+    (void)event;
+    return Prediction{false, false, {}};
+  }
+  // The outcome the RTL took for the frame predicted last (index into the outcomes of the
+  // latest prediction, at go when that one was valid), so that the model follows the RTL after an edge-dependent decision
   virtual void follow(int outcome_index) = 0;
 };
 

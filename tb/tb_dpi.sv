@@ -42,6 +42,7 @@ package tb_dpi;
   import "DPI-C" function void checker_out_frame_start(input int port, input longint t);
   import "DPI-C" function void checker_out_resync(input int port, input longint t);
   import "DPI-C" function void checker_out_decide(input longint t, input longint cycle, input int next_out_frame);
+  import "DPI-C" function void checker_out_go(input longint t, input longint cycle, input int next_out_frame);
   import "DPI-C" function void checker_payload_byte(input int port, input int slot, input int index,
                                                     input int value);
   import "DPI-C" function void checker_segment(input int port, input int slot, input int channel, input int line,

@@ -181,10 +181,12 @@ module tb #(
     end
   end
 
-  // Output decide times for the reference model
+  // Output decide and go times for the reference model
   always @(posedge dut.out_clk) begin
     if (dut.decide)
       checker_out_decide(now_ps(), longint'(dut.now), int'(dut.frame_number) + 1);
+    if (dut.go)
+      checker_out_go(now_ps(), longint'(dut.now), int'(dut.frame_number) + 1);
   end
 
   // Domain resets for the reference model, from the DUT's own reset nets, so that a PLL lock
