@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cmath>
+#include <map>
 #include <memory>
 
 #include "camera_synth.h"
@@ -34,7 +35,7 @@ class TbChannel : public tbc_model::ChannelModel {
   void output_reset(const tbc_model::DomainReset& event) override;
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override;
   tbc_model::Prediction output_go(const tbc_model::Go& event) override;
-  void follow(int outcome_index) override;
+  void follow(uint16_t out_frame, int outcome_index) override;
 
  private:
   struct Key {
@@ -81,7 +82,8 @@ class TbChannel : public tbc_model::ChannelModel {
   // The raster restarted after an output reset. Its first decide is anchored by the raster lines
   // themselves, because the channel takes the new cycle count only when it reaches the release.
   bool raster_restarted_ = false;
-  std::vector<Key> keys_;
+  // Keys of each frame's latest prediction, kept until the checker reports the outcome taken
+  std::map<uint16_t, std::vector<Key>> keys_;
   bool patch_valid_ = false;
   uint8_t patch_seq_ = 0;
   uint32_t patch_value_ = 0;
@@ -269,6 +271,7 @@ void TbChannel::output_reset(const tbc_model::DomainReset& event) {
   phase_known_ = false;
   raster_restarted_ = !event.asserted;
   decided_ = false;
+  keys_.clear();
 }
 
 // Output lines from this decide to the next: the blanking lines, then the next frame
@@ -467,10 +470,10 @@ tbc_model::Prediction TbChannel::output_go(const tbc_model::Go& event) {
     std::printf("model %d go now %llu at %lld\n", channel_, static_cast<unsigned long long>(event.out_cycle),
                 static_cast<long long>(event.time_ps));
   // Without a new prediction the checker keeps the one made at decide, and follow() its keys
-  std::vector<Key> kept = keys_;
+  std::vector<Key> kept = keys_[event.next_out_frame];
   tbc_model::Prediction prediction = predict(event.next_out_frame);
   if (!prediction.valid)
-    keys_ = kept;
+    keys_[event.next_out_frame] = kept;
   return prediction;
 }
 
@@ -479,10 +482,13 @@ tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
   tbc_model::Prediction prediction;
   prediction.valid = false;
   prediction.edge_dependent = false;
-  keys_.clear();
+  std::vector<Key>& keys = keys_[out_frame];
+  keys.clear();
+  for (auto it = keys_.begin(); it != keys_.end();)
+    it = static_cast<uint16_t>(out_frame - it->first) > 4 ? keys_.erase(it) : std::next(it);
   bool edge = false;
   bool took_writer = false;
-  if (!forecast(*sim_, out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))
+  if (!forecast(*sim_, out_frame, until, false, false, prediction.outcomes, keys, edge, took_writer))
     return prediction;
   if (edge) {
     // The other side of the phase decision, whichever way the forecast went
@@ -492,7 +498,7 @@ tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
     if (forecast(*sim_, out_frame, until, true, !took_writer, more, more_keys, unused, unused_writer)) {
       for (size_t i = 0; i < more.size(); i++) {
         prediction.outcomes.push_back(more[i]);
-        keys_.push_back(more_keys[i]);
+        keys.push_back(more_keys[i]);
       }
     }
   }
@@ -501,10 +507,17 @@ tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
   return prediction;
 }
 
-void TbChannel::follow(int outcome_index) {
-  if (outcome_index < 0 || outcome_index >= static_cast<int>(keys_.size()))
+// The channel itself has passed the frame's decide by now, so a forced phase decision only
+// reaches it when the frame is followed before the next decide
+void TbChannel::follow(uint16_t out_frame, int outcome_index) {
+  auto found = keys_.find(out_frame);
+  if (found == keys_.end() || outcome_index < 0 || outcome_index >= static_cast<int>(found->second.size()))
     return;
-  const Key& key = keys_[outcome_index];
+  const Key key = found->second[outcome_index];
+  keys_.erase(found);
+  if (trace_)
+    std::printf("model %d follow frame %u outcome %d: seq %u latency %u start %u\n", channel_, key.out_frame,
+                outcome_index, key.seq, key.latency, key.start_now);
   if (key.force)
     sim_->force_phase(key.out_frame, key.take_writer);
   if (key.valid && key.latency != 0x7FFFFF) {

@@ -936,7 +936,7 @@ void Checker::judge_model(int c, const OutputFrame& frame) {
   }
   if (prediction.edge_dependent)
     ch.tally.edge_dependent++;
-  ch.model->follow(taken);
+  ch.model->follow(static_cast<uint16_t>(key), taken);
 }
 
 void Checker::judge_loss(int c, const OutputFrame& frame) {

@@ -65,7 +65,7 @@ class ScriptedModel : public tbc_model::ChannelModel {
   void control(const tbc_model::ControlEvent&) override {}
   void memory_reset(const tbc_model::DomainReset&) override {}
   void output_reset(const tbc_model::DomainReset&) override {}
-  void follow(int) override {}
+  void follow(uint16_t, int) override {}
 
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override {
     tbc_model::Prediction prediction{false, false, {}};

@@ -154,9 +154,11 @@ class ChannelModel {
     (void)event;
     return Prediction{false, false, {}};
   }
-  // The outcome the RTL took for the frame predicted last (index into the outcomes of the
-  // latest prediction, at go when that one was valid), so that the model follows the RTL after an edge-dependent decision
-  virtual void follow(int outcome_index) = 0;
+  // The outcome the RTL took for an output frame (index into the outcomes of that frame's
+  // latest prediction, the one made at go when it was valid), so that the model follows the
+  // RTL after an edge-dependent decision. It comes when the frame has left the port, which is
+  // after the next frame's decide.
+  virtual void follow(uint16_t out_frame, int outcome_index) = 0;
 };
 
 }  // namespace tbc_model
