@@ -295,9 +295,21 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       stamp.valid = true;
       stamp.seq = s.seq;
       stamp.time = stamp_start;
-      stamp.lo = a.incoming_lo - offset;
-      stamp.hi = a.incoming_hi - offset;
-      stamp.settled = a.incoming_lo == a.incoming_hi;
+      // The line period is known to one mem_clk cycle either way, so a frame opened in mid-frame
+      // has a start time that is uncertain by event_line x one step of Lo as well
+      uint32_t offset_lo = offset, offset_hi = offset;
+      if (config_.rules.status_event_line && s.event_line != 0) {
+        for (uint16_t period : {s.period_lo, s.period_hi}) {
+          uint32_t scaled = (static_cast<uint32_t>(s.event_line) * line_period_out(period)) & 0x3FFFFFF;
+          if ((a.stamp_headroom >> 26) == 0 && scaled > (a.stamp_headroom & 0x3FFFFFF))
+            scaled = a.stamp_headroom & 0x3FFFFFF;
+          offset_lo = std::min(offset_lo, scaled);
+          offset_hi = std::max(offset_hi, scaled);
+        }
+      }
+      stamp.lo = a.incoming_lo - offset_hi;
+      stamp.hi = a.incoming_hi - offset_lo;
+      stamp.settled = stamp.lo == stamp.hi;
       stamp.ordinal = s.ordinal;
       x.previous_stamp = stamp_start;
     }
