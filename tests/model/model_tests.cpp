@@ -3,8 +3,10 @@
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
+#include <algorithm>
 #include <functional>
 #include <map>
+#include <memory>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -14,6 +16,7 @@
 #include "camera_synth.h"
 #include "genlock.h"
 #include "model.h"
+#include "model_interface.h"
 
 using namespace tbc_ref;
 
@@ -195,6 +198,88 @@ void feed_pulses(GenlockModel& genlock, uint32_t& now, int& index, int last, int
 }
 
 }  // namespace
+
+// Testbench reports of one camera and the output raster on the reduced raster, fed to the
+// testbench adapter as the checker would feed them. The camera runs at the output rate, its
+// frame start (SAV of line number 4) 15 lines before an output frame start.
+struct AdapterRun {
+  static constexpr int64_t PERIOD = 13468;
+  static constexpr int64_t LINE = 300 * PERIOD;
+  static constexpr int64_t RELEASE = 2000000;
+  tbc_model::Config config{80, 24, 4, 300, 30, 10, 16, true, static_cast<double>(PERIOD)};
+  std::unique_ptr<tbc_model::ChannelModel> model;
+  int64_t camera_origin = RELEASE + PERIOD + 12 * LINE - 217 * PERIOD;
+  bool line_numbers = true;
+
+  struct Event {
+    int64_t ps;
+    int order;
+    std::function<void()> call;
+  };
+  std::vector<Event> events;
+  std::map<int, tbc_model::Prediction> at_decide, at_go;
+
+  void create() {
+    config.ln_enable = line_numbers;
+    model.reset(tbc_create_channel_model(0, config));
+  }
+  static int64_t edge(uint64_t cycle) { return RELEASE + static_cast<int64_t>(cycle + 1) * PERIOD; }
+  int64_t eav(int64_t frame, int number, int64_t shift = 0) const {
+    return camera_origin + shift + frame * 30 * LINE + (number - 1) * LINE;
+  }
+  void add(int64_t ps, std::function<void()> call, int order = 1) { events.push_back({ps, order, std::move(call)}); }
+
+  // Camera frame with line numbers from..to (4..27 for a whole frame), ended at the EAV of the
+  // line after it, moved by shift from the rhythm
+  void frame(int64_t index, int from = 4, int64_t shift = 0, int to = 27) {
+    int64_t start = eav(index, from, shift) + 218 * PERIOD;
+    add(start, [this, index, from, start] { model->camera_frame_start({start, static_cast<uint32_t>(index), from - 4}); });
+    for (int number = from; number <= to; number++) {
+      int64_t sav = eav(index, number, shift) + 218 * PERIOD;
+      int64_t end = eav(index, number + 1, shift);
+      int ln = line_numbers ? number : -1;
+      add(end, [this, index, number, sav, end, ln] {
+        model->camera_line({sav, end, static_cast<uint32_t>(index), number - 4, true, ln, true});
+      });
+    }
+    int64_t end = eav(index, to + 1, shift);
+    add(end, [this, index, from, to, end] {
+      model->camera_frame_end({end, static_cast<uint32_t>(index), to + 1 - from, 0, true});
+    }, 2);
+  }
+  void clock(int64_t ps, bool running) { add(ps, [this, ps, running] { model->camera_clock({ps, running}); }, 0); }
+
+  // Output frames 1 to frames: decide at now 7201 + 9000 (k - 1), go 600 cycles later
+  void raster(int frames) {
+    add(1000000, [this] { model->memory_reset({1000000, false}); }, 0);
+    add(RELEASE, [this] { model->output_reset({RELEASE, false}); }, 0);
+    for (int k = 1; k <= frames; k++) {
+      uint64_t decide = 7201 + 9000 * static_cast<uint64_t>(k - 1);
+      add(edge(decide), [this, k, decide] {
+        at_decide[k] = model->output_decide({edge(decide), decide, static_cast<uint16_t>(k)});
+      });
+      add(edge(decide + 600), [this, k, decide] {
+        at_go[k] = model->output_go({edge(decide + 600), decide + 600, static_cast<uint16_t>(k)});
+      });
+      if (k > 1)
+        add(edge(decide + 1800), [this, k] { model->follow(static_cast<uint16_t>(k - 1), 0); }, 3);
+    }
+  }
+  void run() {
+    std::stable_sort(events.begin(), events.end(),
+                     [](const Event& a, const Event& b) { return a.ps != b.ps ? a.ps < b.ps : a.order < b.order; });
+    for (const Event& event : events)
+      event.call();
+  }
+  // The prediction the checker judges the frame by: the one made at go when it is valid
+  const tbc_model::Prediction* judged(int k) const {
+    auto go = at_go.find(k);
+    if (go != at_go.end() && go->second.valid)
+      return &go->second;
+    auto decide = at_decide.find(k);
+    return decide != at_decide.end() && decide->second.valid ? &decide->second : nullptr;
+  }
+};
 
 int main(int argc, char** argv) {
   bool self_check = false;
@@ -817,6 +902,76 @@ int main(int argc, char** argv) {
     r.truth("frame 4 -D-- (got " + run.frames[4].flags + ")", run.frames[4].flags == "-D--");
     r.equal("frame 4 dropped", run.frames[4].dropped, 2);
     r.truth("frame 5 ---- (got " + run.frames[5].flags + ")", run.frames[5].flags == "----");
+  });
+
+  // Testbench adapter, reduced raster. Output frame k starts at now 1 + 9000 (k - 1), its
+  // decide is at now 7201 + 9000 (k - 2) and its go 600 cycles (8.08 us) later. The camera
+  // stops 1 us after the decide of frame 6, in its frame 4 (line 12), so the loss is
+  // declared about 3.8 us after that decide, before go. The decide claims W without a flag,
+  // and the re-check at go claims hold, so frame 6 is H-RL with the frame shown in frame 5.
+  run_test("adapter_loss_between_decide_and_go", [](Result& r) {
+    AdapterRun run;
+    run.create();
+    for (int f = 0; f < 4; f++)
+      run.frame(f);
+    int64_t stop = AdapterRun::edge(7201 + 9000 * 5) + 1000000;
+    run.frame(4);
+    run.events.erase(std::remove_if(run.events.begin(), run.events.end(),
+                                    [stop](const AdapterRun::Event& e) { return e.ps > stop; }),
+                     run.events.end());
+    run.clock(stop, false);
+    run.add(stop, [&run, stop] { run.model->camera_frame_end({stop, 4, 8, 2, true}); }, 2);
+    run.raster(7);
+    run.run();
+    const tbc_model::Prediction* decide = run.at_decide.count(6) ? &run.at_decide[6] : nullptr;
+    const tbc_model::Prediction* judged = run.judged(6);
+    const tbc_model::Prediction* before = run.judged(5);
+    if (!decide || !decide->valid || !judged || !before) {
+      r.truth("predictions for frames 5 and 6", false);
+      return;
+    }
+    r.truth("decide of frame 6 has no HOLD (the loss comes after it)", !decide->outcomes[0].hold);
+    const tbc_model::Outcome& outcome = judged->outcomes[0];
+    r.truth("frame 6 HOLD", outcome.hold);
+    r.truth("frame 6 LOST", outcome.lost);
+    r.truth("frame 6 REPEAT", outcome.repeat);
+    r.equal("frame 6 seq (the frame shown in frame 5)", outcome.seq, before->outcomes[0].seq);
+  });
+
+  // Without line numbers. The camera stops in the blanking after its frame 2 and returns in
+  // its frame 5 at line number 10. That frame is short: it ends after line number 19, 1 us
+  // after the decide of frame 8, which finds the camera lost and holds. The forecast at decide
+  // expects lines up to 27 and a close after go, but the provisionally numbered frame closes
+  // at the EAV of line 20, and its status (lost = 0, event_line 24) arrives before go. The
+  // choice runs again at go and claims the rejoined frame, one after the held one, with
+  // phase(W) about 29 lines against S = 10 lines, so frame 8 shows it without HOLD and LOST.
+  run_test("adapter_close_between_decide_and_go", [](Result& r) {
+    AdapterRun run;
+    run.line_numbers = false;
+    run.create();
+    for (int f = 0; f < 3; f++)
+      run.frame(f);
+    run.clock(run.eav(2, 29) + AdapterRun::PERIOD, false);
+    int64_t close = AdapterRun::edge(7201 + 9000 * 7) + 1000000;
+    int64_t shift = close - run.eav(5, 20);
+    run.clock(run.eav(5, 10, shift) - AdapterRun::PERIOD, true);
+    run.frame(5, 10, shift, 19);
+    run.raster(9);
+    run.run();
+    const tbc_model::Prediction* decide = run.at_decide.count(8) ? &run.at_decide[8] : nullptr;
+    const tbc_model::Prediction* judged = run.judged(8);
+    const tbc_model::Prediction* held = run.judged(7);
+    if (!decide || !decide->valid || !judged || !held) {
+      r.truth("predictions for frames 7 and 8", false);
+      return;
+    }
+    r.truth("frame 7 held (H-RL)", held->outcomes[0].hold && held->outcomes[0].lost);
+    r.truth("decide of frame 8 has HOLD and LOST (the close comes after it)",
+            decide->outcomes[0].hold && decide->outcomes[0].lost);
+    const tbc_model::Outcome& outcome = judged->outcomes[0];
+    r.truth("frame 8 HOLD clear", !outcome.hold);
+    r.truth("frame 8 LOST clear", !outcome.lost);
+    r.equal("frame 8 seq (one after the held frame)", outcome.seq, static_cast<uint8_t>(held->outcomes[0].seq + 1));
   });
 
   std::printf("%d passed, %d failed\n", passed, failed);

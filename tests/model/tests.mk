@@ -12,10 +12,11 @@ MODEL_TEST_SOURCE_DIR := $(MODEL_TEST_DIR)/../../model
 # top-level Makefile that also includes model/model.mk keeps its objects apart
 model-test-model:
 	$(MAKE) --no-print-directory -f $(MODEL_TEST_SOURCE_DIR)/model.mk MODEL_BUILD=$(abspath $(MODEL_TEST_MODEL)) \
-	  model-lib model-driver
+	  model-lib model-driver model-adapter
 
 $(MODEL_TEST_BINARY): $(MODEL_TEST_DIR)/model_tests.cpp model-test-model
-	g++ -std=c++17 -O2 -Wall -Wextra -I$(MODEL_TEST_SOURCE_DIR) $< $(MODEL_TEST_MODEL)/libtbcmodel.a -o $@
+	g++ -std=c++17 -O2 -Wall -Wextra -I$(MODEL_TEST_SOURCE_DIR) -I$(MODEL_TEST_SOURCE_DIR)/../tb $< \
+	  $(MODEL_TEST_MODEL)/tb_adapter.o $(MODEL_TEST_MODEL)/libtbcmodel.a -o $@
 
 model-test: $(MODEL_TEST_BINARY)
 	$(MODEL_TEST_BINARY) --driver $(MODEL_TEST_MODEL)/model_driver --work $(MODEL_TEST_BUILD)
