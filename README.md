@@ -84,7 +84,7 @@ Figures below come from the runs named beside them; each run folder in
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | 20 of 28 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other eight are listed misses: two on the whole-frame hold time only, three on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank) and restart_bad_crc | `make sim-gate TB_JOBS=3`, commit e362e46, seed 1 (31.4 min) |
+| Testbench | 42 of 49 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other seven are listed misses: two on the whole-frame hold time only, hold_drop on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank), substitute_missing_line on segment payload only, and restart_bad_crc. The full-length `long` case on the reduced raster passes every check, model agreement in 1,200 of 1,200 frames | `make sim-gate TB_JOBS=3`, commit 53b55a8, seed 1 (14.0 min); `python3 tb/run_cases.py --binary build/tb/ci/Vtb --list tests/cases/tb/long.list --seed 1`, same commit (626 s) |
 | Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
@@ -149,12 +149,13 @@ given there and printed by CI. Others:
 * A hold claim whose grant names a frame more than one past cur counts the
   frames in between as dropped; the specification describes drops for rules 2
   and 3 only.
-* The reference model predicts each output frame at decide and has no second
-  decision at go, so a loss declared between decide and go disagrees with it
-  in HOLD and LOST (loss_decide_go, listed miss).
-* In loss_sweep and loss_decide_go, channel 2's held frame carries a latency one
-  cycle below the model's, and in some runs its first rejoined frame 2 to 16
-  cycles below; the cause is not found (listed misses).
+* The checker reports the outcome the RTL took for a frame (`follow`) only once
+  the frame has left the port, after the next frame's decide, when the model's
+  channel has already taken that frame's phase decision on its own. So an
+  edge-dependent phase decision that the RTL took the other way is not forced
+  into the model, and the later predictions of that channel can differ. The two
+  cases of `make sim-gate` at commit 53b55a8 that fail model agreement
+  (hold_drop, provisional_short_long) have other causes.
 * In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
   about 10 us later; the model frees that frame at the loss instead, so its
   later predictions name the frame before (listed miss).
@@ -172,10 +173,6 @@ given there and printed by CI. Others:
 * The HyperRAM model keeps driving RWDS after RESET# falls. Bus contention is
   judged per mem_clk cycle from the PHY's and the model's drive enables
   (`drive conflict`), without pad or board delays.
-* In the full-length case on the reduced raster the model predicts the latency
-  of the 25 frames/s channel one cycle off in 6 of its 150 frames, and that of
-  channel 1's first frame (+0.6 %, during settling) 6 cycles off, so `model
-  agreement` fails 7 frames (runs/09-testbench-speed).
 * The CH_STATUS error message of the enable_off case passes a concatenation
   as its format, which Verilator prints as a number, so that failure would be
   reported without its text.
@@ -184,16 +181,9 @@ given there and printed by CI. Others:
 * No reduced-raster case reaches a saturated latency (113 ms, 932 reduced
   frames); enable_off_saturates does at full size and has not been run. The
   rule is covered by RTL assertions and the model unit test latency_saturates.
-* The reference model and the RTL disagree on HOLD and LOST when a loss is
-  declared, or a rejoined camera opens a frame, between decide and go in some
-  phases (capture_stops_unaligned, listed miss). In the cases worked out the
-  RTL follows the specification's checks at go; the model's cause is not found.
 * The checker holds every stored line to its own index, so the lines of a short
   or long provisionally numbered frame, which the specification places low or
   high, fail segment payload (provisional_short_long, listed miss).
-* The model gives one latency for a frame rejoined in mid-frame, although
-  event_line x Lo moves by event_line cycles when the line period is measured
-  one cycle apart (loss_mid_ln_25fps, listed miss).
 * HyperRAM data timing (latency counted from the third command clock) and all
   device timing figures are assumed from the datasheet class, not measured.
 * The static placer stalled on block RAM overlap at 25.6 %, so the flow uses
