@@ -84,6 +84,15 @@ class TbChannel : public tbc_model::ChannelModel {
   bool raster_restarted_ = false;
   // Keys of each frame's latest prediction, kept until the checker reports the outcome taken
   std::map<uint16_t, std::vector<Key>> keys_;
+  // Frames whose phase decision can go either way, by the start of their decide. The channel
+  // stays before that decide until the frame is followed, or for two more frames at most.
+  std::map<uint16_t, Ps> unforced_;
+  Ps run_limit(Ps decide_ps) const {
+    Ps limit = decide_ps - 1;
+    for (const auto& entry : unforced_)
+      limit = std::min(limit, entry.second - 1);
+    return limit;
+  }
   bool patch_valid_ = false;
   uint8_t patch_seq_ = 0;
   uint32_t patch_value_ = 0;
@@ -272,6 +281,7 @@ void TbChannel::output_reset(const tbc_model::DomainReset& event) {
   raster_restarted_ = !event.asserted;
   decided_ = false;
   keys_.clear();
+  unforced_.clear();
 }
 
 // Output lines from this decide to the next: the blanking lines, then the next frame
@@ -422,7 +432,9 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
 
   // The channel runs only as far as the camera is known
   Ps decide_ps = last_decide_ps_;
-  sim_->run_until(std::min(decide_ps - 1, synth_.confirmed()));
+  for (auto it = unforced_.begin(); it != unforced_.end();)
+    it = static_cast<uint16_t>(event.next_out_frame - it->first) > 2 ? unforced_.erase(it) : std::next(it);
+  sim_->run_until(std::min(run_limit(decide_ps), synth_.confirmed()));
   apply_patch();
   sim_->take_edge_cases();
   trace(sim_->take_notes());
@@ -462,7 +474,7 @@ tbc_model::Prediction TbChannel::output_go(const tbc_model::Go& event) {
     return tbc_model::Prediction{false, false, {}};
   synth_.note_time(event.time_ps);
   synth_.fill_blank(event.time_ps, sink(*sim_));
-  sim_->run_until(std::min(last_decide_ps_ - 1, synth_.confirmed()));
+  sim_->run_until(std::min(run_limit(last_decide_ps_), synth_.confirmed()));
   apply_patch();
   sim_->take_edge_cases();
   trace(sim_->take_notes());
@@ -502,19 +514,24 @@ tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
       }
     }
   }
+  if (edge)
+    unforced_[out_frame] = last_decide_ps_;
+  else
+    unforced_.erase(out_frame);
   prediction.valid = !prediction.outcomes.empty();
   prediction.edge_dependent = prediction.outcomes.size() > 1;
   return prediction;
 }
 
-// The channel itself has passed the frame's decide by now, so a forced phase decision only
-// reaches it when the frame is followed before the next decide
+// The checker follows a frame after the next frame's decide, so the channel waits before the
+// decide of a frame whose phase decision can go either way, and takes the RTL's side from here
 void TbChannel::follow(uint16_t out_frame, int outcome_index) {
   auto found = keys_.find(out_frame);
   if (found == keys_.end() || outcome_index < 0 || outcome_index >= static_cast<int>(found->second.size()))
     return;
   const Key key = found->second[outcome_index];
   keys_.erase(found);
+  unforced_.erase(out_frame);
   if (trace_)
     std::printf("model %d follow frame %u outcome %d: seq %u latency %u start %u\n", channel_, key.out_frame,
                 outcome_index, key.seq, key.latency, key.start_now);

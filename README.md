@@ -149,13 +149,11 @@ given there and printed by CI. Others:
 * A hold claim whose grant names a frame more than one past cur counts the
   frames in between as dropped; the specification describes drops for rules 2
   and 3 only.
-* The checker reports the outcome the RTL took for a frame (`follow`) only once
-  the frame has left the port, after the next frame's decide, when the model's
-  channel has already taken that frame's phase decision on its own. So an
-  edge-dependent phase decision that the RTL took the other way is not forced
-  into the model, and the later predictions of that channel can differ. The two
-  cases of `make sim-gate` at commit 53b55a8 that fail model agreement
-  (hold_drop, provisional_short_long) have other causes.
+* The checker reports the outcome the RTL took for a frame (`follow`) only
+  after the next frame's decide, so the prediction of that next frame assumes
+  the model's own side of an edge-dependent phase decision. When the RTL took
+  the other side, that one frame can disagree; the model takes the RTL's side
+  from the following frame on.
 * In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
   about 10 us later; the model frees that frame at the loss instead, so its
   later predictions name the frame before (listed miss).
