@@ -84,7 +84,7 @@ Figures below come from the runs named beside them; each run folder in
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | 42 of 49 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other seven are listed misses: two on the whole-frame hold time only, hold_drop on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank), substitute_missing_line on segment payload only, and restart_bad_crc. The full-length `long` case on the reduced raster passes every check, model agreement in 1,200 of 1,200 frames | `make sim-gate TB_JOBS=3`, commit 53b55a8, seed 1 (14.0 min); `python3 tb/run_cases.py --binary build/tb/ci/Vtb --list tests/cases/tb/long.list --seed 1`, same commit (626 s) |
+| Testbench | 42 of 49 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other seven are listed misses: two on the whole-frame hold time only, hold_drop on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank), substitute_missing_line on segment payload only, and restart_bad_crc. The full-length `long` case on the reduced raster passes every check, model agreement in 1,200 of 1,200 frames | `make sim-gate TB_JOBS=3`, commit 3e3aff1, seed 1 (15.0 min); `python3 tb/run_cases.py --binary build/tb/ci/Vtb --list tests/cases/tb/long.list --seed 1`, same commit (627 s) |
 | Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
 | Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
 | Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
@@ -153,7 +153,8 @@ given there and printed by CI. Others:
   after the next frame's decide, so the prediction of that next frame assumes
   the model's own side of an edge-dependent phase decision. When the RTL took
   the other side, that one frame can disagree; the model takes the RTL's side
-  from the following frame on.
+  from the following frame on. No case of `make sim-gate` at commit 3e3aff1
+  failed this way.
 * In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
   about 10 us later; the model frees that frame at the loss instead, so its
   later predictions name the frame before (listed miss).
