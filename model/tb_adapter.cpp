@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cmath>
+#include <map>
 #include <memory>
 
 #include "camera_synth.h"
@@ -33,7 +34,8 @@ class TbChannel : public tbc_model::ChannelModel {
   void memory_reset(const tbc_model::DomainReset& event) override;
   void output_reset(const tbc_model::DomainReset& event) override;
   tbc_model::Prediction output_decide(const tbc_model::Decide& event) override;
-  void follow(int outcome_index) override;
+  tbc_model::Prediction output_go(const tbc_model::Go& event) override;
+  void follow(uint16_t out_frame, int outcome_index) override;
 
  private:
   struct Key {
@@ -65,6 +67,7 @@ class TbChannel : public tbc_model::ChannelModel {
   void apply_patch();
   bool forecast(const ChannelSim& base, uint16_t out_frame, Ps until, bool force, bool take_writer,
                 std::vector<tbc_model::Outcome>& outcomes, std::vector<Key>& keys, bool& edge, bool& took_writer);
+  tbc_model::Prediction predict(uint16_t out_frame);
 
   int channel_;
   tbc_model::Config tb_;
@@ -77,10 +80,23 @@ class TbChannel : public tbc_model::ChannelModel {
   bool have_decide_ = false;
   Ps previous_decide_time_ = 0;
   uint64_t previous_decide_cycle_ = 0;
+  Ps forecast_until_ = 0;
+  bool decided_ = false;
+  uint16_t decided_frame_ = 0;
   // The raster restarted after an output reset. Its first decide is anchored by the raster lines
   // themselves, because the channel takes the new cycle count only when it reaches the release.
   bool raster_restarted_ = false;
-  std::vector<Key> keys_;
+  // Keys of each frame's latest prediction, kept until the checker reports the outcome taken
+  std::map<uint16_t, std::vector<Key>> keys_;
+  // Frames whose phase decision can go either way, by the start of their decide. The channel
+  // stays before that decide until the frame is followed, or for two more frames at most.
+  std::map<uint16_t, Ps> unforced_;
+  Ps run_limit(Ps decide_ps) const {
+    Ps limit = decide_ps - 1;
+    for (const auto& entry : unforced_)
+      limit = std::min(limit, entry.second - 1);
+    return limit;
+  }
   bool patch_valid_ = false;
   uint8_t patch_seq_ = 0;
   uint32_t patch_value_ = 0;
@@ -267,6 +283,9 @@ void TbChannel::output_reset(const tbc_model::DomainReset& event) {
   sim_->push_out_reset(event.time_ps, event.asserted);
   phase_known_ = false;
   raster_restarted_ = !event.asserted;
+  decided_ = false;
+  keys_.clear();
+  unforced_.clear();
 }
 
 // Output lines from this decide to the next: the blanking lines, then the next frame
@@ -423,7 +442,9 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
 
   // The channel runs only as far as the camera is known
   Ps decide_ps = last_decide_ps_;
-  sim_->run_until(std::min(decide_ps - 1, synth_.confirmed()));
+  for (auto it = unforced_.begin(); it != unforced_.end();)
+    it = static_cast<uint16_t>(event.next_out_frame - it->first) > 2 ? unforced_.erase(it) : std::next(it);
+  sim_->run_until(std::min(run_limit(decide_ps), synth_.confirmed()));
   apply_patch();
   sim_->take_edge_cases();
   trace(sim_->take_notes());
@@ -446,38 +467,84 @@ tbc_model::Prediction TbChannel::output_decide(const tbc_model::Decide& event) {
     }
   }
 
-  Ps until = decide_ps + static_cast<Ps>(std::llround(
-                             (r.out_total_lines - r.active_lines + r.active_lines + 1) * r.out_line_clocks *
-                             out_period_ps_));
+  forecast_until_ = decide_ps + static_cast<Ps>(std::llround(
+                                 (r.out_total_lines - r.active_lines + r.active_lines + 1) * r.out_line_clocks *
+                                 out_period_ps_));
+  decided_ = true;
+  decided_frame_ = event.next_out_frame;
+  return predict(event.next_out_frame);
+}
+
+// The aligner checks again at go, for a loss since decide and for a rejoin after a hold
+// decision. The channel itself stays before decide, so that a phase decision that the RTL
+// takes the other way can still be forced, and the forecast starts from there again with
+// the camera reports that came in since decide.
+tbc_model::Prediction TbChannel::output_go(const tbc_model::Go& event) {
+  if (!decided_ || event.next_out_frame != decided_frame_)
+    return tbc_model::Prediction{false, false, {}};
+  synth_.note_time(event.time_ps);
+  synth_.fill_blank(event.time_ps, sink(*sim_));
+  sim_->run_until(std::min(run_limit(last_decide_ps_), synth_.confirmed()));
+  apply_patch();
+  sim_->take_edge_cases();
+  trace(sim_->take_notes());
+  if (trace_)
+    std::printf("model %d go now %llu at %lld\n", channel_, static_cast<unsigned long long>(event.out_cycle),
+                static_cast<long long>(event.time_ps));
+  // Without a new prediction the checker keeps the one made at decide, and follow() its keys
+  std::vector<Key> kept = keys_[event.next_out_frame];
+  tbc_model::Prediction prediction = predict(event.next_out_frame);
+  if (!prediction.valid)
+    keys_[event.next_out_frame] = kept;
+  return prediction;
+}
+
+tbc_model::Prediction TbChannel::predict(uint16_t out_frame) {
+  Ps until = forecast_until_;
   tbc_model::Prediction prediction;
   prediction.valid = false;
   prediction.edge_dependent = false;
-  keys_.clear();
+  std::vector<Key>& keys = keys_[out_frame];
+  keys.clear();
+  for (auto it = keys_.begin(); it != keys_.end();)
+    it = static_cast<uint16_t>(out_frame - it->first) > 4 ? keys_.erase(it) : std::next(it);
   bool edge = false;
   bool took_writer = false;
-  if (!forecast(*sim_, event.next_out_frame, until, false, false, prediction.outcomes, keys_, edge, took_writer))
+  if (!forecast(*sim_, out_frame, until, false, false, prediction.outcomes, keys, edge, took_writer))
     return prediction;
   if (edge) {
     // The other side of the phase decision, whichever way the forecast went
     std::vector<tbc_model::Outcome> more;
     std::vector<Key> more_keys;
     bool unused = false, unused_writer = false;
-    if (forecast(*sim_, event.next_out_frame, until, true, !took_writer, more, more_keys, unused, unused_writer)) {
+    if (forecast(*sim_, out_frame, until, true, !took_writer, more, more_keys, unused, unused_writer)) {
       for (size_t i = 0; i < more.size(); i++) {
         prediction.outcomes.push_back(more[i]);
-        keys_.push_back(more_keys[i]);
+        keys.push_back(more_keys[i]);
       }
     }
   }
+  if (edge)
+    unforced_[out_frame] = last_decide_ps_;
+  else
+    unforced_.erase(out_frame);
   prediction.valid = !prediction.outcomes.empty();
   prediction.edge_dependent = prediction.outcomes.size() > 1;
   return prediction;
 }
 
-void TbChannel::follow(int outcome_index) {
-  if (outcome_index < 0 || outcome_index >= static_cast<int>(keys_.size()))
+// The checker follows a frame after the next frame's decide, so the channel waits before the
+// decide of a frame whose phase decision can go either way, and takes the RTL's side from here
+void TbChannel::follow(uint16_t out_frame, int outcome_index) {
+  auto found = keys_.find(out_frame);
+  if (found == keys_.end() || outcome_index < 0 || outcome_index >= static_cast<int>(found->second.size()))
     return;
-  const Key& key = keys_[outcome_index];
+  const Key key = found->second[outcome_index];
+  keys_.erase(found);
+  unforced_.erase(out_frame);
+  if (trace_)
+    std::printf("model %d follow frame %u outcome %d: seq %u latency %u start %u\n", channel_, key.out_frame,
+                outcome_index, key.seq, key.latency, key.start_now);
   if (key.force)
     sim_->force_phase(key.out_frame, key.take_writer);
   if (key.valid && key.latency != 0x7FFFFF) {
