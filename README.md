@@ -47,12 +47,9 @@ planted bad cases; the flow settings check and the listed-miss gate's planted
 runs; the routed-check self-tests; the model's unit tests; synthesis of the
 whole design (`synth_ecp5` with `read_slang`), the per-unit LUT, block RAM and
 multiplier trace against the budget, and the nextpnr-ecp5 packer with the
-global-clock check; the 28 reduced-raster testbench cases with the model as
+global-clock check; the 64 reduced-raster testbench cases with the model as
 scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
-in Icarus with its planted fault; and six planted RTL, pin and flow faults,
-global-clock check; the 31 reduced-raster testbench cases with the model as
-scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
-in Icarus with its planted fault; and seven planted RTL, pin and flow faults,
+in Icarus with its planted fault; and nine planted RTL, pin and flow faults,
 each of which must be caught.
 
 Other targets:
@@ -81,56 +78,45 @@ content of its inputs changes (flow/run_stage.py).
 ## Status
 
 Figures below come from the runs named beside them; each run folder in
-`runs/` names its commit.
+`runs/` names its commit. The RTL has not changed since commit 8f25898, the
+commit of run 12; later commits change the testbench, the model, the
+documents and the checks.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | 20 of 28 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other eight are listed misses: two on the whole-frame hold time only, three on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank) and restart_bad_crc | `make sim-gate TB_JOBS=3`, commit e362e46, seed 1 (31.4 min) |
-| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.18 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
-| Testbench | 42 of 49 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency and every line's source and SUBSTITUTED flag; the other seven are listed misses: two on the whole-frame hold time only, hold_drop on model agreement only, two on rules that this RTL does not build yet (provisional placement, output queues read while blank), substitute_missing_line on segment payload only, and restart_bad_crc. The full-length `long` case on the reduced raster passes every check, model agreement in 1,200 of 1,200 frames | `make sim-gate TB_JOBS=3`, commit 3e3aff1, seed 1 (15.0 min); `python3 tb/run_cases.py --binary build/tb/ci/Vtb --list tests/cases/tb/long.list --seed 1`, same commit (627 s) |
-| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line of a frame that is not held leaves 32.15 ms after the stop (limit 33.33 ms) and the last line from the held frame 48.4 ms after the return at 24.75 frames/s (limit 66.67 ms); on the reduced raster held lines and rejoined lines pass in every loss case, the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate`, commit e362e46, seed 1 |
-| Full-size frames against the model | steady at 1280 x 720: every check passes, 16 output frames (two per channel) agree with the model, 17,280 lines checked byte for byte | `make sim-full` steady, commits 2312507 (10,338 s) and 39f1faf (10,360 s) |
-| Genlock loop in the testbench | 23 of the 28 cases pass with the live reference, the 19 older ones as before; every DAC word, state change and jam agrees with the model's genlock loop in every case; the five failures are listed misses, the two new ones genlock_return_late and genlock_return_early (Known issues); `tests/known_misses.txt` gate passes | `tb/run_cases.py` with the CI list, seed 1, in three parts: steady to reset_memory on a build of commit ab7353c, the rest on commit 8b53215 (which changes only the checker's rule for a late decide) |
-| Genlock lock time | production constants LOCKED for good 1.43 s after entering ACQUIRING with the VCXO 40 ppm from the reference (specification 2.1 s), peak error 433 cycles (estimate 435) | `make model-test`, commit fddfcfa |
-| Host block | every register through the SPI pins at 10 MHz with MISO 40.2 to 59.8 ns after SCK (40 to 60 allowed); every event counter against the planted events, including the densest code burst and three counters across their wrap; every interrupt cause with its enable, W1C and irq_n; LATENCY of all eight channels read in every frame within 73.8 us and equal to the headers and the model; the timing log against the generator | the nine host cases of `tests/cases/tb/ci.list` through `tb/run_cases.py`, commit 921327f, seed 1; see tb/README.rst |
-| Planted host faults | row 6 (a synchronizer 8 bits wider, equivalent in simulation) caught by lint, row 7 (GENLOCK_WINDOW write stuck at 0) caught by the register case; the clean baseline of the host check passes | `FAULT_DIR=build/faults python3 scripts/faults.py run 6 7 --jobs 1` (the rows alone, not the whole `make faults`), commit b3d97ae |
-| Testbench at commit 921327f | 25 of the 31 cases pass; the six others are listed misses (three from before, and pll_lock, soft_reset_interrupts and loss_chased_frame, whose host checks pass) | every case of `tests/cases/tb/ci.list` through `tb/run_cases.py`, in three batches on one binary, judged with `scripts/known_misses.py tb`; not `make sim-gate` itself |
-| Line coverage | 1,453 of 1,597 RTL line points, 91.0 % | `make coverage`, commit a68211a |
-| Four-state run | no unknown output or control signal after reset (1,971 checks); the planted PHY fault shows 210 unknowns | `make fourstate` in CI |
-| Resources | 38,851 TRELLIS_COMB of 83,640 (37,669 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90) | runs/08-write-stage-four-seeds |
-| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 111.35 MHz (100), out_clk 89.41 (74.25), ctrl_clk 83.36 (50), mem_clk_90 218.82 (100), cameras at least 128.8 (75), strobes at least 146.4 (100), no hold violation; seed 3 likewise (mem_clk 111.96) | runs/08-write-stage-four-seeds |
+| Testbench | @SIM@ | clean-clone `.ci/run`, commit @CI_COMMIT@ |
+| Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line that is not from the held frame leaves at most 32.18 ms after the stop (limit 33.33 ms) and the last line from before the return at most 48.4 ms after it at 24.75 frames/s (limit 66.67 ms); held lines and rejoined lines pass in every loss case of the reduced raster, the loss sweep and the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate` |
+| Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
+| Proc amp | every output sample compared with the model for eight different non-identity settings, clipping at both ends, and settings changed in mid-frame; each change lands at the frame start the specification gives (arrivals 110.0 to 138.2 ns after the last SCK edge, window 106.9 to 140.4 ns) | proc_amp, proc_amp_change |
+| Host block at the pins | every register written and read back at 10 MHz; MISO changes 40.2 to 59.8 ns after SCK rises (40 to 60 allowed); every event counter against the testbench's own count, with a counter preset near wrap; every interrupt source with its enable, W1C and irq_n; both PLL lock-lost bits; all eight latency registers read after the latency interrupt in every frame (done 73.8 us into the 121.2 us reduced frame) and equal to the model's latency; the timing log against the generator | registers, channel_registers, counters, interrupts, latency_read, timing_log, pll_lock cases |
+| Full-size frames against the model | steady at 1280 x 720: all 19 checks pass, quiet channels among them, 16 output frames (two per channel) agree with the model and 17,280 lines check byte for byte (5,561 s) | `make sim-full` steady, commit 3884fb2 (RTL before the jam order change and the queue's equivalent offset change) |
+| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 107.34 MHz (100), out_clk 85.51 (74.25), ctrl_clk 92.38 (50), mem_clk_90 157.33 (100), cameras at least 100.6 (75), strobes at least 149.1 (100), no hold violation; seed 3 likewise (mem_clk 105.61, out_clk 85.22) | runs/12-release-four-seeds |
+| Capture budgets | every camera and HyperRAM bit positive on seeds 1 and 3: worst setup 1.009 ns, worst hold 0.238 ns (assumed source timing) | runs/12-release-four-seeds |
+| Clock crossings | 324 listed; every gray and bundled bus settles within one source period, and every LUT-RAM read within its bound (capture FIFO 6.88 ns of margin against 11.80 ns) | runs/12-release-four-seeds, crossing check of the carrying commit |
 | Global clocks | the five system clocks on globals, no camera clock or strobe | every run in runs/, `make pack` |
-| Capture budgets | every camera and HyperRAM bit positive on seeds 1 and 3: worst setup 1.039 ns, worst hold 0.337 ns (assumed source timing) | runs/08-write-stage-four-seeds |
-| Clock crossings | 306 listed; every gray and bundled bus settles within one source period | runs/08-write-stage-four-seeds |
-| Bitstream | packs on seeds 1 and 3 | runs/08-write-stage-four-seeds |
+| Bitstream | packs on seeds 1 and 3 | runs/12-release-four-seeds |
+| Resources | 39,123 TRELLIS_COMB of 83,640 (37,841 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its LUT, block RAM and multiplier share (host 1,954 of 2,000, camera port 5,506 of 5,600, aligner 6,344 of 6,400) | runs/12-release-four-seeds, `make synth` |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
-| Unit budget | every unit inside its LUT, block RAM and multiplier share: host 1,959 of 2,000 LUTs, camera port 5,538 of 5,600, aligner 6,344 of 6,400; 37,427 LUTs in all | `make synth`, commit c30bb23 |
-| Unit budget | host 1,949 of 2,000 LUTs, 1,947 after the counter fix of commit 7f39654; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb); `make synth`, commit 69fce97 |
-| Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, no error or deadlock | doc/protocol_models.rst |
-| Unit budget | host 1,949 of 2,000 LUTs; every unit inside its block RAM and multiplier share | synthesis of runs/08-write-stage-four-seeds (commit 40031bb) |
-| Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, provisional rejoin 4.3 M states, no error or deadlock; all 25 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit b7474eb (doc/protocol_models.rst) |
-| CI | all nine gates pass on a clean clone in 11 min 13 s; five planted faults caught | clean-clone run of commit 361ae4d (the RTL of run 8) |
+| Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, provisional rejoin 4.3 M states (cut to two losses), no error or deadlock; all 25 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit b7474eb |
+| Line coverage | @COV@ | `make coverage`, commit 1f71ab6 |
+| Four-state run | no unknown output or control signal after reset, and every channel's heartbeat toggles during the board reset | `make fourstate` in CI |
+| Testbench speed | the steady case 3.0 times faster in user time (77.41 to 25.60 s) and the first 10 ms at full size 3.4 times (600.6 to 175.0 s), mostly from DELAYG at zero as a wire | runs/09-testbench-speed |
+| CI | @CI@ | clean-clone `.ci/run`, commit @CI_COMMIT@ |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Whole-frame hold and rejoin figures | not limits: the hold and rejoin limits are judged line by line (Met). The first frame flagged HOLD can start 33.51 ms after the stop and the first whole rejoined frame without line-number words 72.4 ms after the return at 25 frames/s; loss_before_ln and loss_before_noln still fail their whole-frame hold-time check (125.3 us against 121.2 us) and stay listed misses (specification, Hold and rejoin limits) |
+| Whole-frame hold and rejoin figures | the first frame flagged HOLD can start 33.51 ms after the stop (floor 33.336 ms for any design), and without line-number words at 24.75 frames/s the first whole rejoined frame, the first whose header clears HOLD and LOST, 72.4 ms after the return (72.1 ms for any design); loss_before_ln and loss_before_noln fail their whole-frame hold-time check (125.3 us against 121.2 us) and stay listed misses (specification, Hold and rejoin limits) |
+| mem_clk margin of a third | 7.3 % and 5.6 % on the passing seeds of run 12; the limit is the HyperRAM read FIFO's pointer compare into the read data register, 80 % routing. Seed 2 misses out_clk (73.19 MHz) on a proc amp coefficient routed far from its multiplier, and seed 4 fails the capture budget on HyperRAM 7 (hold -0.606 ns) (runs/12-release-four-seeds) |
+| Full-length run | not run at full size: about 32 to 37 hours of one core (runs/09-testbench-speed), where a run must finish in one session; `--savable` is refused with `--timing`, so neither speed nor a saved state reaches it without a C++ event loop in place of the timed testbench. On the reduced raster `make sim-long-reduced` passes: every channel slips, no queue overruns, every frame within the two-frame bound, the stated rates met, and all 1,200 frames agree with the model (commit 3e3aff1, 627 s) |
+| Full-size 25 frames/s read-chase | chase_25fps at full size, commit 3884fb2, was stopped unfinished at 100 ms of simulated time, after every channel had settled |
+| Full-size steady of the final RTL | the run above is of commit 3884fb2; the jam order change is not exercised without a reference, and the queue's offset change is proven equal, but the final RTL has no full-size run of its own |
+| Netlist smoke test | `make netlist-sim` last ran at commit 850983a: steady passed 16 of 17 checks and could not run model agreement, because the netlist build linked no model (now linked). At the final commits the netlist build stops on testbench probes of the genlock monitor and the host cases, which reach RTL nets that the netlist does not expose |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
-| mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds); the core now clears its decoder from a register of its own and takes its own reset copy, and the FIFO's slot register is gone. Seed 1 of that RTL meets every clock with hold, mem_clk at 107.69 MHz (7.7 %), its worst path now in channel 1's HyperRAM PHY; seeds 2 to 4 not run (runs/10-unit-timing) |
-| Full-length run | not run (every channel slipping a frame, one camera at 25 frames/s) |
-| Output enable | CONTROL.OUTPUT_ENABLE acts at once, not at a frame boundary |
-| mem_clk margin of a third | 11.4 % and 12.0 % on the passing seeds of run 8; seeds 2 and 4 miss mem_clk (98.73 and 95.52 MHz) on camera-core paths that are 85 to 90 % routing, and seed 4 misses hold by 0.44 ns in camera 1's FIFO (runs/08-write-stage-four-seeds) |
-| Aligner LUT share | 6,536 against 6,400 after its validity and HOLD rules; the design total is 37,669 (synthesis of runs/08-write-stage-four-seeds) |
-| Full-length run | `make sim-long` not run at full size (about 32 to 37 hours of one core, runs/09-testbench-speed). On the reduced raster every channel slipped within 143 frames with no queue overrun, every frame within the two-frame bound and the stated rates met, but `model agreement` failed 7 of 1,200 frames on latency (see Known issues) |
-| Full-size 25 frames/s read-chase | chase_25fps at full size was started twice and stopped unfinished |
-| Full-size run of the final RTL | the two full-size runs above predate the loss-rule, aligner, host and timing changes. A shorter one, steady with +frames=2 at commit d7f4244 (the RTL before run 8's two timing changes, 5,985 s), had 8 output frames, one per channel, agree with the model and 11,520 lines check byte for byte, but it was too short for the quiet-channels check, which therefore failed as not exercised; no full-size run of the run 8 RTL |
-| Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc. At commit 6cab991 steady passes 17 of its 18 checks, drive conflict among them, and fails model agreement as not exercised, because the netlist build links no reference model |
-| Genlock loop in the testbench | reference inputs tied low; the loop has its own unit bench only |
-| Netlist smoke test on this RTL | `make netlist-sim` passed steady (16 checks) on an earlier RTL, before commit 46b24fc; not run since |
-| Genlock loop in the testbench | closed through the reference and DAC pins in every case, with every DAC word and state change compared with the model; the jam stretches the last added blanking line instead of the last active line, so genlock_return_late and genlock_return_early fail port format (listed misses, see Known issues); the channels are not checked under a pull of more than about 1 ppm (tb/README.rst, Genlock). Before the reference was moved with the raster after an output reset, reset_output failed port format on the jam that follows it |
+| Reduced-raster P term | the specification's rule 2 and T_next use 30 output lines where the reduced raster has 6 lines from decide to the frame start; the CI loss cases rely on the reference band (review row M1) |
 | Second house reference with failover | next release; reference B's pins are placed |
 
 ## Known issues
@@ -142,6 +128,9 @@ given there and printed by CI. Others:
   on the fabric camera clock. It relies on the core reading one word in every
   mem_clk cycle; the simulation asserts that no more than eight words wait, and
   an overrun in the device would corrupt words without a flag.
+* The capture FIFO's LUT-RAM bound takes 1.53 ns of fabric clock skew, the
+  largest seen, not a device figure, and mem_clk skew as zero; the check does
+  not measure either per run.
 * After a hold claim has followed a provisional frame, a refused claim or a
   repeat leaves the claim on that frame while the aligner repeats the frame it
   had, so that output frame carries the old SHOWN_SEQ, REPEAT and latency over
@@ -150,76 +139,62 @@ given there and printed by CI. Others:
   buffer table reaches the aligner up to one line write (30.8 us) late.
 * The provisional rejoin model is cut to two losses and leaves out a lost
   first line, to stay inside five minutes (doc/protocol_models.rst).
-* A provisionally numbered frame (rejoin without line numbers) takes its
-  line_offset from its last written line, so a frame whose last active line
-  lost its SAV is placed one line low.
-* A provisional frame's status names it as the newest complete frame a few
-  mem_clk cycles (up to one line write) before the buffer table shows it
-  COMPLETE; a claim in that gap would find the buffer still being written. No
-  case hits it.
-* The hold-claim follow and the provisional buffer change the buffer-ownership
-  protocol, and the Murphi models were not extended for them (review row V15).
-* A hold claim whose grant names a frame more than one past cur counts the
-  frames in between as dropped; the specification describes drops for rules 2
-  and 3 only.
 * The checker reports the outcome the RTL took for a frame (`follow`) only
   after the next frame's decide, so the prediction of that next frame assumes
-  the model's own side of an edge-dependent phase decision. When the RTL took
-  the other side, that one frame can disagree; the model takes the RTL's side
-  from the following frame on. No case of `make sim-gate` at commit 3e3aff1
-  failed this way.
+  the model's own side of an edge-dependent phase decision. No case of `make
+  sim-gate` failed this way. A loss or status landing within a cycle or two of
+  go is predicted one way only.
 * In hold_drop the RTL closes a provisional frame COMPLETE and a loss follows
-  about 10 us later; the model frees that frame at the loss instead, so its
-  later predictions name the frame before (listed miss).
+  about 10 us later; the model frees that frame at the loss instead (listed
+  miss).
 * In the reduced raster the reset band of 16 lines is more than half a frame,
   so a rejoin at the worst output phase can leave held lines on the port past
   two reduced frames (specification, Hold and rejoin limits). rejoin_25fps sets
   BAND_LINES 1 for that reason; the other loss cases keep the reset band.
-* The event counters take up to 15 events (code counters) or 3 (others) per
-  1.46 us scan; a larger burst loses 16 or 4 events at once.
-* The HyperRAM model keeps driving RWDS after RESET# falls, and Verilator
-  resolves the bus in two states, so bus contention is not seen.
-* A jam whose extension is not a whole number of lines stretches the last
-  added blanking line, where the interface and the specification stretch the
-  last active line and add whole blanking lines after it: output_timing adds
-  the blanking lines first and stretches the line in which the target raster
-  enters its last active line. genlock_return_late and genlock_return_early
-  fail port format on it.
-* The reference model of the channels takes out_clk at exactly 13,468 ps, and
-  a pull of a few tenths of a ppm moves some of its latency forecasts by one
-  cycle, so the testbench cases keep the VCXO near mid-scale.
+* Every case now runs with a live house reference. The reference model of the
+  channels takes out_clk at exactly 13,468 ps, so the cases keep the VCXO near
+  mid-scale and the channels are not checked under a large pull.
+  jitter_at_decide fails one frame since the reference became live (listed
+  miss, cause not analysed). The genlock checks do not follow DAC_MANUAL
+  (registers, listed miss).
 * A loss that cuts the frame the output is showing while it is still written
-  makes the hold show the newest complete frame, one camera frame older, so
-  the output goes back (loss_chased_frame, a listed miss).
+  makes the hold show the newest complete frame, one camera frame older; the
+  specification does not say which frame a hold takes there. loss_chased_frame
+  failed frame order on its own branch and passes on the merged checker, which
+  lets a HOLD frame show the frame one older than the newest shown.
 * After a memory PLL lock loss RESET# falls one mem_clk edge before the
   channels take the memory reset, so a HyperRAM can see CS# fall at the edge
   at which RESET# falls (pll_lock, a listed miss).
-* After a soft reset of about 45 us the held frame's latency is one cycle
-  below the model's (soft_reset_interrupts, a listed miss); which of the two
-  follows the specification is not settled.
-* A camera stream that breaks the line layout, with timing codes closer
-  together than a line allows, can overflow the event counters' pacing
-  register and arrival counters, and the lost events are not flagged
-  (specification, Event counter rates). A stream that keeps the layout cannot.
+* The event counters take up to 15 events (code counters) or 3 (others) per
+  1.46 us scan; a larger burst loses 16 or 4 events at once. A camera stream
+  that breaks the line layout can overflow the counters' pacing register and
+  arrival counters without a flag (specification, Event counter rates).
 * STATUS.REF_STATE keeps its last value while the output PLL is unlocked,
   because the output domain in reset sends no update, so it can read 2
   (LOCKED) while GENLOCK_STATUS reads 0. The control side should force it to 0
-  while OUT_LOCKED is 0; this needs an RTL change.
+  while OUT_LOCKED is 0; this needs an RTL change (review row M3).
 * The HyperRAM model keeps driving RWDS after RESET# falls. Bus contention is
   judged per mem_clk cycle from the PHY's and the model's drive enables
   (`drive conflict`), without pad or board delays.
+* The testbench builds with Verilator's zero-delay scheduling, because the
+  merged cases execute a `#0` at time 0 that was not found; run 9's figures
+  were measured with `--no-sched-zero-delay`, whose share of the gain was not
+  measured alone. The main initial block, with every case inlined, is compiled
+  at -O0 (tb/tb.mk).
 * The CH_STATUS error message of the enable_off case passes a concatenation
   as its format, which Verilator prints as a number, so that failure would be
   reported without its text.
 * The four-state run simulates a Yosys-elaborated copy of the RTL, because the
   RTL does not compile in Icarus directly.
 * No reduced-raster case reaches a saturated latency (113 ms, 932 reduced
-  frames); enable_off_saturates does at full size and has not been run. The
-  rule is covered by RTL assertions and the model unit test latency_saturates.
-* The checker holds every stored line to its own index, so the lines of a short
-  or long provisionally numbered frame, which the specification places low or
-  high, fail segment payload (provisional_short_long, listed miss).
+  frames); enable_off_saturates and max_settings_24_75fps run at full size
+  only and have not been run. The rule is covered by RTL assertions and the
+  model unit test latency_saturates.
+* The checker holds every stored line to its own index, so the lines of a
+  short or long provisionally numbered frame, which the specification places
+  low or high, fail segment payload (provisional_short_long, listed miss; its
+  latency, 12,640 against the model's 14,472, has no cause found).
 * HyperRAM data timing (latency counted from the third command clock) and all
   device timing figures are assumed from the datasheet class, not measured.
 * The static placer stalled on block RAM overlap at 25.6 %, so the flow uses
-  HeAP (runs/01-first-full-build); placement now takes 15 to 29 minutes a seed.
+  HeAP (runs/01-first-full-build); placement takes 15 to 29 minutes a seed.
