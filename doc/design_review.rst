@@ -1017,7 +1017,7 @@ smaller figure errors.
        LOCKED. At 25 ppm the error is still 312 cycles.
      - serious
      - The RTL holds acc in 48 bits, so the clamp of any I_SHIFT up to its field's 31 fits
-       (Genlock, merge commit 7b09f68).
+       (Genlock, commit 7b09f68).
      - None. Only a long RTL run at a pulled VCXO would show it.
    * - S3
      - A 24.75 frames/s camera returns without line numbers. Its lines reach the port from 40.3 ms,
@@ -1025,7 +1025,7 @@ smaller figure errors.
        5.7 ms past two frames, while the open items called the limits met.
      - serious
      - The whole-frame figures stay an open item beside the line-level limits, with their figures
-       (Open items, merge commit 2021053).
+       (Open items, commit 2021053).
      - loss_before_ln and loss_before_noln stay listed misses.
    * - M1
      - The reduced-raster P leaves the 30-line term undefined. Scaled to 30 x OUT_LINE_CLOCKS,
@@ -1040,8 +1040,7 @@ smaller figure errors.
      - The loss side still carried the "Output enable acts at once" open item, which the merged
        OUTPUT_ENABLE change had removed.
      - minor
-     - The row is not in the merged specification (removed in d96e2d6, kept out by merge commit
-       2021053).
+     - The row is not in the specification (removed in d96e2d6, kept out in commit 2021053).
      - None, a document row.
    * - M3
      - STATUS.REF_STATE goes stale while the output PLL is unlocked, because an output domain in
@@ -1082,7 +1081,7 @@ smaller figure errors.
      - With KP = 255 the loop decays at 28.6 s^-1 (poles at -28.6 and -0.35), not at most
        14.4 s^-1: 289 CI frames, not 570. The conclusion holds.
      - minor
-     - 28.6 s^-1 and 289 CI frames (Genlock, merge commit 7b09f68).
+     - 28.6 s^-1 and 289 CI frames (Genlock, commit 7b09f68).
      - None, a figure.
    * - N2
      - The interface gave the counter scan as 75 cycles (1.5 us), the new host section as 73

@@ -7,7 +7,7 @@ and a half to five and a half days.
 
 The baseline is commit 850983a and the speed fixes are commit d898445. The 400 us window below
 was measured at d898445 alone; the other figures of the "speed" column come from builds of the
-branch up to 5092046, which add the drive-conflict check (one more process per memory on every
+commits up to 5092046, which add the drive-conflict check (one more process per memory on every
 mem_clk edge) and the long case, so they include that small cost. The machine was shared and
 heavily loaded during every run (load average 20 to 36 on 15 cores), so wall times are inflated
 and user CPU time and instruction counts are the figures to compare.

@@ -160,8 +160,8 @@ given there and printed by CI. Others:
 * A loss that cuts the frame the output is showing while it is still written
   makes the hold show the newest complete frame, one camera frame older; the
   specification does not say which frame a hold takes there. loss_chased_frame
-  failed frame order on its own branch and passes on the merged checker, which
-  lets a HOLD frame show the frame one older than the newest shown.
+  failed frame order when it was written and passes since the checker lets a
+  HOLD frame show the frame one older than the newest shown.
 * After a memory PLL lock loss RESET# falls one mem_clk edge before the
   channels take the memory reset, so a HyperRAM can see CS# fall at the edge
   at which RESET# falls (pll_lock, a listed miss).
