@@ -168,3 +168,12 @@ window only. ``make netlist-sim`` was run once at 6cab991, with the new probes o
 output enables: 17 of its 18 checks pass, ``drive conflict`` among them, and ``model agreement``
 fails as not exercised, because the netlist build links no reference model (its Verilator line
 does not take the model library). ``make ci``, ``make faults`` and ``make coverage`` were not run.
+
+Later
+-----
+
+The testbench with every case of the release executes a ``#0`` at time 0 that was not traced
+in time, so ``--no-sched-zero-delay`` was taken out of ``tb/tb.mk`` again (commit 4f55809);
+waits that round to 0 ps are skipped in the generators. The share of the speed-up that came
+from that flag was not measured alone, so the figures above overstate the final build by that
+share. The DELAYG wire and the trace fix stay.
