@@ -38,7 +38,7 @@ RASTER_MISMATCH := $(subst ~, ,$(subst $(space), || ,$(foreach p,$(RASTER),$(sub
 CHANNEL_INDEXES := 0 1 2 3 4 5 6 7
 SLOT_SLICES := 0/3:0 1/7:4 2/11:8 3/15:12 4/19:16 5/23:20 6/27:24 7/31:28
 NETLIST_TOP_NETS := mem_clk mem_rst out_clk out_rst ctrl_rst decide now frame_number line_count clock_count \
-  frame_start mem_soft_reset
+  frame_start mem_soft_reset out_genlock_control out_genlock_window out_dac_manual jam_done jam_valid reference_state
 NETLIST_CUT_NETS := clocks.mem_locked clocks.ctrl_reset.rst_in
 
 NETLIST_PROBES := \
@@ -119,6 +119,12 @@ module tbc_top #($(RASTER_PARAMETERS)) (
   wire [$$clog2(OUT_TOTAL_LINES)-1:0]       line_count;
   wire [$$clog2(2 * OUT_LINE_CLOCKS - 1)-1:0] clock_count;
   wire [7:0]                                mem_soft_reset;
+  wire [31:0]                               out_genlock_control;
+  wire [7:0]                                out_genlock_window;
+  wire [16:0]                               out_dac_manual;
+  wire                                      jam_done;
+  wire                                      jam_valid;
+  wire [1:0]                                reference_state;
   wire [7:0]                                read_gate;
   wire [7:0]                                rwds;
   wire [7:0]                                dq_oe;
@@ -136,7 +142,8 @@ module tbc_top #($(RASTER_PARAMETERS)) (
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n,
     .ref_a_line, .ref_a_frame, .ref_b_line, .ref_b_frame,
     .mem_clk, .mem_rst, .out_clk, .out_rst, .ctrl_rst, .decide, .now, .frame_number, .line_count, .clock_count,
-    .frame_start, .mem_soft_reset,
+    .frame_start, .mem_soft_reset, .out_genlock_control, .out_genlock_window, .out_dac_manual, .jam_done,
+    .jam_valid, .reference_state,
     .probe_read_gate(read_gate), .probe_rwds(rwds), .probe_slot_busy(slot_busy),
     .probe_dq_oe(dq_oe), .probe_rwds_oe(rwds_oe),
     .\clocks.mem_locked (pll_lock), .\clocks.mem_locked.i (pll_lock_used),

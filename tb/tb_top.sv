@@ -701,7 +701,13 @@ module tb #(
 `include "cases_long.svh"
 `include "cases_loss.svh"
 `include "cases_genlock.svh"
+// The host cases reach RTL internals that a netlist does not keep
+`ifndef TB_NETLIST
 `include "cases_host.svh"
+`else
+  assign ref_a_line = generator_ref_line;
+  assign ref_a_frame = generator_ref_frame;
+`endif
 
   // Run
 
@@ -831,6 +837,7 @@ module tb #(
       "genlock_glitches": case_genlock_glitches();
       "genlock_return_late": case_genlock_return();
       "genlock_return_early": case_genlock_return();
+`ifndef TB_NETLIST
       "registers": case_registers();
       "channel_registers": case_channel_registers();
       "counters": case_counters();
@@ -840,6 +847,7 @@ module tb #(
       "pll_lock": case_pll_lock();
       "latency_read": case_latency_read();
       "timing_log": case_timing_log();
+`endif
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
