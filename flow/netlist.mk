@@ -38,7 +38,7 @@ RASTER_MISMATCH := $(subst ~, ,$(subst $(space), || ,$(foreach p,$(RASTER),$(sub
 CHANNEL_INDEXES := 0 1 2 3 4 5 6 7
 SLOT_SLICES := 0/3:0 1/7:4 2/11:8 3/15:12 4/19:16 5/23:20 6/27:24 7/31:28
 NETLIST_TOP_NETS := mem_clk mem_rst out_clk out_rst ctrl_rst decide now frame_number line_count clock_count \
-  frame_start mem_soft_reset out_genlock_control out_genlock_window out_dac_manual jam_done jam_valid reference_state
+  frame_start mem_soft_reset out_genlock_control out_genlock_window out_dac_manual jam_done jam_valid reference_state go
 NETLIST_CUT_NETS := clocks.mem_locked clocks.ctrl_reset.rst_in
 
 NETLIST_PROBES := \
@@ -125,6 +125,7 @@ module tbc_top #($(RASTER_PARAMETERS)) (
   wire                                      jam_done;
   wire                                      jam_valid;
   wire [1:0]                                reference_state;
+  wire                                      go;
   wire [7:0]                                read_gate;
   wire [7:0]                                rwds;
   wire [7:0]                                dq_oe;
@@ -143,7 +144,7 @@ module tbc_top #($(RASTER_PARAMETERS)) (
     .ref_a_line, .ref_a_frame, .ref_b_line, .ref_b_frame,
     .mem_clk, .mem_rst, .out_clk, .out_rst, .ctrl_rst, .decide, .now, .frame_number, .line_count, .clock_count,
     .frame_start, .mem_soft_reset, .out_genlock_control, .out_genlock_window, .out_dac_manual, .jam_done,
-    .jam_valid, .reference_state,
+    .jam_valid, .reference_state, .go,
     .probe_read_gate(read_gate), .probe_rwds(rwds), .probe_slot_busy(slot_busy),
     .probe_dq_oe(dq_oe), .probe_rwds_oe(rwds_oe),
     .\clocks.mem_locked (pll_lock), .\clocks.mem_locked.i (pll_lock_used),
