@@ -212,6 +212,11 @@ void genlock_check_config(int control, int window, int manual) {
   c.dac_manual = (manual >> 16) & 1;
   c.manual_code = static_cast<uint16_t>(manual & 0xFFFF);
   state.model.configure(c);
+
+  // With DAC_MANUAL.ENABLE set the DAC takes CODE, sent whenever it changes
+  int last = state.codes.empty() ? state.last_code : state.codes.back().value;
+  if (c.dac_manual && c.manual_code != last)
+    state.codes.push_back({0, c.manual_code});
 }
 
 // One out_clk cycle outside the output reset, with the raster position and the testbench's own

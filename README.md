@@ -155,8 +155,7 @@ given there and printed by CI. Others:
   channels takes out_clk at exactly 13,468 ps, so the cases keep the VCXO near
   mid-scale and the channels are not checked under a large pull.
   jitter_at_decide fails one frame since the reference became live (listed
-  miss, cause not analysed). The genlock checks do not follow DAC_MANUAL
-  (registers, listed miss).
+  miss, cause not analysed).
 * A loss that cuts the frame the output is showing while it is still written
   makes the hold show the newest complete frame, one camera frame older; the
   specification does not say which frame a hold takes there. loss_chased_frame
