@@ -114,7 +114,7 @@ documents and the checks.
 | Full-length run | not run at full size: about 32 to 37 hours of one core (runs/09-testbench-speed), where a run must finish in one session; `--savable` is refused with `--timing`, so neither speed nor a saved state reaches it without a C++ event loop in place of the timed testbench. On the reduced raster `make sim-long-reduced` passes: every channel slips, no queue overruns, every frame within the two-frame bound, the stated rates met, and all 1,200 frames agree with the model (commit 3e3aff1, 627 s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size, commit 3884fb2, was stopped unfinished at 100 ms of simulated time, after every channel had settled |
 | Full-size steady of the final RTL | the run above is of commit 3884fb2; the jam order change is not exercised without a reference, and the queue's offset change is proven equal, but the final RTL has no full-size run of its own |
-| Netlist smoke test | `make netlist-sim` last ran at commit 850983a: steady passed 16 of 17 checks and could not run model agreement, because the netlist build linked no model (now linked). At the final commits the netlist build stops on testbench probes of the genlock monitor and the host cases, which reach RTL nets that the netlist does not expose |
+| Netlist smoke test | `make netlist-sim` last ran at commit 850983a: steady passed 16 of 17 checks and could not run model agreement, because the netlist build linked no model (now linked). At the final commits the netlist build exposes the genlock monitor's nets and leaves out the host and review cases, but its C++ build stops: the netlist build inlines the testbench into the root module, and the -O0 step of tb/tb.mk looks for the testbench's own file, which is not there. It was not rerun after that |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Reduced-raster P term | the specification's rule 2 and T_next use 30 output lines where the reduced raster has 6 lines from decide to the frame start; the CI loss cases rely on the reference band (review row M1) |
 | Second house reference with failover | next release; reference B's pins are placed |
