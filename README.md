@@ -86,7 +86,7 @@ documents and the checks.
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | @SIM@ | clean-clone `.ci/run`, commit @CI_COMMIT@ |
+| Testbench | 54 of 64 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency (predicted at decide and again at go) and every line's source and SUBSTITUTED flag; the other ten are listed misses with their reasons | clean-clone `.ci/run`, commit 799d0c9 |
 | Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line that is not from the held frame leaves at most 32.18 ms after the stop (limit 33.33 ms) and the last line from before the return at most 48.4 ms after it at 24.75 frames/s (limit 66.67 ms); held lines and rejoined lines pass in every loss case of the reduced raster, the loss sweep and the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate` |
 | Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
 | Proc amp | every output sample compared with the model for eight different non-identity settings, clipping at both ends, and settings changed in mid-frame; each change lands at the frame start the specification gives (arrivals 110.0 to 138.2 ns after the last SCK edge, window 106.9 to 140.4 ns) | proc_amp, proc_amp_change |
@@ -100,10 +100,9 @@ documents and the checks.
 | Resources | 39,123 TRELLIS_COMB of 83,640 (37,841 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its LUT, block RAM and multiplier share (host 1,954 of 2,000, camera port 5,506 of 5,600, aligner 6,344 of 6,400) | runs/12-release-four-seeds, `make synth` |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
 | Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, provisional rejoin 4.3 M states (cut to two losses), no error or deadlock; all 25 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit b7474eb |
-| Line coverage | @COV@ | `make coverage`, commit 1f71ab6 |
 | Four-state run | no unknown output or control signal after reset, and every channel's heartbeat toggles during the board reset | `make fourstate` in CI |
 | Testbench speed | the steady case 3.0 times faster in user time (77.41 to 25.60 s) and the first 10 ms at full size 3.4 times (600.6 to 175.0 s), mostly from DELAYG at zero as a wire | runs/09-testbench-speed |
-| CI | @CI@ | clean-clone `.ci/run`, commit @CI_COMMIT@ |
+| CI | all nine gates pass on a clean clone with an empty HOME in 32 min 0 s (the 64 cases run eight at a time); nine planted RTL, pin, flow and host faults caught | clean-clone `.ci/run`, commit 799d0c9 |
 
 ### Open
 
@@ -117,6 +116,7 @@ documents and the checks.
 | Netlist smoke test | `make netlist-sim` last ran at commit 850983a: steady passed 16 of 17 checks and could not run model agreement, because the netlist build linked no model (now linked). At the final commits the netlist build exposes the genlock monitor's nets and leaves out the host and review cases, but its C++ build stops: the netlist build inlines the testbench into the root module, and the -O0 step of tb/tb.mk looks for the testbench's own file, which is not there. It was not rerun after that |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Reduced-raster P term | the specification's rule 2 and T_next use 30 output lines where the reduced raster has 6 lines from decide to the frame start; the CI loss cases rely on the reference band (review row M1) |
+| Line coverage of this release | `make coverage` on commit 1f71ab6 was stopped unfinished at the landing (45 of 64 cases); the last figure is 91.0 % of RTL line points at commit a68211a, before this release's cases and RTL |
 | Second house reference with failover | next release; reference B's pins are placed |
 
 ## Known issues
