@@ -365,6 +365,7 @@ struct AlignerState {
   uint32_t decide_time = 0;
   uint16_t decide_period = 0;
   bool decide_lost = false;
+  bool decide_lost_after_go = false;
   uint8_t decide_complete_seq = 0;
   bool decide_complete_valid = false;
   bool decide_have_status = false;

@@ -362,7 +362,9 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
   // there is no valid frame to repeat
   bool writer_ready = writer_newer && a.decide_writer_known && phase_ok;
   bool complete_ready = complete_newer && a.decide_complete_known;
-  bool choose_hold = a.decide_lost || !a.decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
+  // A loss seen after go and over by decide holds only where rule 4 would repeat cur
+  bool decide_loss = a.decide_lost || (a.decide_lost_after_go && !writer_ready && !complete_ready);
+  bool choose_hold = decide_loss || !a.decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
   bool choose_writer = !choose_hold && writer_ready;
   bool choose_complete = !choose_hold && !choose_writer && complete_ready;
   bool choose_repeat = !choose_hold && !choose_writer && !choose_complete;
@@ -378,8 +380,8 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
         x.decide_seq = a.writer_seq;
         x.decide_time = lookup_time;
         x.decide_period = a.line_period;
-        // A loss seen after go and over by decide holds while a frame is shown that it may have cut
-        x.decide_lost = a.lost || (decide && a.lost_since_decide && a.cur_valid && !a.resync);
+        x.decide_lost = a.lost;
+        x.decide_lost_after_go = decide && a.lost_since_decide && a.cur_valid && !a.resync;
         x.decide_complete_seq = a.complete_seq;
         x.decide_complete_valid = a.complete_valid;
         x.decide_have_status = a.have_status;
@@ -470,7 +472,7 @@ void ChannelSim::aligner_step(int64_t n, uint32_t now, bool frame_start, bool de
       // makes no claim ahead of every rule. A shown frame found not valid stays so until a
       // claim is granted, and a re-run changes the flags only through a granted claim.
       if (!a.rerun) {
-        x.next_lost = a.decide_lost;
+        x.next_lost = decide_loss;
         x.next_hold = a.decide_enable ? (choose_hold || (choose_repeat && a.cur_held)) : a.cur_held;
         if (!previous_valid) {
           x.next_valid = false;
@@ -686,7 +688,7 @@ void ChannelSim::decide_alternatives(int64_t n) {
                   static_cast<unsigned>(a.pending.out_frame), phase_lo, phase_hi, writer_skips ? "+BAND" : "",
                   need_lo, need_hi, period_lo, period_hi);
     edge.text = text;
-    edge.options = {"claim writer frame", "claim newest complete or repeat"};
+    edge.options = {"claim writer frame", "claim newest complete, repeat or hold"};
     edge.chosen = (a.phase_banded && writer_skips) || (a.phase_safe && !writer_skips) ? 0 : 1;
     edge_cases_.push_back(edge);
   }

@@ -9,8 +9,9 @@
 // into the flags, counters and latency of the next output frame. At go, a loss
 // seen after the decision is answered with a hold claim, and a rejoin seen
 // after a decision flagged HOLD runs the choice once more. A loss seen after go
-// holds at the next decide. A frame whose latency is unknown or saturated is
-// always flagged HOLD, and a held frame keeps HOLD while it repeats.
+// holds at the next decide unless a newer frame can be claimed. A frame whose
+// latency is unknown or saturated is always flagged HOLD, and a held frame
+// keeps HOLD while it repeats.
 module frame_aligner #(
   parameter int ACTIVE_LINES    = 720,
   parameter int OUT_LINE_CLOCKS = 3300,
@@ -117,6 +118,7 @@ module frame_aligner #(
   logic [31:0] decide_time;
   logic [15:0] decide_period;
   logic        decide_lost;
+  logic        decide_lost_after_go;
   logic [7:0]  decide_complete_seq;
   logic        decide_complete_valid;
   logic        decide_writer_known;
@@ -170,7 +172,8 @@ module frame_aligner #(
   wire go_check = (state == IDLE) && !decide && !rejoin_rerun && go_pending;
 
   // A loss seen after go and over by decide may have cut the shown frame, so it
-  // holds like a loss at decide. Without a valid shown frame nothing can repeat.
+  // holds where rule 4 would repeat that frame. Every frame that rules 2 and 3
+  // can claim then was opened after the return or completed before the loss.
   wire lost_after_go = lost_since_decide && cur_valid && !resync;
 
   // Status pipeline. Every status takes effect two cycles after it arrives.
@@ -342,7 +345,8 @@ module frame_aligner #(
   // a frame taken without a known start time is flagged HOLD.
   wire writer_ready = writer_newer && decide_writer_known && (writer_skips ? phase_banded : phase_safe);
   wire complete_ready = complete_newer && decide_complete_known;
-  wire choose_hold = decide_lost || !decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
+  wire decide_loss = decide_lost || (decide_lost_after_go && !writer_ready && !complete_ready);
+  wire choose_hold = decide_loss || !decide_have_status || (!previous_valid && !writer_ready && !complete_ready);
   wire choose_writer = !choose_hold && writer_ready;
   wire choose_complete = !choose_hold && !choose_writer && complete_ready;
   wire choose_repeat = !choose_hold && !choose_writer && !choose_complete;
@@ -384,6 +388,7 @@ module frame_aligner #(
 
       decide_seq            <= '0;
       decide_lost           <= 1'b0;
+      decide_lost_after_go  <= 1'b0;
       decide_complete_seq   <= '0;
       decide_complete_valid <= 1'b0;
       decide_writer_known   <= 1'b0;
@@ -407,7 +412,8 @@ module frame_aligner #(
             if (lookup_hit)
               decide_time         <= lookup_time;
             decide_period         <= line_period;
-            decide_lost           <= lost || (decide && lost_after_go);
+            decide_lost           <= lost;
+            decide_lost_after_go  <= decide && lost_after_go;
             decide_complete_seq   <= complete_seq;
             decide_complete_valid <= complete_valid;
             decide_writer_known   <= lookup_hit;
@@ -489,7 +495,7 @@ module frame_aligner #(
         // and a re-run changes the flags only through a granted claim.
         CHOOSE: begin
           if (!rerun) begin
-            next_lost <= decide_lost;
+            next_lost <= decide_loss;
             next_hold <= decide_enable ? (choose_hold || (choose_repeat && cur_held)) : cur_held;
             if (!previous_valid) begin
               next_valid  <= 1'b0;
