@@ -1055,17 +1055,17 @@ complete frame and cur the frame shown now. In the decide cycle the aligner take
 status registers, and the later steps of the decision work only on that copy, so a status that
 arrives while they run cannot mix into the choice. The choice, in order:
 
-1. The status says lost, a loss seen after go has ended before decide while a valid cur is shown,
-   or no status has arrived since the output reset: claim hold, flag HOLD. The granted frame is
-   counted like any other claim (see `Frame counts`_).
+1. The status says lost, or no status has arrived since the output reset: claim hold, flag HOLD.
+   The granted frame is counted like any other claim (see `Frame counts`_).
 2. W is newer than cur (or cur is not valid), its start time is known, and either W = cur + 1 and
    phase(W) >= S, or W - cur > 1 and
    phase(W) >= max(S, (OUT_TOTAL_LINES - ACTIVE_LINES) x OUT_LINE_CLOCKS) + BAND: claim W. W - cur - 1
    frames are counted as dropped.
 3. Otherwise, if C is valid, newer than cur and its start time is known: claim C. C - cur - 1
    frames are counted as dropped.
-4. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together with HOLD if cur was
-   shown with HOLD. If cur is not valid, claim hold and flag HOLD.
+4. Otherwise, if cur is valid and a loss seen after go has ended before decide, claim hold and flag
+   HOLD. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together
+   with HOLD if cur was shown with HOLD. If cur is not valid, claim hold and flag HOLD.
 
 A refused claim is a repeat and keeps HOLD in the same way. HOLD therefore clears only with the
 first claim of a frame whose start time is known, which after a loss is the rejoined frame. A frame
@@ -1079,8 +1079,8 @@ phase(W) >= S and rules 2 and 3 count no frames as dropped. With CH_CONTROL.ENAB
 ahead of rules 1 to 4, and repeats cur as rule 4 does (REPEAT, with HOLD if cur was shown with HOLD).
 The first check at go does not run after a decision with ENABLE = 0.
 Every frame whose latency has saturated is also flagged HOLD, so a camera that keeps its clock but
-sends no usable frames is held rather than shown stale. LOST follows the loss of rule 1 at decide in
-every case, ENABLE = 0 included.
+sends no usable frames is held rather than shown stale. LOST follows the losses of rules 1 and 4 at
+decide, and with ENABLE = 0, which claims nothing, it is set where those rules would set it.
 
 At go the aligner checks again, both ways:
 
@@ -1099,17 +1099,25 @@ the decision, and if it reports a loss or a rejoin the re-check sees it. The fir
 decide. Comparing lost at go with lost at decide would miss a loss, a rejoin around decide and a
 second loss before go (AP-1 in ``doc/protocol_models.rst``).
 
-A loss seen after go takes effect at the next decide, also when the camera is back by then. One
-flag records the losses seen. Every status with lost = 1 sets it, and it is cleared at decide, at
-a re-run and at every check at go, whether or not that check claims hold, after the check has
-read it. A status applied in the same cycle sets it again. Rule 1 reads the flag at decide, so it
-sees only the losses that came after the last check at go. A loss that is over by decide can have cut cur, and rule 4 would otherwise repeat the frame that
-it cut. For example, a camera at 25 frames/s on the CI raster is lost in the twelfth line of frame 6
-after frame 6 was claimed and fetched, and returns in the vertical blanking, so frame 7 opens at its
-own start with lost = 0. At the next decide W = 7 is short of S and C = 5 is older than cur = 6.
-Rule 1 claims hold, and the hold claim is granted frame 5, the held frame H. Without a valid cur
-nothing can be repeated, and a writer restart makes cur not valid, so in both cases the rules run
-as before.
+A loss seen after go and over by the next decide can have cut cur, and rule 4 would then repeat the
+frame that it cut, so rule 4 claims hold instead. Rules 2 and 3 keep their place ahead of it. The
+status has lost = 0 only from the first frame opened after the return, so W is a frame opened after
+the return, and C is either such a frame or one closed COMPLETE before the loss. Neither can be the
+frame that the loss cut, which is closed PARTIAL. One flag records the losses seen. Every status
+with lost = 1 sets it, and it is cleared at decide, at a re-run and at every check at go, whether or
+not that check claims hold, after the check has read it. A status applied in the same cycle sets it
+again. Rule 4 reads the flag at decide, so it sees only the losses that came after the last check
+at go.
+
+For example, a camera at 25 frames/s on the CI raster is lost in the twelfth line of frame 6 after
+frame 6 was claimed and fetched, and returns in the vertical blanking, so frame 7 opens at its own
+start with lost = 0. At the next decide W = 7 is short of S and C = 5 is older than cur = 6, so rule
+4 claims hold, and the hold claim is granted frame 5, the held frame H. A camera at 30 frames/s with
+line-number words that is lost after go in the vertical blanking after cur = 6 ended, and whose
+frame 7 opens after the return at stored line 4, gives W = 7 = cur + 1 with phase(W) above S at the
+next decide. Rule 2 claims frame 7, and that output frame has neither HOLD nor LOST. Without a valid
+cur nothing can be repeated, and a writer restart makes cur not valid, so in both cases the rules
+run as before.
 
 GUARD_LINES and BAND_LINES are 7-bit fields (0 to 127). The decisions are made once per frame by a
 short sequential datapath, so they need no multicycle constraint.
