@@ -788,10 +788,13 @@ void Checker::close_output_frame(int c) {
   }
 
   // Quiet channels and settling; a channel settles on a clean frame captured after its
-  // disturbance began
+  // disturbance began. A loss seen after go acts at the next decide, so the frame must also
+  // have been decided after the disturbance ended.
   if (clean)
     ch.clean_frames++;
-  bool fresh = clean && ch.frames[static_cast<uint32_t>(frame.shown)].start_ps > ch.disturb_start_ps;
+  double decided_ps = frame.start_ps - (out_total_lines_ - active_lines_) * line_ps();
+  bool fresh = clean && ch.frames[static_cast<uint32_t>(frame.shown)].start_ps > ch.disturb_start_ps &&
+               decided_ps > ch.undisturb_ps;
   if (!ch.settled && !ch.disturbed && fresh) {
     ch.settled = true;
     ch.allow_late = false;
@@ -1153,6 +1156,7 @@ void Checker::undisturb(int mask, int64_t t, int settle_frames) {
     if (!(mask & (1 << c)))
       continue;
     channels_[c].disturbed = false;
+    channels_[c].undisturb_ps = t;
     channels_[c].settle_deadline_ps = t + static_cast<int64_t>(settle_frames * frame_ps());
     channels_[c].reanchor_until_ps = t + static_cast<int64_t>((settle_frames + 2) * frame_ps());
   }

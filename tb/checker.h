@@ -139,6 +139,7 @@ struct Channel {
   int64_t settle_deadline_ps = -1;
   int64_t reanchor_until_ps = -1;
   int64_t disturb_start_ps = -1;
+  int64_t undisturb_ps = -1;
   double report_low = 1e18;
   double report_high = -1e18;
   bool settled = false;
