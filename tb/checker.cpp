@@ -831,7 +831,7 @@ void Checker::close_output_frame(int c) {
     }
   }
 
-  if (ch.loss.enabled || ch.loss.lines)
+  if (ch.loss.enabled || ch.loss.lines || ch.loss.whole_bound_lines >= 0)
     judge_loss(c, frame);
   if (ch.loss.lines)
     judge_lines(c, frame);
@@ -1013,6 +1013,16 @@ void Checker::judge_loss(int c, const OutputFrame& frame) {
     loss.rejoin_ps = frame.start_ps - loss.return_ps;
     std::snprintf(text, sizeof text, "channel %d rejoins at out frame %d with camera frame %" PRId64
                   ", %.2f us after the clock returned", c, frame.out_frame, frame.shown, loss.rejoin_ps / 1e6);
+    info(text);
+  }
+  if (loss.whole_bound_lines >= 0 && loss.return_ps >= 0 && loss.whole_rejoin_ps < 0 &&
+      frame.start_ps > loss.return_ps && !(flags & (FLAG_HOLD | FLAG_LOST)) && loss.first_frame_after >= 0 &&
+      frame.shown >= loss.first_frame_after) {
+    loss.whole_rejoin_ps = frame.start_ps - loss.return_ps;
+    loss.whole_rejoin_out_frame = frame.out_frame;
+    std::snprintf(text, sizeof text, "channel %d: first frame without HOLD and LOST is out frame %d with camera "
+                  "frame %" PRId64 ", %.2f us (%.2f lines) after the clock returned", c, frame.out_frame,
+                  frame.shown, loss.whole_rejoin_ps / 1e6, loss.whole_rejoin_ps / line_ps());
     info(text);
   }
 }
@@ -1477,6 +1487,24 @@ int Checker::finish(int64_t t) {
         pass("rejoin time");
       }
     }
+    if (ch.loss.whole_bound_lines >= 0) {
+      double lines = ch.loss.whole_rejoin_ps / line_ps();
+      if (ch.loss.return_ps < 0) {
+        std::snprintf(text, sizeof text, "channel %d: the clock never returned", c);
+        error("whole rejoin", text);
+      } else if (ch.loss.whole_rejoin_ps < 0) {
+        std::snprintf(text, sizeof text, "channel %d: no output frame without HOLD and LOST after the clock returned",
+                      c);
+        error("whole rejoin", text);
+      } else if (lines > ch.loss.whole_bound_lines) {
+        std::snprintf(text, sizeof text, "channel %d: out frame %d, the first without HOLD and LOST, starts %.2f "
+                      "lines after the return, over %.1f", c, ch.loss.whole_rejoin_out_frame, lines,
+                      ch.loss.whole_bound_lines);
+        error("whole rejoin", text);
+      } else {
+        pass("whole rejoin");
+      }
+    }
     if (ch.loss.lines) {
       check("held lines");
       check("rejoined lines");
@@ -1646,6 +1674,10 @@ void checker_watch_gap(int mask) { tb::checker().watch_gap(mask); }
 void checker_watch_loss(int camera) { tb::checker().watch_loss(camera); }
 
 void checker_watch_lines(int camera) { tb::checker().watch_lines(camera); }
+
+void checker_watch_whole_rejoin(int camera, double bound_lines) {
+  tb::checker().watch_whole_rejoin(camera, bound_lines);
+}
 
 void checker_watch_latency(int camera, int frame) { tb::checker().watch_latency(camera, static_cast<uint32_t>(frame)); }
 

@@ -122,6 +122,11 @@ struct LossWatch {
   int64_t first_frame_after = -1;
   int64_t hold_ps = -1;
   int64_t rejoin_ps = -1;
+  // First output frame without HOLD and LOST that shows a frame sent after the return, judged
+  // against the case's bound in output lines (-1: not judged)
+  double whole_bound_lines = -1.0;
+  int64_t whole_rejoin_ps = -1;
+  int whole_rejoin_out_frame = -1;
 };
 
 struct Channel {
@@ -234,6 +239,10 @@ class Checker {
     channels_[camera].loss.lines = true;
   }
   void watch_lines(int camera) { channels_[camera].loss.lines = true; }
+  void watch_whole_rejoin(int camera, double bound_lines) {
+    channels_[camera].loss.whole_bound_lines = bound_lines;
+    check("whole rejoin");
+  }
   void watch_latency(int camera, uint32_t frame) { channels_[camera].latency_watch.push_back(frame); }
   void control(int channel, bool soft_reset, bool enable, bool ln_enable, int guard, int band, int64_t t);
   // A genlock jam was requested: the next decide comes late, after the extended blanking

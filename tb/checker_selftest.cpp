@@ -22,6 +22,8 @@ constexpr int64_t FRAME_PS = static_cast<int64_t>(LINE_CLOCKS * TOTAL_LINES * CL
 constexpr int64_t DELAY_PS = FRAME_PS + FRAME_PS / 5;
 constexpr int64_t LOSS_STOP_PS = 2 * FRAME_PS + 4 * FRAME_PS / 5;
 constexpr int64_t LOSS_RETURN_PS = 4 * FRAME_PS + 7 * FRAME_PS / 10;
+// Out frame 5 starts 7.5 lines after the return and out frame 6 12.5 lines after it
+constexpr double WHOLE_REJOIN_LINES = 10.0;
 
 struct Shown {
   int frame;                    // camera frame shown, -1 for black
@@ -134,6 +136,7 @@ struct Run {
   // Frames 0 to 2 and 5 to 7: the clock stops after frame 2 and returns just before frame 5
   void camera_frames_with_loss() {
     checker.watch_loss(0);
+    checker.watch_whole_rejoin(0, WHOLE_REJOIN_LINES);
     for (int f = 0; f < 8; f++) {
       int64_t start = f * FRAME_PS;
       if (f == 3)
@@ -223,9 +226,10 @@ void expect_loss(const std::string& what, const std::function<void(std::vector<S
     std::printf("%s: %s %s\n", what.c_str(), check.c_str(), ok ? "caught" : "MISSED");
   } else {
     ok = true;
-    for (const char* name : {"held lines", "rejoined lines"})
+    for (const char* name : {"held lines", "rejoined lines", "whole rejoin"})
       ok = ok && run.checker.failures(name) == 0 && run.checker.passes(name) > 0;
-    std::printf("%s: held and rejoined lines %s\n", what.c_str(), ok ? "accepted" : "MISSED (failed)");
+    std::printf("%s: held lines, rejoined lines and whole rejoin %s\n", what.c_str(),
+                ok ? "accepted" : "MISSED (failed)");
   }
   if (!ok)
     failures++;
@@ -423,6 +427,9 @@ int main() {
     f[6].substituted_line = 0;
     f[6].substitute_from = 2;
   }, "rejoined lines");
+  expect_loss("first rejoined frame still flagged LOST", [](std::vector<Shown>& f) {
+    f[5].flags = tb::FLAG_DROP | tb::FLAG_LOST;
+  }, "whole rejoin");
 
   // Model agreement
   auto unchanged = [](std::vector<Shown>&, Run&) {};

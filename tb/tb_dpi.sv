@@ -54,6 +54,7 @@ package tb_dpi;
   import "DPI-C" function void checker_watch_gap(input int mask);
   import "DPI-C" function void checker_watch_loss(input int camera);
   import "DPI-C" function void checker_watch_lines(input int camera);
+  import "DPI-C" function void checker_watch_whole_rejoin(input int camera, input real bound_lines);
   import "DPI-C" function void checker_watch_latency(input int camera, input int frame);
   // Channel control for the checker and the model: soft reset, ENABLE, LN_ENABLE, guard and band
   import "DPI-C" function void checker_channel_control(input int channel, input int soft_reset, input int enable,
