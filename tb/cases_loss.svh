@@ -278,7 +278,7 @@
 
   // Cameras that a case starts itself, at a phase of its own against the output raster
   function automatic logic [CHANNELS-1:0] cameras_started_late(input string name);
-    if (name == "latency_mid_frame" || name == "short_loss_after_go")
+    if (name == "latency_mid_frame" || name == "short_loss_after_go" || name == "rejoin_after_go")
       return 8'h03;
     return 8'h00;
   endfunction
@@ -346,13 +346,22 @@
   // every six output frames.
   localparam real SHORT_LOSS_PHASE = 13.5;
   localparam real SHORT_LOSS_NS = 58000.0;
-  real short_loss_start [2] = '{0.0, 0.0};
+
+  // Last frame start and frame end of cameras 0 and 1
+  real frame_open_time [2] = '{0.0, 0.0};
+  real frame_close_time [2] = '{0.0, 0.0};
 
   always @(posedge camera[0].generator.frame_open)
-    short_loss_start[0] = $realtime;
+    frame_open_time[0] = $realtime;
 
   always @(posedge camera[1].generator.frame_open)
-    short_loss_start[1] = $realtime;
+    frame_open_time[1] = $realtime;
+
+  always @(negedge camera[0].generator.frame_open)
+    frame_close_time[0] = $realtime;
+
+  always @(negedge camera[1].generator.frame_open)
+    frame_close_time[1] = $realtime;
 
   function automatic bit raster_in_blanking(input int raster_line);
     return raster_line >= FIRST_ACTIVE_LN + ACTIVE_LINES || raster_line < FIRST_ACTIVE_LN;
@@ -376,7 +385,7 @@
     // The decide that claims N, once the channels have settled
     do begin
       @(posedge dut.decide);
-      phase = ($realtime - short_loss_start[0]) / LINE_NS;
+      phase = ($realtime - frame_open_time[0]) / LINE_NS;
     end while (int'(dut.frame_number) < 6 || phase < 9.5 || phase > 11.5);
     frame = camera[0].generator.frame_index;
     @(posedge dut.go);
@@ -385,13 +394,13 @@
     // The soft reset is reported before its write, which ends 5.6 us later
     checker_disturb(8'h03, now_ps(), 0);
     camera_resume_line[1] = 1;
-    wait_ns(short_loss_start[0] + 11.0 * line_ns + 500.0 - 5600.0 - $realtime);
+    wait_ns(frame_open_time[0] + 11.0 * line_ns + 500.0 - 5600.0 - $realtime);
     checker_channel_control(0, 1, 1, 1, GUARD_LINES, 16, now_ps());
     host.write_register(16'h0008, 32'h0000_0101);
     stop_time = last_sck_rise;
     camera_stop[1] = 1'b1;
     checker_info($sformatf("channel 0 soft reset and camera 1 stop %.2f us after go, %.2f camera lines into frame %0d",
-                           (stop_time - go_time) / 1000.0, (stop_time - short_loss_start[0]) / line_ns, frame));
+                           (stop_time - go_time) / 1000.0, (stop_time - frame_open_time[0]) / line_ns, frame));
     if (stop_time > go_time && stop_time < go_time + 2.0 * LINE_NS && camera[0].generator.frame_index == frame)
       checker_pass("loss timing", 1);
     else
@@ -419,15 +428,133 @@
     // The next decide sees frame N + 1 started, with a phase under S
     @(posedge dut.decide);
     for (int c = 0; c < 2; c++) begin
-      phase = ($realtime + (OUT_TOTAL_LINES - ACTIVE_LINES) * LINE_NS - short_loss_start[c]) / LINE_NS;
+      phase = ($realtime + (OUT_TOTAL_LINES - ACTIVE_LINES) * LINE_NS - frame_open_time[c]) / LINE_NS;
       checker_info($sformatf("camera %0d: frame after the return %.2f output lines before the next frame start",
                              c, phase));
-      if (short_loss_start[c] > return_time && phase > OUT_TOTAL_LINES - ACTIVE_LINES && phase < 14.3)
+      if (frame_open_time[c] > return_time && phase > OUT_TOTAL_LINES - ACTIVE_LINES && phase < 14.3)
         checker_pass("loss timing", 1);
       else
         checker_error("loss timing", $sformatf("camera %0d: phase %.2f lines at the decide after the return", c,
                                                phase));
     end
+    checker_undisturb(8'h03, now_ps(), SETTLE_FRAMES);
+    run_frames = SETTLE_FRAMES;
+  endtask
+
+  // Losses seen after go and over by the next decide, where rule 2 can claim a frame opened after
+  // the return. Cameras 0 and 1 run at 30 frames/s with line numbers and BAND_LINES 1, their frame
+  // starts 29.5 and 12.5 lines before T_next, so every decide claims the newest frame N by rule 2.
+  // Both clocks stop a quarter line after the go of the frame that shows N. Camera 0 is then in
+  // raster line 30, after N has ended, so the loss cuts no frame. It returns at raster line 3 in
+  // output line 4 of the next frame, and its frame N + 1 starts 1.7 lines later, before the capture
+  // release, so the channel opens it in mid-frame with a phase of about 24 lines at the next decide.
+  // Camera 1 is inside N and returns 22 us later at raster line 10, so its frame N + 1 opens in
+  // mid-frame and ends about 4.3 lines before the next decide, and N + 2 starts 2.4 lines after it.
+  localparam real REJOIN_START_0 = 0.5;
+  localparam real REJOIN_START_1 = 17.5;
+  localparam real REJOIN_STOP_LINES = 0.25;
+  localparam real REJOIN_RETURN_0_LINES = 8.0;
+  localparam real REJOIN_OUTAGE_1_NS = 22000.0;
+  localparam real CAPTURE_RELEASE_NS = 13800.0;
+
+  // Case 1 of the hold and rejoin limits on the reduced raster, 30 frames/s with BAND_LINES 1
+  localparam real REJOIN_CASE1_LINES = 52.4;
+
+  task automatic loss_timing(input bit ok, input string message);
+    checker_info(message);
+    if (ok)
+      checker_pass("loss timing", 1);
+    else
+      checker_error("loss timing", message);
+  endtask
+
+  task automatic case_rejoin_after_go();
+    real   decide_time;
+    real   go_time;
+    real   stop_time;
+    real   return_time [2];
+    real   phase [2];
+    real   close_lines;
+    int    frame [2];
+    string state [2];
+
+    for (int c = 0; c < 2; c++) begin
+      host.write_register(16'(channel_base(c)), 32'h0001_0A03);
+      checker_channel_control(c, 0, 1, 1, GUARD_LINES, 1, now_ps());
+      checker_watch_lines(c);
+      checker_watch_whole_rejoin(c, REJOIN_CASE1_LINES);
+    end
+    checker_require("loss timing");
+    wait_output_frames(1);
+    start_camera_at(0, LINE_CLOCKS_30, REJOIN_START_0);
+    start_camera_at(1, LINE_CLOCKS_30, REJOIN_START_1);
+
+    // The decide that claims N, once the channels have settled
+    do
+      @(posedge dut.decide);
+    while (int'(dut.frame_number) < 6);
+    decide_time = $realtime;
+    for (int c = 0; c < 2; c++)
+      phase[c] = (decide_time + (OUT_TOTAL_LINES - ACTIVE_LINES) * LINE_NS - frame_open_time[c]) / LINE_NS;
+    frame[0] = camera[0].generator.frame_index;
+    frame[1] = camera[1].generator.frame_index;
+    @(posedge dut.go);
+    go_time = $realtime;
+
+    // Both stops after go
+    checker_disturb(8'h03, now_ps(), 0);
+    camera_resume_line[0] = FIRST_ACTIVE_LN - 1;
+    camera_resume_line[1] = FIRST_ACTIVE_LN + 6;
+    wait_ns(REJOIN_STOP_LINES * LINE_NS);
+    stop_time = $realtime;
+    camera_stop[0] = 1'b1;
+    camera_stop[1] = 1'b1;
+    state[0] = camera[0].generator.frame_open ? "open" : "ended";
+    state[1] = camera[1].generator.frame_open ? "open" : "ended";
+    loss_timing(stop_time > go_time && stop_time < go_time + LINE_NS &&
+                phase[0] >= GUARD_LINES + 1 && !camera[0].generator.frame_open &&
+                raster_in_blanking(camera[0].generator.line_number) && camera[0].generator.frame_index == frame[0],
+                $sformatf("camera 0 stops %.2f us after go in raster line %0d, frame %0d %s, phase %.2f lines at decide",
+                          (stop_time - go_time) / 1000.0, camera[0].generator.line_number, frame[0], state[0],
+                          phase[0]));
+    loss_timing(stop_time > go_time && stop_time < go_time + LINE_NS &&
+                phase[1] >= GUARD_LINES + 1 && camera[1].generator.frame_open &&
+                camera[1].generator.frame_index == frame[1],
+                $sformatf("camera 1 stops %.2f us after go in raster line %0d, frame %0d %s, phase %.2f lines at decide",
+                          (stop_time - go_time) / 1000.0, camera[1].generator.line_number, frame[1], state[1],
+                          phase[1]));
+
+    // Returns
+    wait_ns(stop_time + REJOIN_OUTAGE_1_NS - $realtime);
+    camera_stop[1] = 1'b0;
+    return_time[1] = $realtime;
+    wait_ns(go_time + REJOIN_RETURN_0_LINES * LINE_NS - $realtime);
+    camera_stop[0] = 1'b0;
+    return_time[0] = $realtime;
+
+    // At the next decide camera 0's frame after the return, started before its capture release, is
+    // still being sent, and camera 1's has ended early enough to be complete, with the next frame
+    // still to start
+    @(posedge dut.decide);
+    decide_time = $realtime;
+    phase[0] = (decide_time + (OUT_TOTAL_LINES - ACTIVE_LINES) * LINE_NS - frame_open_time[0]) / LINE_NS;
+    state[0] = camera[0].generator.frame_open ? "open" : "ended";
+    loss_timing(frame_open_time[0] > return_time[0] &&
+                frame_open_time[0] < return_time[0] + CAPTURE_RELEASE_NS - 1000.0 &&
+                return_time[0] + CAPTURE_RELEASE_NS + 3.0 * LINE_NS < decide_time &&
+                camera[0].generator.frame_open && camera[0].generator.frame_index == frame[0] + 1 &&
+                phase[0] >= GUARD_LINES + 2,
+                {$sformatf("camera 0 back after %.2f us, frame %0d starts %.2f us after the return, ",
+                           (return_time[0] - stop_time) / 1000.0, camera[0].generator.frame_index,
+                           (frame_open_time[0] - return_time[0]) / 1000.0),
+                 $sformatf("%s at the next decide with a phase of %.2f lines", state[0], phase[0])});
+    close_lines = (decide_time - frame_close_time[1]) / LINE_NS;
+    loss_timing(frame_open_time[1] > return_time[1] && camera[1].generator.frame_mid &&
+                !camera[1].generator.frame_open && frame_close_time[1] > frame_open_time[1] &&
+                close_lines >= 2.0 && close_lines <= 5.5,
+                {$sformatf("camera 1 back after %.2f us, its frame after the return starts at line %0d ",
+                           (return_time[1] - stop_time) / 1000.0, camera[1].generator.frame_first_line),
+                 $sformatf("and ends %.2f lines before the next decide", close_lines)});
     checker_undisturb(8'h03, now_ps(), SETTLE_FRAMES);
     run_frames = SETTLE_FRAMES;
   endtask

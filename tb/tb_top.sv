@@ -881,6 +881,7 @@ module tb #(
       "latency_mid_frame": case_latency_mid_frame();
       "short_loss_after_go": case_short_loss_after_go();
       "rejoin_25fps": case_rejoin_25fps();
+      "rejoin_after_go": case_rejoin_after_go();
       "provisional_last_line_lost": case_provisional_last_line_lost();
       "hold_drop": case_hold_drop();
       "output_enable": case_output_enable();
