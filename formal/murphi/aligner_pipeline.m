@@ -108,6 +108,7 @@ var
   d_seq: age_t;
   d_phase: phase_t;
   d_lost: boolean;
+  d_lost_after_go: boolean;
   d_c: age_t;
   d_c_valid: boolean;
   d_have_status: boolean;
@@ -121,6 +122,7 @@ var
   next_seq: age_t;
   next_valid: boolean;
   next_hold: boolean;
+  next_lost: boolean;
   next_repeat: boolean;
   next_drop: boolean;
 
@@ -130,6 +132,11 @@ var
   camera_lost_at_decide: boolean;
   camera_kept_since_decide: boolean;
   rejoin_ready: boolean;
+
+  -- checks: losses applied after go, and a decide that finds such a loss over with cur valid
+  go_sent: boolean;
+  loss_seen_after_go: boolean;
+  returned_at_decide: boolean;
 
 -- arithmetic of the small model
 function guard_s(): phase_t;
@@ -417,6 +424,7 @@ ruleset camera: 0..3; jitter_on: boolean; offset: 1..OUT_TICKS do
     undefine d_seq;
     undefine d_phase;
     undefine d_lost;
+    undefine d_lost_after_go;
     undefine d_c;
     undefine d_c_valid;
     undefine d_have_status;
@@ -429,6 +437,7 @@ ruleset camera: 0..3; jitter_on: boolean; offset: 1..OUT_TICKS do
     undefine next_seq;
     next_valid := false;
     next_hold := false;
+    next_lost := false;
     next_repeat := false;
     next_drop := false;
 
@@ -441,6 +450,11 @@ ruleset camera: 0..3; jitter_on: boolean; offset: 1..OUT_TICKS do
     camera_lost_at_decide := false;
     camera_kept_since_decide := false;
     rejoin_ready := false;
+
+    -- Before the first go every loss counts as seen after go.
+    go_sent := true;
+    loss_seen_after_go := false;
+    undefine returned_at_decide;
   end;
 end;
 
@@ -615,6 +629,9 @@ begin
   endif;
   if status_lost then
     lost_since_decide := true;
+    if go_sent then
+      loss_seen_after_go := true;
+    endif;
   else
     rejoin_since_decide := true;
   endif;
@@ -669,6 +686,7 @@ begin
     cur_seq := next_seq;
   endif;
   next_hold := false;
+  next_lost := false;
   next_repeat := next_valid;
   next_drop := false;
   rejoin_ready := false;
@@ -684,6 +702,9 @@ var go_now: boolean;
 var start_now: boolean;
 var rerun_now: boolean;
 var apply_now: boolean;
+var writer_ready: boolean;
+var complete_ready: boolean;
+var decide_loss: boolean;
 var choose_hold: boolean;
 var choose_writer: boolean;
 var choose_complete: boolean;
@@ -707,6 +728,7 @@ begin
         d_seq := w_seq;
       endif;
       d_lost := al_lost;
+      d_lost_after_go := decide_now & lost_since_decide & cur_valid;
       d_have_status := have_status;
       d_c_valid := c_valid;
       if c_valid then
@@ -717,6 +739,15 @@ begin
       else
         d_phase := GO_TICKS + w_ticks;
       endif;
+
+      -- The flag must hold exactly the losses applied since go was sent.
+      if decide_now then
+        assert lost_since_decide = loss_seen_after_go "loss flag at decide differs from the losses after go";
+      endif;
+      returned_at_decide := decide_now & loss_seen_after_go & !al_lost & have_status & cur_valid;
+      loss_seen_after_go := false;
+      go_sent := false;
+
       rerun := !decide_now;
       recheck_armed := false;
       hold_armed := false;
@@ -729,8 +760,10 @@ begin
         send_claim(0, true);
         sent_hold := true;
         next_hold := true;
+        next_lost := true;
         rerun := false;
         recheck_armed := false;
+        lost_since_decide := false;
         fsm := GRANT;
       else
         assert !al_lost | next_hold "loss seen before the go point but the frame is no hold";
@@ -741,6 +774,7 @@ begin
         lost_since_decide := false;
         rejoin_since_decide := false;
         go_pending := false;
+        go_sent := true;
       endif;
     endif;
 
@@ -755,28 +789,45 @@ begin
     endif;
 
   case CHOOSE:
-    choose_hold := d_lost | !d_have_status;
-    choose_writer := false;
-    choose_complete := false;
-    if !choose_hold then
+    writer_ready := false;
+    complete_ready := false;
+    if d_have_status then
       skips := cur_valid & d_seq + 1 < cur_seq;
-      choose_writer := !cur_valid | d_seq < cur_seq;
+      writer_ready := !cur_valid | d_seq < cur_seq;
       if skips then
-        choose_writer := choose_writer & d_phase >= skip_s();
+        writer_ready := writer_ready & d_phase >= skip_s();
       else
-        choose_writer := choose_writer & d_phase >= guard_s();
+        writer_ready := writer_ready & d_phase >= guard_s();
       endif;
-      choose_complete := !choose_writer & d_c_valid & (!cur_valid | d_c < cur_seq);
+      complete_ready := d_c_valid & (!cur_valid | d_c < cur_seq);
+    endif;
 
-      -- Hysteresis acts on the drop side only: the next frame is never held back by the band.
-      if cur_valid & d_seq + 1 = cur_seq & d_phase >= guard_s() then
-        assert choose_writer "band delays the next frame";
-      endif;
+    -- A loss seen after go and over by decide may have cut cur, so it holds only where cur
+    -- would be repeated.
+    decide_loss := d_lost | (d_lost_after_go & !writer_ready & !complete_ready);
+    choose_hold := decide_loss | !d_have_status;
+    choose_writer := !choose_hold & writer_ready;
+    choose_complete := !choose_hold & !choose_writer & complete_ready;
+
+    -- Hysteresis acts on the drop side only: the next frame is never held back by the band.
+    if !choose_hold & cur_valid & d_seq + 1 = cur_seq & d_phase >= guard_s() then
+      assert choose_writer "band delays the next frame";
     endif;
 
     if !rerun then
       next_hold := choose_hold;
+      next_lost := decide_loss;
     endif;
+
+    -- loss after go and over by decide
+    if returned_at_decide then
+      if writer_ready | complete_ready then
+        assert !choose_hold & !next_lost "hold after a loss after go although a newer frame can be claimed";
+      else
+        assert choose_hold & next_hold & next_lost "frame shown at a loss after go repeated without a hold";
+      endif;
+    endif;
+
     recheck_armed := !choose_hold;
     hold_armed := choose_hold;
     if choose_hold then
@@ -796,9 +847,11 @@ begin
     undefine d_seq;
     undefine d_phase;
     undefine d_lost;
+    undefine d_lost_after_go;
     undefine d_c;
     undefine d_c_valid;
     undefine d_have_status;
+    undefine returned_at_decide;
 
   case GRANT:
     if grant_full then
@@ -825,6 +878,7 @@ begin
       next_drop := cur_valid & granted_seq + 1 < cur_seq;
       if rerun then
         next_hold := false;
+        next_lost := false;
       endif;
     endif;
     undefine granted;
