@@ -75,6 +75,18 @@ last good frame, and a frame closed ``PARTIAL`` is not one. The go re-check clai
 loss seen since decide, even if the camera is back by go, so a dropout between decide and go is
 shown as one held frame.
 
+A loss reported after go and over by the next decide is answered at that decide. The loss may have
+cut the frame shown, so where the choice would repeat that frame the aligner claims a hold instead,
+flagged ``HOLD`` and ``LOST``. Where W or C can be claimed, the claim goes ahead without either
+flag. W opened after the return and C is complete, so neither can be the cut frame. The aligner
+keeps one flag of the losses seen. Every status with lost sets it, and it is cleared at
+decide, at a re-run and at every check at go, after the check has read it, so at decide it holds
+only the losses reported after go. Only the decide reads it, never a re-run. Of the three models,
+only the aligner pipeline model has this rule. For example, a camera at 25 frames/s that is lost
+after go in its vertical blanking and rejoins at its next frame start just before decide gives a W
+short of S and a C equal to cur, so the aligner claims a hold. At 30 frames/s the same W meets S,
+and the aligner claims it.
+
 A frame whose sequence number has fallen 64 or more behind the newest frame is stale. A stale frame
 counts as older than every other frame in the pick and in every comparison, it is never matched by
 a claim and never used as substitution source, and it is freed once it is neither claimed nor being
@@ -255,15 +267,20 @@ cycles against 1650).
      - newest frame and its stamp, lost flag, newest complete frame
    * - lost_since_decide, rejoin_since_decide
      - same
-     - status with lost set, or clear, applied since the last decide or re-run
+     - status with lost set, or clear, applied since the last decide or re-run (lost_since_decide
+       is also cleared at every check at go)
    * - d_seq, d_phase, d_lost, d_c, d_c_valid, d_have_status
      - decide_seq, phase, decide_lost, decide_complete_seq, decide_complete_valid,
        decide_have_status
      - one copy of the status, taken in the decide cycle or at a re-run
+   * - d_lost_after_go
+     - decide_lost_after_go
+     - lost_since_decide with cur valid, taken in the decide cycle only (without the RTL's resync
+       term, because the model has no writer restart)
    * - recheck_armed, hold_armed, rerun, go_pending
      - same
      - decision was a claim or a repeat, decision was a hold, choice is a re-run, go seen
-   * - next_seq, next_valid, next_hold, next_repeat, next_drop
+   * - next_seq, next_valid, next_hold, next_lost, next_repeat, next_drop
      - same
      - frame and flags for the next output frame
    * - cur_seq, cur_valid
@@ -282,7 +299,10 @@ granted), pixel data, the full-size arithmetic (the conversion of the line perio
 output cycles and its truncation, see below), the latency report and the stamp ageing, the writer
 restart after a memory reset (the sequence jump and the status sent at a loss before any frame),
 more than two losses, rejoins at other lines, jitter together with losses, and the 30 frames/s
-cameras off the output rate in runs with losses.
+cameras off the output rate in runs with losses. Its choice also lacks two details of the RTL's.
+With no valid frame shown and nothing to claim, the model repeats without a claim where the RTL
+claims a hold. A repeat of a frame shown with ``HOLD`` does not carry ``HOLD`` on, so next_hold is
+set by a hold claim only.
 
 .. list-table:: Properties of the aligner pipeline model
    :header-rows: 1
@@ -304,6 +324,15 @@ cameras off the output rate in runs with losses.
        is not a hold.
    * - aligner shows an older frame (assertion)
      - A grant never goes back in sequence, except for a hold.
+   * - loss flag at decide differs from the losses after go (assertion)
+     - At decide, lost_since_decide is set exactly when a status with lost was applied after go
+       was sent.
+   * - hold after a loss after go although a newer frame can be claimed (assertion)
+     - After a loss seen after go and over by decide, with a frame shown, a decision in which W or
+       C can be claimed makes no hold claim and is not flagged ``LOST``.
+   * - frame shown at a loss after go repeated without a hold (assertion)
+     - After such a loss, a decision in which neither W nor C can be claimed is a hold claim
+       flagged ``HOLD`` and ``LOST``.
    * - aligner and frame store agree on the shown frame
      - Whenever no claim is in flight, the next frame and the claimed buffer agree.
    * - claimed buffer keeps its frame
@@ -312,6 +341,12 @@ cameras off the output rate in runs with losses.
      - Decide finds the aligner idle, and go has been sent before the frame start.
    * - every output frame reaches its start (liveness), and no deadlock
      - Every output frame gets a frame or a repeat.
+
+The three assertions on the loss after go are judged against checker flags of their own (go_sent,
+loss_seen_after_go, returned_at_decide), which follow the statuses applied after go was sent and
+do not read the aligner's flag. Every branch of them is reached. Copies of the model run by hand,
+each with one case asserted away, failed within 2 s for a W claimed, a W claimed across dropped
+frames, a C claimed where W could not be, and a hold at 25 frames/s and at the output rate.
 
 Guard margin at full size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,10 +439,9 @@ and cur may name the frame that a hold claim has left once it has followed a pro
 Results
 -------
 
-The models are generated with ``rumur --threads 2`` and compiled with ``cc -O2 -mcx16``. The
-first two rows' earlier figures are from ``scripts/run_models.sh`` on the 15-core build machine
-under a load of 10 to 12. The last column is ``make model`` on all three at commit ``b7474eb``
-(the RTL of commit ``5e302f7``), under a load of 22 to 34.
+The models are generated with ``rumur --threads 2`` (rumur 2025.02.02) and compiled with
+``cc -O2 -mcx16``. The figures are from ``make model`` at commit ``4e45eac`` (the RTL of commit
+``1ee19fa``) on the 15-core build machine under a load of 6 to 16.
 
 .. list-table:: Model check results
    :header-rows: 1
@@ -416,33 +450,28 @@ under a load of 10 to 12. The last column is ``make model`` on all three at comm
      - Result
      - States
      - Rules fired
-     - Time (s), load 10 to 12
-     - Time (s), load 30
+     - Time (s)
    * - buffer_ownership.m
      - no error, no deadlock, both liveness properties hold
      - 5,931,477
      - 13,635,733
-     - 85 to 94
-     - 140
+     - 66
    * - aligner_pipeline.m
      - no error, no deadlock, liveness holds
-     - 7,400,339
-     - 10,890,738
-     - 81 to 86
-     - 134
+     - 7,577,195
+     - 11,132,929
+     - 57
    * - provisional_rejoin.m
      - no error, no deadlock, both liveness properties hold
      - 4,262,696
      - 13,930,401
-     - not run
-     - 91
+     - 53
 
-The times include the liveness proof, which rumur runs after the search. At the lower load
-``run_models.sh`` took 3 min 10 s to 3 min 14 s for the first two models and
-``run_models.sh --self-test`` 4 min 27 s to 4 min 38 s for their 22 copies, most of it
-generating and compiling them. At the higher load the three models took 6 min 44 s in all, and
-the self-test of all 25 copies 7 min 34 s, every copy caught.
-Three further runs were made by hand and are not part of the script:
+The times include the liveness proof, which rumur runs after the search. ``make model`` took
+3 min 12 s in all, and ``run_models.sh --self-test`` 3 min 13 s for all 28 copies under a load of
+16 to 19, every copy caught, most of it generating and compiling them. The aligner pipeline model
+had 7,400,339 states before the rule for a loss after go was added, and took 50 s on its own at a
+load of 2.5. Three further runs were made by hand and are not part of the script:
 
 .. list-table:: Runs outside the script
    :header-rows: 1
@@ -453,8 +482,8 @@ Three further runs were made by hand and are not part of the script:
      - Time (s)
    * - aligner_pipeline.m with GUARD_LINES = 9
      - no error
-     - 7,408,458
-     - 91
+     - 7,569,950
+     - 62
    * - buffer_ownership.m with the RTL's pick (see BO-8) and no new line fetch while a pick waits
      - no error
      - 5,879,184
@@ -602,6 +631,8 @@ Decisions made for the models
 * The go point waits for the grant of its claim, hold or re-run, before it sends go.
 * The go re-check follows the RTL: a loss reported since decide gives a hold even when the camera
   is back by go.
+* A loss reported after go and over by decide follows the RTL: it is taken at decide only, and it
+  holds only where the choice would repeat the frame shown.
 * The substitution, pick, hold, stale and re-check rules and GUARD_LINES as in the findings.
 
 Directed testbench cases
@@ -706,7 +737,7 @@ reports (invariant, assertion, deadlock, liveness), a time-out, or a log without
 ``tests/cases/murphi/`` and runs it. Each patch names its model and the message the copy must
 produce in its first lines, and the self-test fails if a copy passes, fails with another message,
 times out, or if its patch no longer applies to the model.
-Most copies fail within seconds, and the two that break the band take about 30 s each.
+Most copies fail within seconds, and the two that break the band take about 20 s each.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -777,6 +808,16 @@ Most copies fail within seconds, and the two that break the band take about 30 s
    * - aligner_pipeline_refusal_unanswered
      - a refused claim gets no answer
      - deadlock
+   * - aligner_pipeline_loss_after_go_in_rule_1
+     - a loss seen after go and over by decide holds by rule 1, ahead of rules 2 and 3 (the
+       earlier rule)
+     - hold after a loss after go although a newer frame can be claimed
+   * - aligner_pipeline_loss_after_go_not_held
+     - a loss seen after go and over by decide never holds
+     - frame shown at a loss after go repeated without a hold
+   * - aligner_pipeline_loss_flag_kept_at_go
+     - the loss flag is not cleared when go is sent
+     - loss flag at decide differs from the losses after go
    * - provisional_rejoin_status_before_table
      - PR-1, status at the queue's close
      - claimed frame is never provisional

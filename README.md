@@ -100,7 +100,7 @@ documents and the run record.
 | Bitstream | packs on all four seeds | runs/13-reset-repairs-four-seeds |
 | Resources | 39,900 TRELLIS_COMB of 83,640 (38,593 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its share except the aligner, 7,016 LUTs against 6,400 (known issues) | runs/13-reset-repairs-four-seeds, `make synth` |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
-| Protocol models | aligner pipeline 7.4 M states, buffer ownership 5.9 M states, provisional rejoin 4.3 M states (cut to two losses), no error or deadlock; all 25 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit b7474eb |
+| Protocol models | aligner pipeline 7.6 M states (with the hold after a loss seen after go), buffer ownership 5.9 M states, provisional rejoin 4.3 M states (cut to two losses), no error or deadlock; all 28 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit 4e45eac |
 | Four-state run | no unknown output or control signal after reset, and every channel's heartbeat toggles during the board reset | `make fourstate` in CI |
 | Testbench speed | the steady case 3.0 times faster in user time (77.41 to 25.60 s) and the first 10 ms at full size 3.4 times (600.6 to 175.0 s), mostly from DELAYG at zero as a wire | runs/09-testbench-speed |
 | Reduced-raster P term | the specification writes the decide-to-frame-start term of T_next, rule 2 and the latency bound as (OUT_TOTAL_LINES - ACTIVE_LINES) x OUT_LINE_CLOCKS, 6 lines in the reduced raster (Decision rules, Worst-case latency), and gives the reduced raster's P and the latency bound of a 25 frames/s camera at the reset band, 66.5 lines against 60; a case that places a return near the worst phase sets BAND_LINES 1 (review row M1) | specification (Decision rules, Worst-case latency, Hold and rejoin limits), commit 22b056c |
