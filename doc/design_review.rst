@@ -1223,3 +1223,87 @@ cases through them without the RTL. Rows R1 to R9 are its findings.
      - minor
      - The interface states the tolerance (Latency).
      - latency_mid_frame
+
+Review of the loss-after-go rule change
+---------------------------------------
+
+A loss seen after go and over by the next decide held at that decide ahead of rules 2 and 3, so
+the first frame opened after the return was held off one output frame (row D6). The rule moved to
+rule 4. The changed Decision rules, with the writer, claim, hold and rejoin sections around them,
+were then reviewed independently by working cases through them without the RTL. Rows G1 to G8 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D6
+     - A 30 frames/s camera with line-number words, lost after go in the vertical blanking after
+       cur ended and back before the next decide: W = cur + 1 above S was not claimed, cur was held
+       with HOLD, REPEAT and LOST, and W was never shown. The first frame without HOLD and LOST
+       started 53.0 CI lines after the return against Case 1's 52.4. A loss that cut cur gave 59
+       lines, and at full size 66.8 ms.
+     - serious
+     - The loss after go holds by rule 4, only where rules 2 and 3 claim nothing (Decision rules).
+     - rejoin_after_go, short_loss_after_go, aligner pipeline model (three assertions, three
+       broken copies)
+   * - G1
+     - A re-run at go that finds only a repeat after a hold decision: the text left open whether
+       HOLD, LOST and the decision's grant stand.
+     - minor
+     - A wording fault only. A re-run that claims nothing, or whose claim is refused, leaves the
+       decision's claim, grant, flags and counts; cur in a re-run is the frame shown now.
+     - None, a wording fix.
+   * - G2
+     - Read with decide 6 lines before the frame start at full size, T_next = t_d + 30 lines lies
+       24 lines after the frame start, and S would not keep the reader behind the writer.
+     - none
+     - Not a fault: decide is at line 720, 30 lines before the frame start at both rasters
+       (Output raster). The Decision rules now say that T_next is the next frame start.
+     - None, a wording fix.
+   * - G3
+     - After a memory reset with no COMPLETE buffer, a hold claim is refused. The text said that a
+       refused claim keeps HOLD as a repeat does, which would leave the cut frame without HOLD.
+     - minor
+     - A wording fault only: a refused hold claim is flagged HOLD, and a refused claim of W or C
+       keeps HOLD as a repeat does.
+     - None, a wording fix.
+   * - G4
+     - With ENABLE = 0, the repeated frame's missing lines come from the newest complete frame,
+       which keeps advancing, so a frozen channel can carry lines sent after the ENABLE write.
+     - medium
+     - None in this change, which adds no feature. README known issue.
+     - No case.
+   * - G5
+     - A camera that stops briefly after every go, cutting each frame near its end and back by the
+       next decide, is claimed by rule 2 every frame: no header carries LOST or HOLD, and the cut
+       lines are flagged SUBSTITUTED only. The LOST row also named a loss with no valid cur.
+     - medium
+     - LOST marks a loss that makes the frame held, so a frame opened after the return is shown
+       without it; losses are counted in LOSSES and raise CH_LOST. The LOST row now names a frame
+       shown. README known issue.
+     - rejoin_after_go
+   * - G6
+     - A memory reset while W is 255 or 0 gives a loss status with seq W + 1 or W, so no writer
+       restart is seen (as row R6, which names W = 0 or 1 when the loss status is overtaken).
+     - medium
+     - None in this change. The README known issue names 255, 0 and 1.
+     - No case.
+   * - G7
+     - The loss flag is cleared at a go after a decision with ENABLE = 0, where the check does not
+       run, so a loss between that decide and go reaches no rule.
+     - minor
+     - Written down (Decision rules); the design is unchanged.
+     - None.
+   * - G8
+     - Wording left from the old rule: the Hold section's hold one frame later, the held-lines
+       argument for every frame after the declaration, the rejoin's skipped seq and HOLD clearing
+       with the rejoined frame.
+     - minor
+     - Each sentence now names the case of a loss over by the next decide.
+     - None, a wording fix.

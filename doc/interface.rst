@@ -493,7 +493,7 @@ Bit  Flag         Scope  Set when
 3    HOLD         frame  the channel holds a frame because its camera is lost, no frame with a known start time has been claimed since the loss, the memory reset or the output reset, or the frame's latency has saturated, except in the first output frame after an output reset, which carries flags 0 and latency 0x7FFFFF
 2    DROP         frame  camera frames were skipped before the frame shown
 1    REPEAT       frame  the frame shown is the same camera frame as in the previous output frame
-0    LOST         frame  the camera was lost when the frame was decided, a loss was seen between the go before and that decide and no newer frame could be claimed, or a loss was seen at the re-check before go
+0    LOST         frame  the camera was lost when the frame was decided, a loss was seen between the go before and that decide while a frame was shown and no newer frame could be claimed, or a loss was seen at the re-check before go
 ===  ===========  =====  ===============================================================================
 
 Frame flags, out_frame and latency are the same in every line of an output

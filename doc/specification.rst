@@ -1043,7 +1043,8 @@ latency.
 Decision rules
 ~~~~~~~~~~~~~~
 
-At decide (time t_d) the aligner computes, in out_clk cycles,
+At decide (time t_d, line 720 of the output raster, so T_next below is the next output frame
+start) the aligner computes, in out_clk cycles,
 
     T_next = t_d + (OUT_TOTAL_LINES - ACTIVE_LINES) x OUT_LINE_CLOCKS
     phase(W) = T_next - t_W
@@ -1067,8 +1068,9 @@ arrives while they run cannot mix into the choice. The choice, in order:
    HOLD. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together
    with HOLD if cur was shown with HOLD. If cur is not valid, claim hold and flag HOLD.
 
-A refused claim is a repeat and keeps HOLD in the same way. HOLD therefore clears only with the
-first claim of a frame whose start time is known, which after a loss is the rejoined frame. A frame
+A refused claim of W or C is a repeat and keeps HOLD in the same way, and a refused hold claim is
+flagged HOLD. HOLD therefore clears only with the first claim of a frame whose start time is known,
+which after a loss that lasted over a decide is the rejoined frame. A frame
 is never shown without HOLD while its latency is unknown. After a hold claim, cur is the frame that the grant names. A status
 whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops its
 stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
@@ -1091,7 +1093,9 @@ At go the aligner checks again, both ways:
 - If the decision was flagged HOLD (a hold claim, a repeat that keeps HOLD, or a frame whose
   latency has saturated), a status with lost = 0 has been seen since decide and the camera is not lost at go, it
   runs the choice again with the same rules and the same T_next (claim, grant, then go), once per
-  decide. HOLD and LOST clear if a claim of W or C is granted. A hold claim made by the first check
+  decide, with cur still the frame shown now. HOLD and LOST clear if a claim of W or C is granted.
+  A re-run that claims nothing, or whose claim is refused, leaves the decision's claim, grant,
+  flags and counts as they were. A hold claim made by the first check
   does not arm the second, so a camera lost and back between decide and go stays held for the frame.
 
 A status that reaches the aligner in the last two cycles before decide, or later, is too late for
@@ -1104,8 +1108,9 @@ frame that it cut, so rule 4 claims hold instead. Rules 2 and 3 keep their place
 status has lost = 0 only from the first frame opened after the return, so W is a frame opened after
 the return, and C is either such a frame or one closed COMPLETE before the loss. Neither can be the
 frame that the loss cut, which is closed PARTIAL. One flag records the losses seen. Every status
-with lost = 1 sets it, and it is cleared at decide, at a re-run and at every check at go, whether or
-not that check claims hold, after the check has read it. A status applied in the same cycle sets it
+with lost = 1 sets it, and it is cleared at decide, at a re-run and at every go, whether or not the
+check claims hold, after the check has read it. It is cleared also at a go after a decision with
+ENABLE = 0, where the check does not run, so a loss between such a decide and go reaches no rule. A status applied in the same cycle sets it
 again. Rule 4 reads the flag at decide, so it sees only the losses that came after the last check
 at go.
 
@@ -1509,7 +1514,8 @@ of the loss within a few out_clk cycles.
 The first output frame shown entirely from the held frame, flagged HOLD, starts at the first frame
 start whose go follows the declaration. If the loss is declared after decide but before go, the
 re-check at go claims hold for the very next frame. If it is declared after go, the frame already
-being fetched runs on with substituted lines, and the hold starts one frame later:
+being fetched runs on with substituted lines, and the hold starts one frame later, unless the camera
+is back by the next decide and rule 2 or 3 claims a frame opened after the return:
 
     2.82 us + 4 lines (0.18 ms) + 33.33 ms = 33.51 ms
 
@@ -1528,8 +1534,9 @@ With line-number words, the first line whose number is known and whose line peri
 (the line of the second SAV after the release) opens a new frame in mid-frame: the writer takes a
 buffer with first_line set to that line, and the status announces it with event_line = first_line
 and lost = 0. The aligner can take it at the next decide by rule 2, and lines above first_line are
-substituted from the held frame. Its seq skips the partial frame closed by the loss, so rule 2
-needs max(S, 30 lines) + BAND. If the return falls in the vertical blanking, the next frame start
+substituted from the held frame. After a hold its seq skips the partial frame closed by the loss,
+so rule 2 needs max(S, 30 lines) + BAND. After a loss seen after go and over by the next decide,
+the new frame can be cur + 1, which needs S only. If the return falls in the vertical blanking, the next frame start
 opens a whole frame.
 
 Without line-number words the index of a line is not known until the frame ends, so lines are stored
@@ -1681,15 +1688,16 @@ With CH_CONTROL.ENABLE = 0 the aligner repeats cur without a claim, so the times
 of ENABLE, a held line is any line that the camera sent before the write that cleared it, and
 HOLD is not required.
 
-Held lines. Every output frame whose decide or go follows the declaration claims hold and is read
-from H. The last frame that is not starts 4 lines after a go that came before the declaration, so no
+Held lines. Every output frame that starts before the return and whose decide or go follows the
+declaration claims hold and is read from H. The last frame that is not starts 4 lines after a go that came before the declaration, so no
 later than the stop plus 2.82 us plus 4 lines. Its last line leaves channel B's segment 719.4 lines
 after that frame start (the segment's SAV is at byte 2596 of the line, 0.39 lines in). Every line
 of it has therefore left by
 
     2.82 us + (4 + 719.4) x 44.44 us = 32.15 ms
 
-after the stop, 1.18 ms inside F, and every later line is in a HOLD frame read from H. A loss
+after the stop, 1.18 ms inside F, and every later line up to the return is in a HOLD frame read
+from H. A loss
 declared while the status of a provisional frame is held for the writer's close reaches the aligner
 up to one line write (30.8 us) later, so the worst case is
 
