@@ -47,7 +47,7 @@ planted bad cases; the flow settings check and the listed-miss gate's planted
 runs; the routed-check self-tests; the model's unit tests; synthesis of the
 whole design (`synth_ecp5` with `read_slang`), the per-unit LUT, block RAM and
 multiplier trace against the budget, and the nextpnr-ecp5 packer with the
-global-clock check; the 68 reduced-raster testbench cases with the model as
+global-clock check; the 69 reduced-raster testbench cases with the model as
 scoreboard, judged against `tests/known_misses.txt`; the four-state reset run
 in Icarus with its planted fault; and nine planted RTL, pin and flow faults,
 each of which must be caught.
@@ -79,8 +79,9 @@ content of its inputs changes (flow/run_stage.py).
 
 Figures below come from the runs named beside them; each run folder in
 `runs/` names its commit. The RTL, constraints and flow settings are those of
-commit d9c2d69, the commit of run 13; later commits change the testbench, the
-documents and the run record.
+commit 1ee19fa, the commit of run 14; later commits change the testbench, the
+reference model, the protocol models, the documents and the run record. No ECO
+script or patch exists in the tree.
 
 ### Met
 
@@ -88,17 +89,18 @@ documents and the run record.
 |---|---|---|
 | Testbench | 61 of 68 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency (predicted at decide and again at go) and every line's source and SUBSTITUTED flag; the other seven are listed misses with their reasons | clean-clone `.ci/run`, commit 9682fc9 |
 | Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line that is not from the held frame leaves at most 32.18 ms after the stop (limit 33.33 ms) and the last line from before the return at most 48.4 ms after it at 24.75 frames/s (limit 66.67 ms); held lines and rejoined lines pass in every loss case of the reduced raster, the loss sweep and the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate` |
+| Whole rejoin after a loss seen after go | two cameras with line-number words lost after go and back before the next decide: the first frame without HOLD and LOST starts 26.01 and 28.31 output lines after the return, against Case 1's 52.4 (56.01 and 58.31 before the rule moved to rule 4) | rejoin_after_go, runs/14-loss-after-go-four-seeds |
 | Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
 | Proc amp | every output sample compared with the model for eight different non-identity settings, clipping at both ends, and settings changed in mid-frame; each change lands at the frame start the specification gives (arrivals 110.0 to 138.2 ns after the last SCK edge, window 106.9 to 140.4 ns) | proc_amp, proc_amp_change |
 | Host block at the pins | every register written and read back at 10 MHz; MISO changes 40.2 to 59.8 ns after SCK rises (40 to 60 allowed); every event counter against the testbench's own count, with a counter preset near wrap; every interrupt source with its enable, W1C and irq_n; both PLL lock-lost bits; all eight latency registers read after the latency interrupt in every frame (done 73.8 us into the 121.2 us reduced frame) and equal to the model's latency; the timing log against the generator | registers, channel_registers, counters, interrupts, latency_read, timing_log, pll_lock cases |
 | Full-size frames against the model | steady at 1280 x 720: all 19 checks pass, quiet channels among them, 16 output frames (two per channel) agree with the model and 17,280 lines check byte for byte (5,561 s) | `make sim-full` steady, commit 3884fb2 (RTL before the jam order change and the queue's equivalent offset change) |
-| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 111.79 MHz (100), out_clk 94.98 (74.25), ctrl_clk 87.41 (50), mem_clk_90 353.11 (100), cameras at least 98.6 (75), strobes at least 148.9 (100), no hold violation; seeds 2, 3 and 4 likewise (mem_clk 110.57, 114.06, 111.31; out_clk 79.62, 87.96, 88.98) | runs/13-reset-repairs-four-seeds |
-| Capture budgets | every camera and HyperRAM bit positive on all four seeds: worst setup 0.837 ns, worst hold 0.527 ns (assumed source timing) | runs/13-reset-repairs-four-seeds |
-| Launch budgets | every HyperRAM DQ and CS# pin against CK and every out_data pin against out_clk_fwd positive on all four seeds: worst setup 1.017 ns (port 0), worst hold 0.471 ns (HyperRAM 0 DQ), from assumed device, PLL and board figures, because nextpnr's routed skew of these pins is 0.000 ns | runs/13-reset-repairs-four-seeds, doc/interface.rst (Write timing, Port timing) |
-| Clock crossings | 332 listed on every seed; every gray and bundled bus settles within one source period, and every LUT-RAM read within its bound (capture FIFO at least 6.63 ns of margin against 11.80 ns) | runs/13-reset-repairs-four-seeds |
+| Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 108.59 MHz (100), out_clk 92.60 (74.25), ctrl_clk 87.83 (50), mem_clk_90 353.11 (100), cameras at least 104.1 (75), strobes at least 166.5 (100), no hold violation; seeds 3 and 4 likewise (mem_clk 103.23, 111.06; out_clk 94.60, 91.69); seed 2 meets every clock's setup (mem_clk 104.92, out_clk 81.87) and misses hold by 0.09 ns (known issues) | runs/14-loss-after-go-four-seeds |
+| Capture budgets | every camera and HyperRAM bit positive on all four seeds: worst setup 0.747 ns, worst hold 0.534 ns (assumed source timing) | runs/14-loss-after-go-four-seeds |
+| Launch budgets | every HyperRAM DQ and CS# pin against CK and every out_data pin against out_clk_fwd positive on all four seeds: worst setup 1.017 ns (port 0), worst hold 0.471 ns (HyperRAM 0 DQ), from assumed device, PLL and board figures, because nextpnr's routed skew of these pins is 0.000 ns | runs/14-loss-after-go-four-seeds, doc/interface.rst (Write timing, Port timing) |
+| Clock crossings | 332 listed on every seed; every gray and bundled bus settles within one source period, and every LUT-RAM read within its bound (capture FIFO at least 6.63 ns of margin against 11.80 ns) | runs/13-reset-repairs-four-seeds; 332 listed on every seed of runs/14-loss-after-go-four-seeds |
 | Global clocks | the five system clocks on globals, no camera clock or strobe | every run in runs/, `make pack` |
-| Bitstream | packs on all four seeds | runs/13-reset-repairs-four-seeds |
-| Resources | 39,900 TRELLIS_COMB of 83,640 (38,593 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its share except the aligner, 7,016 LUTs against 6,400 (known issues) | runs/13-reset-repairs-four-seeds, `make synth` |
+| Bitstream | packs on all four seeds | runs/14-loss-after-go-four-seeds |
+| Resources | 39,902 TRELLIS_COMB of 83,640 (38,595 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its share except the aligner, 7,024 LUTs against 6,400 (known issues) | runs/14-loss-after-go-four-seeds, `make synth` |
 | Pins | 212 port bits on 220 of 259 balls, every standard against its bank voltage | `make pins` |
 | Protocol models | aligner pipeline 7.6 M states (with the hold after a loss seen after go), buffer ownership 5.9 M states, provisional rejoin 4.3 M states (cut to two losses), no error or deadlock; all 28 broken copies caught | `make model` and `scripts/run_models.sh --self-test`, commit 4e45eac |
 | Four-state run | no unknown output or control signal after reset, and every channel's heartbeat toggles during the board reset | `make fourstate` in CI |
@@ -113,7 +115,7 @@ documents and the run record.
 | Item | State |
 |---|---|
 | Whole-frame hold and rejoin figures | the first frame flagged HOLD can start 33.51 ms after the stop (floor 33.336 ms for any design), and without line-number words at 24.75 frames/s the first whole rejoined frame, the first whose header clears HOLD and LOST, 72.4 ms after the return (72.1 ms for any design); loss_before_ln and loss_before_noln fail their whole-frame hold-time check (125.3 us against 121.2 us) and stay listed misses (specification, Hold and rejoin limits) |
-| mem_clk margin of a third | 11.8 %, 10.6 %, 14.1 % and 11.3 % on the four seeds of run 13; the limit of seed 1 is an input queue block RAM read into a register without the block's output register, 56 % logic (runs/13-reset-repairs-four-seeds) |
+| mem_clk margin of a third | 8.6 %, 4.9 %, 3.2 % and 11.1 % on the four seeds of run 14; the limits of seeds 1 and 3 are the read FIFO's reset of its data register, 73 % and 74 % routing, and that of seed 2 an input queue block RAM read without the block's output register (runs/14-loss-after-go-four-seeds) |
 | Full-length run | not run at full size: about 32 to 37 hours of one core (runs/09-testbench-speed), where a run must finish in one session; `--savable` is refused with `--timing`, so neither speed nor a saved state reaches it without a C++ event loop in place of the timed testbench. On the reduced raster `make sim-long-reduced` passes: every channel slips, no queue overruns, every frame within the two-frame bound, the stated rates met, and all 1,200 frames agree with the model (commit 3e3aff1, 627 s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size, commit 3884fb2, was stopped unfinished at 100 ms of simulated time, after every channel had settled |
 | Full-size steady of the final RTL | the run above is of commit 3884fb2; the jam order change is not exercised without a reference, and the queue's offset change is proven equal, but the final RTL has no full-size run of its own |
@@ -167,12 +169,30 @@ given there and printed by CI. Others:
   sampling edge lies within 500 ps before its toggle is given one cycle more of
   window (model/channel.h); a larger stray would show as a one-cycle latency
   disagreement again.
-* A memory reset while the writer's seq is 0 or 1 is not seen as a writer
-  restart, because the writers number from 1 again and the seq can follow on
-  (review row R6). No case reaches it.
-* The aligner's unit is 7,016 LUTs against its 6,400 share, from the four
+* A memory reset while the writer's seq is 255, 0 or 1 is not seen as a
+  writer restart, because the writers number from 1 again and the seq of the
+  loss status (0) or of the first frame (1) can follow on (review rows R6 and
+  G6). No case reaches it.
+* The aligner's unit is 7,024 LUTs against its 6,400 share, from the four
   32-bit virtual starts of each channel, which the latency needs beside the
-  decisions' start times; the total stays at 38,593 of 49,000.
+  decisions' start times; the total stays at 38,595 of 49,000.
+* Seed 2 of run 14 misses hold by 0.09 ns on a same-edge path of camera 5's
+  capture FIFO, where the fabric camera clock reaches two flip-flops of one
+  tile 1.24 ns apart (as seed 4 of run 8 did in camera 1's FIFO). The
+  committed seed and seeds 3 and 4 meet hold; no placement or RTL guard
+  against this skew exists.
+* With CH_CONTROL.ENABLE = 0 the repeated frame's missing lines come from the
+  newest complete frame, which keeps advancing, so a frozen channel can carry
+  lines that the camera sent after the ENABLE write (review row G4). No case
+  checks it.
+* A camera that stops briefly after every go and is back by each decide is
+  claimed by rule 2 every frame, so no header carries LOST or HOLD; its cut
+  lines are flagged SUBSTITUTED, and LOSSES and CH_LOST report the losses
+  (review row G5).
+* `scripts/run_models.sh` applies the broken copies with `patch`'s default
+  fuzz, so a copy that no longer matches its lines exactly could plant its
+  fault elsewhere; the aligner copies were regenerated against the current
+  model.
 * The launch budgets rest on assumed figures alone: nextpnr gives every global
   clock the same insertion delay and every I/O logic to pad leg the same delay,
   so the routed skew it reports is 0.000 ns (doc/interface.rst, Write timing).
