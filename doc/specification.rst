@@ -1065,15 +1065,15 @@ arrives while they run cannot mix into the choice. The choice, in order:
 3. Otherwise, if C is valid, newer than cur and its start time is known: claim C. C - cur - 1
    frames are counted as dropped.
 4. Otherwise, if cur is valid and a loss seen after go has ended before decide, claim hold and flag
-   HOLD. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together
-   with HOLD if cur was shown with HOLD. If cur is not valid, claim hold and flag HOLD.
+   HOLD. Otherwise, if cur is valid, repeat cur (no claim) and flag REPEAT, together with HOLD if
+   cur was shown with HOLD. If cur is not valid, claim hold and flag HOLD.
 
 A refused claim of W or C is a repeat and keeps HOLD in the same way, and a refused hold claim is
 flagged HOLD. HOLD therefore clears only with the first claim of a frame whose start time is known,
-which after a loss that lasted over a decide is the rejoined frame. A frame
-is never shown without HOLD while its latency is unknown. After a hold claim, cur is the frame that the grant names. A status
-whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops its
-stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
+which after a loss that lasted over a decide is the rejoined frame. A frame is never shown without
+HOLD while its latency is unknown. After a hold claim, cur is the frame that the grant names. A
+status whose seq is neither W nor W + 1 marks a writer restart (a memory reset): the aligner drops
+its stamps and treats cur as not valid at the next decide. A cur that is 64 or more behind W, modulo
 256, is stale and also counts as not valid. This covers a W that seems to lag cur, because the
 frame shown can never be newer than the writer's. A cur found not valid stays so until a claim is
 granted, so a refused hold claim cannot bring an old cur back. With cur not valid, rule 2 tests
@@ -1110,9 +1110,9 @@ the return, and C is either such a frame or one closed COMPLETE before the loss.
 frame that the loss cut, which is closed PARTIAL. One flag records the losses seen. Every status
 with lost = 1 sets it, and it is cleared at decide, at a re-run and at every go, whether or not the
 check claims hold, after the check has read it. It is cleared also at a go after a decision with
-ENABLE = 0, where the check does not run, so a loss between such a decide and go reaches no rule. A status applied in the same cycle sets it
-again. Rule 4 reads the flag at decide, so it sees only the losses that came after the last check
-at go.
+ENABLE = 0, where the check does not run, so a loss between such a decide and go reaches no rule. A
+status applied in the same cycle sets it again. Rule 4 reads the flag at decide, so it sees only the
+losses that came after the last go.
 
 For example, a camera at 25 frames/s on the CI raster is lost in the twelfth line of frame 6 after
 frame 6 was claimed and fetched, and returns in the vertical blanking, so frame 7 opens at its own
@@ -1534,10 +1534,10 @@ With line-number words, the first line whose number is known and whose line peri
 (the line of the second SAV after the release) opens a new frame in mid-frame: the writer takes a
 buffer with first_line set to that line, and the status announces it with event_line = first_line
 and lost = 0. The aligner can take it at the next decide by rule 2, and lines above first_line are
-substituted from the held frame. After a hold its seq skips the partial frame closed by the loss,
-so rule 2 needs max(S, 30 lines) + BAND. After a loss seen after go and over by the next decide,
-the new frame can be cur + 1, which needs S only. If the return falls in the vertical blanking, the next frame start
-opens a whole frame.
+substituted from the held frame. After a hold its seq skips the partial frame closed by the loss, so
+rule 2 needs max(S, 30 lines) + BAND. After a loss seen after go and over by the next decide, the
+new frame can be cur + 1, which needs S only. If the return falls in the vertical blanking, the next
+frame start opens a whole frame.
 
 Without line-number words the index of a line is not known until the frame ends, so lines are stored
 provisionally and numbered backwards.
@@ -1689,17 +1689,16 @@ of ENABLE, a held line is any line that the camera sent before the write that cl
 HOLD is not required.
 
 Held lines. Every output frame that starts before the return and whose decide or go follows the
-declaration claims hold and is read from H. The last frame that is not starts 4 lines after a go that came before the declaration, so no
-later than the stop plus 2.82 us plus 4 lines. Its last line leaves channel B's segment 719.4 lines
-after that frame start (the segment's SAV is at byte 2596 of the line, 0.39 lines in). Every line
-of it has therefore left by
+declaration claims hold and is read from H. The last frame that is not starts 4 lines after a go
+that came before the declaration, so no later than the stop plus 2.82 us plus 4 lines. Its last line
+leaves channel B's segment 719.4 lines after that frame start (the segment's SAV is at byte 2596 of
+the line, 0.39 lines in). Every line of it has therefore left by
 
     2.82 us + (4 + 719.4) x 44.44 us = 32.15 ms
 
-after the stop, 1.18 ms inside F, and every later line up to the return is in a HOLD frame read
-from H. A loss
-declared while the status of a provisional frame is held for the writer's close reaches the aligner
-up to one line write (30.8 us) later, so the worst case is
+after the stop, 1.18 ms inside F, and every later line up to the return is in a HOLD frame read from
+H. A loss declared while the status of a provisional frame is held for the writer's close reaches
+the aligner up to one line write (30.8 us) later, so the worst case is
 
     2.82 us + 30.8 us + (4 + 719.4) x 44.44 us = 32.18 ms
 
