@@ -87,7 +87,7 @@ script or patch exists in the tree.
 
 | Item | Figure | Source |
 |---|---|---|
-| Testbench | 61 of 68 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency (predicted at decide and again at go) and every line's source and SUBSTITUTED flag; the other seven are listed misses with their reasons | clean-clone `.ci/run`, commit 9682fc9 |
+| Testbench | 62 of 69 reduced-raster cases pass and agree with the bit-exact model in every frame's seq, flags and latency (predicted at decide and again at go) and every line's source and SUBSTITUTED flag; the other seven are listed misses with their reasons | clean-clone `.ci/run`, commit 64f738b |
 | Hold and rejoin limits, judged per line at the port | by arithmetic at full size, the last line that is not from the held frame leaves at most 32.18 ms after the stop (limit 33.33 ms) and the last line from before the return at most 48.4 ms after it at 24.75 frames/s (limit 66.67 ms); held lines and rejoined lines pass in every loss case of the reduced raster, the loss sweep and the 25 frames/s worst-phase rejoin included | specification (Hold and rejoin limits); `make sim-gate` |
 | Whole rejoin after a loss seen after go | two cameras with line-number words lost after go and back before the next decide: the first frame without HOLD and LOST starts 26.01 and 28.31 output lines after the return, against Case 1's 52.4 (56.01 and 58.31 before the rule moved to rule 4) | rejoin_after_go, runs/14-loss-after-go-four-seeds |
 | Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
@@ -106,9 +106,9 @@ script or patch exists in the tree.
 | Four-state run | no unknown output or control signal after reset, and every channel's heartbeat toggles during the board reset | `make fourstate` in CI |
 | Testbench speed | the steady case 3.0 times faster in user time (77.41 to 25.60 s) and the first 10 ms at full size 3.4 times (600.6 to 175.0 s), mostly from DELAYG at zero as a wire | runs/09-testbench-speed |
 | Reduced-raster P term | the specification writes the decide-to-frame-start term of T_next, rule 2 and the latency bound as (OUT_TOTAL_LINES - ACTIVE_LINES) x OUT_LINE_CLOCKS, 6 lines in the reduced raster (Decision rules, Worst-case latency), and gives the reduced raster's P and the latency bound of a 25 frames/s camera at the reset band, 66.5 lines against 60; a case that places a return near the worst phase sets BAND_LINES 1 (review row M1) | specification (Decision rules, Worst-case latency, Hold and rejoin limits), commit 22b056c |
-| Line coverage | 96.2 % of RTL line points (1,597 of 1,660) over the 68 cases of the CI list, against 90 %; lowest genlock_filter.sv 77.5 %, genlock_phase.sv 85.7 %, output_line_queue.sv 87.1 % (11 min 13 s, 14 cases side by side) | `make coverage`, commit 8bc7c6f |
-| Netlist smoke test | steady on the synthesized reduced-raster netlist: all 24 checks pass, model agreement on 56 frames and every payload byte among them (build 18 min, run 76 s) | `make netlist-sim`, commit 7a79a24 |
-| CI | all nine gates pass on a clean clone with an empty HOME in 15 min 32 s (the 68 cases run eight at a time); nine planted RTL, pin, flow and host faults caught | clean-clone `.ci/run`, commit 9682fc9 |
+| Line coverage | 96.2 % of RTL line points (1,597 of 1,660) over the 69 cases of the CI list, against 90 %; lowest genlock_filter.sv 77.5 %, genlock_phase.sv 85.7 %, output_line_queue.sv 87.1 %; frame_aligner.sv 97.0 % | `make coverage TB_JOBS=12`, commit 5d55a34 (RTL of 1ee19fa) |
+| Netlist smoke test | steady on the synthesized reduced-raster netlist: all 24 checks pass, model agreement on 56 frames and every payload byte among them (build about 20 min, run 85 s) | `make netlist-sim`, RTL and testbench of commit 5d55a34 |
+| CI | all nine gates pass on a clean clone with an empty HOME in 16 min 49 s (the 69 cases run eight at a time, beside four full-size simulations on the same machine); nine planted RTL, pin, flow and host faults caught | clean-clone `.ci/run`, commit 64f738b |
 
 ### Open
 
