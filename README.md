@@ -97,7 +97,7 @@ script or patch exists in the tree.
 | Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 108.59 MHz (100), out_clk 92.60 (74.25), ctrl_clk 87.83 (50), mem_clk_90 353.11 (100), cameras at least 104.1 (75), strobes at least 166.5 (100), no hold violation; seeds 3 and 4 likewise (mem_clk 103.23, 111.06; out_clk 94.60, 91.69); seed 2 meets every clock's setup (mem_clk 104.92, out_clk 81.87) and misses hold by 0.09 ns (known issues) | runs/14-loss-after-go-four-seeds |
 | Capture budgets | every camera and HyperRAM bit positive on all four seeds: worst setup 0.747 ns, worst hold 0.534 ns (assumed source timing) | runs/14-loss-after-go-four-seeds |
 | Launch budgets | every HyperRAM DQ and CS# pin against CK and every out_data pin against out_clk_fwd positive on all four seeds: worst setup 1.017 ns (port 0), worst hold 0.471 ns (HyperRAM 0 DQ), from assumed device, PLL and board figures, because nextpnr's routed skew of these pins is 0.000 ns | runs/14-loss-after-go-four-seeds, doc/interface.rst (Write timing, Port timing) |
-| Clock crossings | 332 listed on every seed; every gray and bundled bus settles within one source period, and every LUT-RAM read within its bound (capture FIFO at least 6.63 ns of margin against 11.80 ns) | runs/13-reset-repairs-four-seeds; 332 listed on every seed of runs/14-loss-after-go-four-seeds |
+| Clock crossings | 332 listed on every seed; every gray and bundled bus settles within one source period, and every LUT-RAM read within its bound (capture FIFO at least 6.22 ns of margin against 11.80 ns, seed 4) | runs/14-loss-after-go-four-seeds |
 | Global clocks | the five system clocks on globals, no camera clock or strobe | every run in runs/, `make pack` |
 | Bitstream | packs on all four seeds | runs/14-loss-after-go-four-seeds |
 | Resources | 39,902 TRELLIS_COMB of 83,640 (38,595 LUTs by the unit budget, against 49,000); 90 DP16KD of 208 (budget 106); 90 MULT18X18D of 156 (budget 90); every unit inside its share except the aligner, 7,024 LUTs against 6,400 (known issues) | runs/14-loss-after-go-four-seeds, `make synth` |
