@@ -64,6 +64,8 @@ MULT18X18D of 156. Placement took 325 s to 704 s a seed. From the reports::
   seed 1 out_clk: channel[3].path.aligner.stamp_time carry to stamp_valid[2] CE,
                   2.99 ns logic, 7.81 ns routing
   crossing_check: 332 crossings listed, every bounded one within its limit
+  seed 4 LUT-RAM read cam_clk -> mem_clk: channel[6] capture FIFO, margin 6.222 ns
+                  against 11.804 ns
 
 mem_clk keeps 3.2 % to 11.1 % and out_clk 10.3 % to 27.4 %, out of reach of
 the third that an out-of-context unit is given. The aligner's change adds one
