@@ -93,7 +93,7 @@ script or patch exists in the tree.
 | Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
 | Proc amp | every output sample compared with the model for eight different non-identity settings, clipping at both ends, and settings changed in mid-frame; each change lands at the frame start the specification gives (arrivals 110.0 to 138.2 ns after the last SCK edge, window 106.9 to 140.4 ns) | proc_amp, proc_amp_change |
 | Host block at the pins | every register written and read back at 10 MHz; MISO changes 40.2 to 59.8 ns after SCK rises (40 to 60 allowed); every event counter against the testbench's own count, with a counter preset near wrap; every interrupt source with its enable, W1C and irq_n; both PLL lock-lost bits; all eight latency registers read after the latency interrupt in every frame (done 73.8 us into the 121.2 us reduced frame) and equal to the model's latency; the timing log against the generator | registers, channel_registers, counters, interrupts, latency_read, timing_log, pll_lock cases |
-| Full-size frames against the model | steady at 1280 x 720: all 19 checks pass, quiet channels among them, 16 output frames (two per channel) agree with the model and 17,280 lines check byte for byte (5,561 s) | `make sim-full` steady, commit 3884fb2 (RTL before the jam order change and the queue's equivalent offset change) |
+| Full-size frames against the model | steady at 1280 x 720 on this RTL: all 24 checks pass, quiet channels among them, 16 output frames (two per channel) agree with the model and 17,280 lines check byte for byte (7,748 s, four full-size cases side by side) | `make sim-full` on a clean clone of commit 9e569ab (RTL of 1ee19fa) |
 | Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 108.59 MHz (100), out_clk 92.60 (74.25), ctrl_clk 87.83 (50), mem_clk_90 353.11 (100), cameras at least 104.1 (75), strobes at least 166.5 (100), no hold violation; seeds 3 and 4 likewise (mem_clk 103.23, 111.06; out_clk 94.60, 91.69); seed 2 meets every clock's setup (mem_clk 104.92, out_clk 81.87) and misses hold by 0.09 ns (known issues) | runs/14-loss-after-go-four-seeds |
 | Capture budgets | every camera and HyperRAM bit positive on all four seeds: worst setup 0.747 ns, worst hold 0.534 ns (assumed source timing) | runs/14-loss-after-go-four-seeds |
 | Launch budgets | every HyperRAM DQ and CS# pin against CK and every out_data pin against out_clk_fwd positive on all four seeds: worst setup 1.017 ns (port 0), worst hold 0.471 ns (HyperRAM 0 DQ), from assumed device, PLL and board figures, because nextpnr's routed skew of these pins is 0.000 ns | runs/14-loss-after-go-four-seeds, doc/interface.rst (Write timing, Port timing) |
@@ -118,7 +118,6 @@ script or patch exists in the tree.
 | mem_clk margin of a third | 8.6 %, 4.9 %, 3.2 % and 11.1 % on the four seeds of run 14; the limits of seeds 1 and 3 are the read FIFO's reset of its data register, 73 % and 74 % routing, and that of seed 2 an input queue block RAM read without the block's output register (runs/14-loss-after-go-four-seeds) |
 | Full-length run | not run at full size: about 32 to 37 hours of one core (runs/09-testbench-speed), where a run must finish in one session; `--savable` is refused with `--timing`, so neither speed nor a saved state reaches it without a C++ event loop in place of the timed testbench. On the reduced raster `make sim-long-reduced` passes: every channel slips, no queue overruns, every frame within the two-frame bound, the stated rates met, and all 1,200 frames agree with the model (commit 3e3aff1, 627 s) |
 | Full-size 25 frames/s read-chase | chase_25fps at full size, commit 3884fb2, was stopped unfinished at 100 ms of simulated time, after every channel had settled |
-| Full-size steady of the final RTL | the run above is of commit 3884fb2; the jam order change is not exercised without a reference, and the queue's offset change is proven equal, but the final RTL has no full-size run of its own |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Second house reference with failover | next release; reference B's pins are placed |
 
