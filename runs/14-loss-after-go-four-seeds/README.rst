@@ -110,3 +110,21 @@ decided after its disturbance ended.
 The aligner pipeline model (``make model``) carries the new rule with three
 assertions; the broken copy with the old rule fails in 2 s, and the model
 passes at 7.6 M states.
+
+Sign-off on this RTL
+--------------------
+
+=======================================  ==========================================  ===========
+Run                                      Result                                      Commit
+=======================================  ==========================================  ===========
+clean-clone ``.ci/run``                  nine gates pass, 16 min 49 s                ``64f738b``
+``make coverage``                        96.2 % of RTL lines (1,597 of 1,660)        ``5d55a34``
+``make netlist-sim``                     steady, 24 checks, 56 frames against model  ``5d55a34``
+``make sim-full`` steady                 24 checks, 16 frames against the model      ``9e569ab``
+``make sim-full`` chase_25fps            25 checks, 24 frames, chase gap 3           ``9e569ab``
+``make sim-full`` max_settings_24_75fps  24 checks, 24 frames (GUARD and BAND 127)   ``9e569ab``
+``make sim-full`` enable_off_saturates   25 checks, 40 frames, saturated at 133 ms   ``9e569ab``
+=======================================  ==========================================  ===========
+
+The four full-size cases ran side by side on a clean clone, 7,748 s to
+13,720 s each. The full-length run was not made.

@@ -93,7 +93,7 @@ script or patch exists in the tree.
 | Genlock loop closed through the pins | every DAC word, loop state change and jam request of the RTL matches the model's genlock loop in every case; acquisition ahead and behind, holdover with REF_LOST, glitch and missing pulses, return after a long holdover with one extended vertical blanking and REF_ACQUIRED; lock from 40 ppm with the production constants 1.43 s after ACQUIRING (specification 2.1 s), model only | genlock_* cases; `make model-test` |
 | Proc amp | every output sample compared with the model for eight different non-identity settings, clipping at both ends, and settings changed in mid-frame; each change lands at the frame start the specification gives (arrivals 110.0 to 138.2 ns after the last SCK edge, window 106.9 to 140.4 ns) | proc_amp, proc_amp_change |
 | Host block at the pins | every register written and read back at 10 MHz; MISO changes 40.2 to 59.8 ns after SCK rises (40 to 60 allowed); every event counter against the testbench's own count, with a counter preset near wrap; every interrupt source with its enable, W1C and irq_n; both PLL lock-lost bits; all eight latency registers read after the latency interrupt in every frame (done 73.8 us into the 121.2 us reduced frame) and equal to the model's latency; the timing log against the generator | registers, channel_registers, counters, interrupts, latency_read, timing_log, pll_lock cases |
-| Full-size frames against the model | steady at 1280 x 720 on this RTL: all 24 checks pass, quiet channels among them, 16 output frames (two per channel) agree with the model and 17,280 lines check byte for byte (7,748 s, four full-size cases side by side) | `make sim-full` on a clean clone of commit 9e569ab (RTL of 1ee19fa) |
+| Full-size frames against the model | all four cases of `make sim-full` pass at 1280 x 720 on this RTL, every frame agreeing with the model and every line byte for byte: steady (24 checks, 16 frames, 7,748 s), chase_25fps (25 checks, chase gap among them, 24 frames, 9,605 s), max_settings_24_75fps (GUARD_LINES and BAND_LINES at 127, 24 checks, 24 frames, 9,778 s) and enable_off_saturates (latency saturates at 0x7FFFFF with HOLD after 133 ms with ENABLE = 0, 25 checks, 40 frames, 13,720 s); the four ran side by side | `make sim-full` on a clean clone of commit 9e569ab (RTL of 1ee19fa) |
 | Every clock, hold too, without the timing waiver | committed seed 1: mem_clk 108.59 MHz (100), out_clk 92.60 (74.25), ctrl_clk 87.83 (50), mem_clk_90 353.11 (100), cameras at least 104.1 (75), strobes at least 166.5 (100), no hold violation; seeds 3 and 4 likewise (mem_clk 103.23, 111.06; out_clk 94.60, 91.69); seed 2 meets every clock's setup (mem_clk 104.92, out_clk 81.87) and misses hold by 0.09 ns (known issues) | runs/14-loss-after-go-four-seeds |
 | Capture budgets | every camera and HyperRAM bit positive on all four seeds: worst setup 0.747 ns, worst hold 0.534 ns (assumed source timing) | runs/14-loss-after-go-four-seeds |
 | Launch budgets | every HyperRAM DQ and CS# pin against CK and every out_data pin against out_clk_fwd positive on all four seeds: worst setup 1.017 ns (port 0), worst hold 0.471 ns (HyperRAM 0 DQ), from assumed device, PLL and board figures, because nextpnr's routed skew of these pins is 0.000 ns | runs/14-loss-after-go-four-seeds, doc/interface.rst (Write timing, Port timing) |
@@ -117,7 +117,6 @@ script or patch exists in the tree.
 | Whole-frame hold and rejoin figures | the first frame flagged HOLD can start 33.51 ms after the stop (floor 33.336 ms for any design), and without line-number words at 24.75 frames/s the first whole rejoined frame, the first whose header clears HOLD and LOST, 72.4 ms after the return (72.1 ms for any design); loss_before_ln and loss_before_noln fail their whole-frame hold-time check (125.3 us against 121.2 us) and stay listed misses (specification, Hold and rejoin limits) |
 | mem_clk margin of a third | 8.6 %, 4.9 %, 3.2 % and 11.1 % on the four seeds of run 14; the limits of seeds 1 and 3 are the read FIFO's reset of its data register, 73 % and 74 % routing, and that of seed 2 an input queue block RAM read without the block's output register (runs/14-loss-after-go-four-seeds) |
 | Full-length run | not run at full size: about 32 to 37 hours of one core (runs/09-testbench-speed), where a run must finish in one session; `--savable` is refused with `--timing`, so neither speed nor a saved state reaches it without a C++ event loop in place of the timed testbench. On the reduced raster `make sim-long-reduced` passes: every channel slips, no queue overruns, every frame within the two-frame bound, the stated rates met, and all 1,200 frames agree with the model (commit 3e3aff1, 627 s) |
-| Full-size 25 frames/s read-chase | chase_25fps at full size, commit 3884fb2, was stopped unfinished at 100 ms of simulated time, after every channel had settled |
 | Restart without blanking with a failed CRC | the frame holds lines of two camera frames without a flag; restart_bad_crc fails segment payload (listed miss) |
 | Second house reference with failover | next release; reference B's pins are placed |
 
@@ -228,9 +227,8 @@ given there and printed by CI. Others:
 * The four-state run simulates a Yosys-elaborated copy of the RTL, because the
   RTL does not compile in Icarus directly.
 * No reduced-raster case reaches a saturated latency (113 ms, 932 reduced
-  frames); enable_off_saturates and max_settings_24_75fps run at full size
-  only and have not been run. The rule is covered by RTL assertions and the
-  model unit test latency_saturates.
+  frames), so CI does not; enable_off_saturates reaches it at full size only
+  (`make sim-full`).
 * The checker holds every stored line to its own index, so the lines of a
   short or long provisionally numbered frame, which the specification places
   low or high, fail segment payload (provisional_short_long, listed miss; its
